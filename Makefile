@@ -1,0 +1,63 @@
+# ==========================================================================
+# Makefile  Build, test and sign-off entry points of the pfu block
+# ==========================================================================
+
+SHELL        := /bin/bash
+BUILD        := build
+THREADS      ?= 8
+RTL          := $(sort $(wildcard rtl/*.v))
+SIM_MODELS   := $(sort $(wildcard macros/*.v tb/cells/*.v))
+BENCH        := tb/pfu_tb.sv
+BENCH_RUNS   := workload "random +seed=1" forwarding restage config handoff link core_reset hub_reset evict merge
+CORE_PERIOD  := 1.176
+
+.PHONY: all test lint bench model signoff-ci early check-floorplan signoff clean
+
+all: place
+
+# --------------------------------------------------------------------------
+# RTL lint and bench
+# --------------------------------------------------------------------------
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Irtl --top-module pfu $(RTL) $(SIM_MODELS)
+
+$(BUILD)/bench/Vpfu_tb: $(RTL) $(SIM_MODELS) $(BENCH) $(wildcard tb/*.svh tb/data/*)
+	mkdir -p $(BUILD)/bench
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module pfu_tb -Irtl -Itb \
+	  --Mdir $(BUILD)/bench/obj -j 4 -o ../Vpfu_tb $(RTL) $(SIM_MODELS) $(BENCH) >$(BUILD)/bench/build.log 2>&1 \
+	  || { tail -20 $(BUILD)/bench/build.log; exit 1; }
+
+bench: $(BUILD)/bench/Vpfu_tb
+	@fail=0; for run in $(BENCH_RUNS); do \
+	  set -- $$run; log=$(BUILD)/bench/$$1.log; \
+	  $(BUILD)/bench/Vpfu_tb +test=$$run +period_ns=$(CORE_PERIOD) >$$log 2>&1; \
+	  last=$$(tail -1 $$log); echo "$$1: $$last"; \
+	  [ "$$last" = "BENCH PASS" ] || fail=1; \
+	done; exit $$fail
+
+# --------------------------------------------------------------------------
+# Protocol models (outside CI)
+# --------------------------------------------------------------------------
+
+model:
+	$(MAKE) -C model/murphi all
+
+# --------------------------------------------------------------------------
+# Flow stages
+# --------------------------------------------------------------------------
+
+-include flow/flow.mk
+
+# --------------------------------------------------------------------------
+# Sign-off
+# --------------------------------------------------------------------------
+
+signoff-ci:
+	signoff run signoff/pfu.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+
+early: $(BUILD)/pfu/3_place.odb
+	signoff run signoff/pfu.toml --early $(BUILD)/pfu/3_place.odb
+
+clean:
+	rm -rf $(BUILD)/*

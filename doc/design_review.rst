@@ -1,0 +1,187 @@
+==============================================
+Zydeco-PFU page-fault unit: design review
+==============================================
+
+--------------------
+1 Review of the plan
+--------------------
+
+The plan was reviewed before design work, from the requirements and the plan
+alone, by working concrete cases through it. Each fault that could be shown is
+listed below with its failing case, its severity, the fix that the specification
+now carries and the run that covers it. Bench runs are the ``+test`` runs of
+``tb/pfu_tb.sv``. "Model link" and "model lane" are the two Murphi models run by
+``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - The forwarded write held a single way. A record that read the set one edge
+       after a walker visit missed the staged marks on the other ways, wrote its way
+       back with staged clear, and the tile was ranked a second time.
+     - The write of the operation ahead is forwarded as a mask of every way written
+       with the new entries, so the record sees all staged marks.
+     - Bench run forwarding. Model lane.
+   * - R2
+     - serious
+     - Only the invalidate sweep ever cleared a staged bit. In A1 every set would
+       fill with staged ways and drop all later records. After a hub-only reset the
+       lost descriptors' ways stayed staged and were never reported.
+     - A visit that finds a staged way with count 0 writes it back invalid. The
+       ranker is empty between passes, so such a way was reported earlier.
+     - Bench runs restage and hub_reset. Model lane.
+   * - R3
+     - serious
+     - HASH_MULT and invalidate waited for idle lanes, which the walker never
+       leaves while disabled, so they were never accepted. A new multiplier also
+       left tiles in their old sets with split counts.
+     - The write pauses the walker, waits for the pipeline to empty, applies the
+       multiplier and sweeps the table before it is answered. Writes while enabled
+       are refused.
+     - Bench run config. Model link.
+   * - R4
+     - serious
+     - Two lanes could stage eight ways at once for a ranker that inserts one a
+       cycle. Ways marked staged but never inserted were lost.
+     - An eight-entry hand-off buffer before the ranker, and visits limited to the
+       places still free after every claim in flight.
+     - Bench run handoff.
+   * - R5
+     - serious
+     - One descriptor per hub cycle can't be sustained, because the queue fills at
+       most once per core cycle and passes alternate fill and drain.
+     - A pass leaves only when it is wholly queued, then back to back. The plan
+       states the rate within a pass and derives the long-run bound of about 380 per
+       1,000 hub cycles.
+     - Bench run workload (``descriptors_per_khcycle`` over a whole pass).
+   * - R6
+     - serious
+     - A synchronous reset didn't reach registers behind a clock gate whose enable
+       was low, so the ranker popped stale entries after a core reset.
+     - Every clock gate's enable is ORed with its domain's synchronous reset.
+     - Bench run core_reset. The four-state reset run and the netlist bench come
+       with sign-off.
+   * - R7
+     - serious
+     - Ports kept taking transfers for up to three edges after a reset pin fell, and
+       a short hub reset pulse could be missed by the core.
+     - The port handshake flops and reset synchronisers clear asynchronously at the
+       pin, and the reset request is held until the other domain acknowledges it.
+     - Bench runs core_reset and hub_reset. Model link.
+   * - R8
+     - serious
+     - The kit's table model ORs a write into the old word, so eviction and
+       invalidation failed in simulation. The kit's register-file model has the
+       wrong ports.
+     - Both wrappers use the project's own models, in which a write replaces the
+       word, and the sign-off configuration names them.
+     - Bench run evict.
+   * - R9
+     - serious
+     - An outline sized at 54% from the synthesised area ends near 62% once scan,
+       hold buffers, trees and repair are in.
+     - The outline is fixed at RTL freeze from a trial run through scan, clock tree
+       and repair, and utilization is measured over the core.
+     - Utilization check on the placed database (``flow/check_floorplan``), later
+       on the routed one.
+   * - R10
+     - serious
+     - A 35 um spare grid left cells at the closed ends of the macro channels more
+       than 25 um from a spare.
+     - One cluster at mid-height in each macro channel and a grid of at most 30 um
+       elsewhere, with the distance measured for every cell.
+     - Spare-coverage script on the placed database, later on the routed one.
+   * - R11
+     - minor
+     - The south-row orientations, read in order, turned both macros of a pair away
+       from their channel, and the CI check would have enforced it.
+     - South pairs are R180 on the west and MX on the east, pins facing the channel.
+     - Floorplan check in CI (``flow/check_floorplan``).
+   * - R12
+     - minor
+     - With 12-bit ring indices and a ring of 4,096, a full ring looked empty.
+     - The ring indices carry a wrap bit.
+     - Bench run link.
+   * - R13
+     - minor
+     - A walker held to a fixed slot wasted the slot of an empty queue, and random
+       halves reached only about 755 records per 1,000 cycles.
+     - The walker takes any slot no record needs and is guaranteed one in five.
+     - Bench run random (rate reported), bench run workload.
+
+-----------------------
+2 Second review
+-----------------------
+
+A second reading of the plan against the requirements found the cases below. Each
+held for the plan, and each fix is now in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - With 40 free places, four visits in two lanes claimed 16 ways. Eight reached
+       the buffer on one edge and eight on the next, about seven were lost, and their
+       ways were later invalidated as if reported.
+     - A visit is limited to the smaller of the buffer's free entries and the
+       ranker's free entries less the buffer's occupancy, both less every claim in
+       flight.
+     - Bench run handoff (ranker full while both lanes visit).
+   * - S2
+     - serious
+     - A peer reset cleared the surviving domain's synchroniser asynchronously, so
+       the ranker's pop stopped inside the setup window of its flops and corrupted,
+       duplicated or lost an entry. A core reset could do the same to the hub's
+       credit count.
+     - The peer reset's assertion and release both pass through two flops in the
+       surviving domain, and each domain stays in reset until the other
+       acknowledges.
+     - Bench runs hub_reset and core_reset. Model link.
+   * - S3
+     - serious
+     - A tile reported and then lost in a hub reset faulted again before its next
+       visit. The hit kept staged set, the visit invalidated the way, and the new
+       faults were never reported.
+     - Staging writes the count back as 0. A visit hands a staged way over again if
+       its count is non-zero and invalidates it only if the count is still 0.
+     - Bench runs restage and hub_reset. Model lane.
+   * - S4
+     - serious
+     - The plan gave no initial credit counts after a hub-only reset, so the two link
+       ends could disagree and either overrun a buffer or hang the channel.
+     - Both counts are specified. The hub's link end is reset with ``rst_hub_n``,
+       and flits and credits in flight are discarded.
+     - Bench run hub_reset (credits after reset). Model link.
+   * - S5
+     - serious
+     - A HASH_MULT write waited only for the lanes. Records already hashed with the
+       old multiplier entered swept sets, and a tile could be reported twice with
+       split counts. An invalidate had the same gap.
+     - Before the multiplier or invalidate is applied, the port registers, hash
+       stages and both half queues must be empty as well as the lanes.
+     - Bench run config.
+   * - S6
+     - serious
+     - The A1 victim change adds gates and a write-enable block on the L3 path,
+       which has about 80 ps of estimated margin and nothing reserved. Spares up to
+       25 um away add wire both ways, so A1 could miss 850 MHz with no cell allowed
+       to move.
+     - Still open. A0 must reserve setup margin on the L3 victim and write-enable
+       paths and place spares beside them. The reserve is not yet set.
+     - Now the placed timing report of the L3 victim paths. Later a trial A1 ECO on
+       the routed A0 database, which must meet timing before A0 is frozen.

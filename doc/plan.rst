@@ -1,0 +1,684 @@
+==========================================
+Zydeco-PFU page-fault unit: block plan
+==========================================
+
+---------
+1 Design
+---------
+
+Zydeco-PFU collects tiled-resource page faults from four texture samplers, counts
+repeated faults in a 2,048-entry fault table, and reports the most urgent of them to
+the driver as 128-bit descriptors on the hub write link. A GPU carries eight
+instances, one in each memory partition.
+
+The block is one flat level, ``pfu``, in ASAP7. It contains eight ``fakeram_256x64``
+table macros, two ``fakeregfile_64x64`` queue macros and about 50,000 placed cells.
+The core clock runs at 850 MHz and the hub clock at 1.0 GHz, asynchronous to it.
+Revision A0 is taped out as specified here. Revision A1 changes the victim choice
+with a metal-only ECO on the routed A0 database (section 11).
+
+The port and register contract, with every field format and interaction rule, is
+the interface specification. This plan covers the structure, clocking, floorplan,
+timing and sizes.
+
+The main figures are listed below.
+
+=================================  ==============================================
+Figure                             Value
+=================================  ==============================================
+Core clock                         850 MHz (1,176 ps)
+Hub clock                          1.0 GHz (1,000 ps), asynchronous
+Scan shift clock                   100 MHz on both clock pins
+Sampler ports                      4, valid/ready, 64-bit records
+Fault table                        2 halves x 4 ways x 256 sets = 2,048 entries
+Record throughput                  4 records per 5 core cycles (section 9.2)
+Descriptor rate within a pass      1 per hub cycle
+Ranker depth (``RANKER_DEPTH``)    32 (set at first synthesis within 24 to 48)
+Descriptor queue                   64 entries of 128 bits
+Cells                              about 50,000 (estimate)
+Core outline                       200 x 133 um, 54% utilization (estimate)
+=================================  ==============================================
+
+------------
+2 Data flow
+------------
+
+Data flows from west to east. Sampler records enter at the west edge and are
+registered at the pins. Records that carry the same tile in one cycle are merged,
+and each remaining record is hashed with a configurable odd multiplier. The hash
+selects one of two table halves and one of 256 sets. Each half has its own queue
+and its own read-modify-write lane, and each lane owns four table macros (one per
+way).
+
+A drain walker shares the lane slots with the records. It reads sets in turn,
+hands the valid entries that need reporting to an eight-entry hand-off buffer, and
+writes them back marked as staged. The buffer feeds the ranker, a sorted list in
+flip-flops. When a pass is complete the ranker pops its entries, most urgent first,
+into the descriptor queue. The queue crosses into the hub domain, where the ring
+writer sends the pass on the outbound link.
+
+Configuration packets arrive on the inbound link in the hub domain. Hub registers
+are served there, and core registers are reached through a toggle handshake.
+Responses leave on the outbound link beside the descriptors.
+
+-------------------------
+3 Units and pipeline
+-------------------------
+
+3.1 Units
+~~~~~~~~~
+
+The units are listed below in data-flow order.
+
+===================  ============  ==========  ==================================================
+Unit                 Clock         Region      Function
+===================  ============  ==========  ==================================================
+Ingress              core          west        Port registers, same-cycle merge, common ready
+Hash (four)          core          west        Tile times multiplier, two stages, half and set
+Half queues (two)    core          centre      Eight records each, four writes and one read a cycle
+Lanes (two)          core          centre      Read-modify-write of records, walker visits, sweeps
+Fault table          core          north,      Eight ``fakeram_256x64``, one per way and half
+                                   south
+Drain walker         core          centre      Cursors, passes, free places, sweeps, config pause
+Hand-off buffer      core          east        Eight entries, one drained into the ranker a cycle
+Ranker               core          east        ``RANKER_DEPTH`` entries, sorted on insertion
+Ring writer          core, hub     east        Queue macros, Gray pointers, credits, ring indices
+Configuration        hub, core     east        Inbound buffer, decode, hub registers, handshake
+Reset control        core, hub     east        Reset synchronisers and the reset handshake
+===================  ============  ==========  ==================================================
+
+The hash units follow the reference designs. The multiplier is recoded radix-4
+Booth as in "A Kind of Multiplier Design Based on Dadda Tree" (Li, He, Zong, Zhang),
+section 2, and "A Design of Multiplier With High-Compress Wallace Tree" (Zhu, Shi),
+section 3 on Booth coding. The partial products are reduced by a Dadda tree of 4:2
+compressors (the former, section 2). The final carry uses a Brent-Kung prefix tree
+(the latter, section 5). The pipelined Booth and Wallace organisation follows
+"Lab 2: ALU and registers", section 4. Only the low 50 bits of the product are
+formed, so each tree column stops at bit 49.
+
+3.2 Record pipeline
+~~~~~~~~~~~~~~~~~~~
+
+A record takes the stages below, one rising ``clk_core`` edge each, when it meets
+no contention.
+
+======  ========  ===============================================================
+Edge    Stage     Work
+======  ========  ===============================================================
+E1      Port      Record captured in the port register
+E2      H1        Merge compare across ports, Booth partial products, first
+                  compressor levels
+E3      H2        Last compressor levels and carry tree, half and set known
+E4      Issue     Queue bypass or head, slot arbitration, read address captured
+                  by the four macros of the half
+E5      L2        Four way buses compared with the tile (50-bit equality each),
+                  pairwise count comparisons of the raw ways
+E6      L3        Forwarding fix-up, victim choice, count update, write-back
+                  captured by one macro
+======  ========  ===============================================================
+
+The requirement allows seven edges from port to write-back. One edge is therefore
+held in reserve for a third hash stage or a queue register if timing needs it.
+
+3.3 Lane schedule and forwarding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every lane operation reads all four ways at issue and writes two edges later. The
+next operation may issue on the following edge, so a lane runs read, read, write,
+write and has at most one operation ahead in flight. That operation's write lands
+one edge after the later read. The later operation corrects its L2 result in L3 with
+the registered write of the operation ahead, which is a mask of the ways written
+(one for a record, up to four for a walker visit) and their new entries. The
+compare against in-flight writes and the forwarding select therefore take one cycle
+from registered values and the way buses, and no path runs from one operation's
+L3 into another's L2.
+
+An issue slot goes to a waiting record unless the last four operations of the lane
+were records and the walker has a visit for that half. With no record waiting, the
+walker takes the slot. A record waits at most one operation for the walker.
+
+3.4 Walker, hand-off buffer and ranker
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The walker is an ordinary lane operation, and each half keeps its own cursor. A
+pass visits sets until the ranker holds ``RANKER_DEPTH`` entries or each cursor has
+visited all 256 sets of its half since the pass began. The ranker then pops every
+entry into the descriptor queue, one per core cycle while the queue has space, and
+the next pass starts where the cursors stopped. The ranker is empty between passes,
+so a way that a visit finds staged with count zero was reported in an earlier pass
+and is invalidated.
+
+A visit may issue only while places are free. The free places are counted as
+L = min(8 - B - C, D - R - B - C), where B is the buffer occupancy, R the ranker
+occupancy, D the depth and C the ways claimed by visits in flight in both lanes.
+A visit issues when L is at least 1, claims min(4, L) places and hands over at most
+that many ways. The first term keeps the buffer from overflowing when both lanes
+deliver on consecutive edges, and the second keeps the pass within the ranker.
+
+The hand-off buffer takes up to eight ways on one edge, lane 0 first, and drains one
+entry a cycle into the ranker. Ranker insertion compares the new entry's 16-bit
+priority (level, count) with every entry in one cycle. Entry i keeps its value,
+takes entry i-1 or takes the new entry. The broadcast is buffered as a tree from a
+single register. Each entry is 73 bits: tile 50, count 12, half 1, set 8, way 2.
+
+3.5 Ring writer
+~~~~~~~~~~~~~~~
+
+The two queue macros hold the low and high 64 bits of 64 descriptors. The core writes
+at most one descriptor a cycle, and a 7-bit Gray write pointer and a Gray pass
+counter cross into the hub domain. The ring writer starts a pass only when the
+pass's last descriptor is visible there, then sends one per hub cycle while it holds
+a credit and the ring is not full. A 7-bit Gray read pointer returns to the core.
+
+-------------------
+4 Configuration
+-------------------
+
+Registers live in the domain that uses them. CTRL, STATUS and HASH_MULT are in the
+core domain. RING_SIZE, RING_PRODUCER, RING_CONSUMER and LINK_CREDITS are in the hub
+domain. Inbound packets are buffered (four entries) and handled one at a time. A core
+access is passed across by a request toggle with held address and data, and the
+core returns an acknowledge toggle with held read data. A HASH_MULT write or an
+invalidate pauses the walker, drains the front end and both lanes, and runs the
+invalidate sweep before it is answered. The register map and access rules are in
+the interface specification, section 7.
+
+------------------------
+5 Clocks and resets
+------------------------
+
+5.1 Clocks
+~~~~~~~~~~
+
+The clocks are listed below.
+
+==========  ============  =============  ===============================================
+Clock       Func period   Shift period   Sinks
+==========  ============  =============  ===============================================
+clk_core    1,176 ps      10,000 ps      Ingress to ranker, table macros, queue write
+clk_hub     1,000 ps      10,000 ps      Ring writer, configuration, queue read
+==========  ============  =============  ===============================================
+
+Clock gates are the kit's integrated clock gate behind the ``pfu_clock_gate``
+wrapper, with ``scan_en`` as test enable. They gate the ranker entries, the hash
+pipeline registers and the lane registers, and each gate is placed beside its sinks.
+Every gate's enable is ORed with its domain's synchronous reset, so that reset
+reaches the registers behind it.
+
+5.2 Resets
+~~~~~~~~~~
+
+Each reset pin clears a two-flop synchroniser in its own domain asynchronously.
+The synchroniser releases on the clock, and its output is the domain's synchronous
+reset, so nearly every flip-flop is a plain flop with a scan twin. The same pin
+clears the port handshake flops (``smpN_ready``, ``hub_rx_credit``,
+``hub_tx_valid``) asynchronously, so no port accepts or offers a transfer from the
+moment its reset pin is asserted. These flops and the synchronisers use
+``DFFASRHQNx1``, have no scan twin and stay off the chains.
+
+Each domain tells the other of its reset by a request that is set at the pin and
+held until the other domain acknowledges it. In the surviving domain the request,
+both its assertion and its release, passes through two plain flops cleared only by
+that domain's own pin. Its ranker, credit count and ring indices are therefore never
+disturbed asynchronously, and a pulse of any length is seen. The resetting domain
+stays in reset after its pin rises until the acknowledge returns.
+
+A domain in reset must not move its queue pointer or pass counter before the peer
+has seen the request, because the peer would otherwise read a pointer that jumps
+through several Gray codes at once. The surviving domain stops using the queue as
+soon as it sees the request, clears its own queue side, and acknowledges. Neither
+side uses the queue until both are out of reset.
+
+The table macros are not reset. After ``rst_core_n`` is released the walker writes
+zero to all 256 sets of both halves, and the sampler ports stay not ready until that
+sweep ends and ENABLE has been written to 1. What each side keeps and loses in a
+reset of one domain is specified in the interface specification, section 8.
+
+5.3 Crossings
+~~~~~~~~~~~~~
+
+The signals that cross between the domains are listed below.
+
+======  ======  ============================================  =========================================
+From    To      Signal                                        Scheme
+======  ======  ============================================  =========================================
+core    hub     Queue write pointer (7-bit Gray)              Two-flop synchroniser, max delay 1.0 ns
+core    hub     Pass counter (Gray)                           Two-flop synchroniser, max delay 1.0 ns
+hub     core    Queue read pointer (7-bit Gray)               Two-flop synchroniser, max delay 1.0 ns
+core    hub     Queue macro data                              Qualified by the write pointer
+hub     core    Config request toggle, held address and data  Synchroniser and qualified data
+core    hub     Config acknowledge toggle, held read data     Synchroniser and qualified data
+both    both    Reset request and acknowledge                 Two plain flops each way
+======  ======  ============================================  =========================================
+
+The bound of 1.0 ns is one hub period, set with ``set_max_delay
+-ignore_clock_latency`` and a hold false path on each crossing.
+
+5.4 Macro models
+~~~~~~~~~~~~~~~~
+
+The kit's behavioural model of ``fakeram_256x64`` ORs each write into the old word,
+and the shipped ``fakeregfile_64x64`` model has ports that differ from its LEF. Both
+wrappers are simulated with the project's own models, in which a write replaces
+the word, and the sign-off configuration names them. A table read returns data one
+cycle after ``ce_in`` with ``we_in`` low.
+
+----------------
+6 Clock trees
+----------------
+
+Both trees are built from their edge pins. ``clk_core`` enters at the middle of the
+west edge and runs east along the centre band, with branches north and south into
+the macro channels and on to the ranker. ``clk_hub`` enters at the middle of the
+east edge and serves only the east region. Each tree is held to the limits below,
+measured by a project script over every sink of the domain, macros included.
+
+==========  ================  ===========  ==========================================
+Clock       Insertion delay   Skew         Notes
+==========  ================  ===========  ==========================================
+clk_core    at most 350 ps    at most 80   About 290 ps expected with the trunk on
+                              ps           M5 and M6 (estimate)
+clk_hub     at most 350 ps    at most 80   Short tree, east region only
+                              ps
+==========  ================  ===========  ==========================================
+
+The 350 ps cap leaves no useful skew to borrow. Every path is met by logic and
+placement, and the trees are balanced, not skewed. Hold on the SRAM input pins is
+met within the 80 ps skew by buffers in the macro channels.
+
+------------
+7 Floorplan
+------------
+
+7.1 Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is 1.5:1 at 54% utilization, macros included, measured over the core
+area. The first estimate is derived below. The die and the core area are the same
+rectangle, rounded by the floorplan script to whole sites (0.054 um) and rows
+(0.27 um).
+
+================================  =========================================
+Item                              Value
+================================  =========================================
+Table macros                      8 x 16.72 x 42.0 um = 8 x 702.24 = 5,617.9 um2
+Queue macros                      2 x 8.36 x 28.0 um = 2 x 234.08 = 468.2 um2
+Macros, total                     6,086.1 um2
+Standard cells and spares         about 8,300 um2 (estimate)
+Occupied area                     14,386 um2
+Core area at 54%                  14,386 / 0.54 = 26,641 um2
+Outline, 1.5:1                    200 x 133 um = 26,600 um2 (54.1%)
+================================  =========================================
+
+Scan flops add about 25% to each flop's area, and hold buffers, trees and repair
+add 15 to 20%. A synthesised area taken at 54% therefore ends near 62%. The outline
+is fixed at RTL freeze from a trial run through scan, clock tree and repair, and
+the utilization is checked on the placed database and later on the routed one.
+
+7.2 Regions
+~~~~~~~~~~~
+
+The core area is divided as below (x from the west edge, y from the south edge).
+
+==============================  =====================================================
+Region                          Contents
+==============================  =====================================================
+West, x 0 to 55, full height    Sampler pins, ingress, four hash units, ``clk_core``
+                                and ``rst_core_n`` at mid edge, scan pins below the
+                                samplers
+North row, x 55 to 156,         Half 0, four table macros flush with the north edge
+y 91 to 133
+Centre band, x 55 to 156,       Lane 0 (upper), lane 1 (lower), half queues, walker
+y 42 to 91
+South row, x 55 to 156,         Half 1, four table macros flush with the south edge
+y 0 to 42
+East, x 156 to 200,             Hand-off buffer and ranker (x 156 to 176), queue
+full height                     macros, ring writer and configuration (x 184 to 200),
+                                hub pins, ``clk_hub`` and ``rst_hub_n`` at mid edge
+==============================  =====================================================
+
+7.3 Macro placement
+~~~~~~~~~~~~~~~~~~~
+
+Both macro types have every signal pin on M4 along their west side in R0. They are
+never rotated by 90 degrees, because M4 runs horizontally. Table macros are placed
+in facing pairs with a 14 um channel between the pair members for pins, hold buffers
+and L2 logic. The back sides of the two pairs of a row are 2 um apart, which the
+halos fill. Every macro has a 1 um placement halo. The placement is listed below
+(lower-left corner, before grid snapping).
+
+===============  ============  =============  ============  ==============
+Macro            Half, way     Lower left     Orientation   Pins face
+===============  ============  =============  ============  ==============
+table north 0    0, 0          57.06, 91.0    MY            east
+table north 1    0, 1          87.78, 91.0    R0            west
+table north 2    0, 2          106.50, 91.0   MY            east
+table north 3    0, 3          137.22, 91.0   R0            west
+table south 0    1, 0          57.06, 0.0     R180          east
+table south 1    1, 1          87.78, 0.0     MX            west
+table south 2    1, 2          106.50, 0.0    R180          east
+table south 3    1, 3          137.22, 0.0    MX            west
+queue low        bits 63:0     176.00, 38.5   MY            east
+queue high       bits 127:64   176.00, 66.5   MY            east
+===============  ============  =============  ============  ==============
+
+The pair channels run from x 73.78 to 87.78 and from x 123.22 to 137.22 in both rows.
+The queue macros face the ring writer, whose read path to the hub outputs is the
+tighter side of the queue.
+
+7.4 Pins
+~~~~~~~~
+
+Pins are on M4 along the west and east edges. Each group is spread evenly over its
+range at a pitch of at least 0.384 um (eight M4 tracks). The 560 pins are assigned
+as below.
+
+=========================================  =====  ======  ====================
+Group                                      Pins   Edge    Range (y, um)
+=========================================  =====  ======  ====================
+smp0_valid, smp0_ready, smp0_record        66     west    105.5 to 130.5
+smp1_valid, smp1_ready, smp1_record        66     west    76.5 to 101.5
+rst_core_n                                 1      west    68.5
+clk_core                                   1      west    66.5
+smp2_valid, smp2_ready, smp2_record        66     west    39.5 to 64.5
+smp3_valid, smp3_ready, smp3_record        66     west    10.5 to 35.5
+scan_en, scan_in, scan_out                 19     west    1.3 to 8.5
+hub_tx_valid, kind, index, data, credit    143    east    73.4 to 128.0
+rst_hub_n                                  1      east    68.5
+clk_hub                                    1      east    66.5
+hub_rx_valid, hub_rx_data, hub_rx_credit   130    east    12.4 to 62.0
+=========================================  =====  ======  ====================
+
+The west edge carries 285 pins and the east edge 275. The north and south edges
+carry none, because the macro rows lie against them.
+
+7.5 Power grid
+~~~~~~~~~~~~~~
+
+Signals route on M1 to M7. M8 and M9 carry only power. The grid layers are listed
+below.
+
+=======  ============  ==========  ==========  ======================================
+Layer    Direction     Width       Pitch       Use
+=======  ============  ==========  ==========  ======================================
+M1       horizontal    0.018 um    0.54 um     Standard-cell rails
+M2       horizontal    0.018 um    0.54 um     Rails doubled over M1
+M5       vertical      0.12 um     5.4 um      Straps over the whole core, reaching
+                                               the macros' M4 supply pins
+M6       horizontal    0.288 um    5.4 um      Straps over the whole core
+M8       horizontal    0.48 um     10.8 um     Mesh
+M9       vertical      0.48 um     10.8 um     Mesh and the block's VDD and VSS pins
+=======  ============  ==========  ==========  ======================================
+
+M7 carries no straps, and the M6 to M8 connection is a via stack through it. Each
+table macro is 16.72 um wide, so at least three M5 straps of each net cross its M4
+supply stripes.
+
+Static drop is held within 3% per rail, which is 21 mV at 0.70 V. The macro power
+taken for the analysis is 3 mW per table macro and 2 mW per queue macro, 28 mW in
+all, or 40 mA at 0.70 V. The cell power comes from the workload run's activity. The
+drop is checked on the routed database, and a chip that feeds these pins shares the
+same limit with its own grid (the integration notes, section 7).
+
+7.6 Taps and spares
+~~~~~~~~~~~~~~~~~~~
+
+Tap cells are placed every 25 um in every row, with end caps at the row ends and the
+macro halos.
+
+Spares are placed in clusters. Each cluster contains 10 NAND2, 10 NOR2, 8 AOI22,
+8 OAI22, 12 AO22 (which serves as a mux), 10 INV, 6 BUF and one SDFH scan flop on
+``clk_core``, clocked and chained, with every input tied. The cluster area is derived
+below from the kit's cell sizes.
+
+==========================  =====  ==============  ==============
+Cell                        Count  Area each, um2  Area, um2
+==========================  =====  ==============  ==============
+NAND2xp5                    10     0.0583          0.583
+NOR2xp33                    10     0.0583          0.583
+AOI22xp5                    8      0.0875          0.700
+OAI22xp5                    8      0.0875          0.700
+AO22x1                      12     0.1312          1.575
+INVx1                       10     0.0437          0.437
+BUFx2                       6      0.0729          0.437
+SDFHx1                      1      0.3645          0.365
+Cluster                     65                     5.38
+==========================  =====  ==============  ==============
+
+The clusters are placed as follows, 32 in all.
+
+* West region: columns at x 13.75 and 41.25, rows at y 13.3, 39.9, 66.5, 93.1 and
+  119.7 (10 clusters). The farthest point is sqrt(13.75^2 + 13.3^2) = 19.1 um away.
+* Centre band: columns at x 67.6, 92.9, 118.1 and 143.4, rows at y 54.25 and 78.75
+  (8 clusters, 4 in each lane). The farthest point is sqrt(12.6^2 + 12.25^2) =
+  17.6 um away.
+* East region: columns at x 167 and 191, the same five rows (10 clusters). The
+  farthest point is sqrt(12^2 + 13.3^2) = 17.9 um away. The clusters at x 191 sit
+  beside the configuration registers.
+* Macro channels: one at mid-height in each of the four channels, at y 21 and 112
+  (4 clusters). The farthest channel cell, at a closed end corner, is
+  sqrt(6^2 + 21^2) = 21.8 um away.
+
+Every cell is therefore within 25 um of a spare, and a project script measures the
+distance from every placed cell to its nearest spare. The spares take
+32 x 5.38 = 172 um2, or 2.1% of the 8,300 um2 of cells, inside the 54%.
+
+-------------------
+8 Timing budgets
+-------------------
+
+8.1 Logic budget
+~~~~~~~~~~~~~~~~
+
+Timing is closed at SS (0.63 V, 100 C) with 5% early and late derates on cells and
+nets, scan flops and clock gates in. The SRAM views are typical only, so they carry a
+10% derate, and every figure that rests on them is an estimate. The logic budget per
+cycle is derived below (estimates).
+
+==================================  ============  ============
+Item                                clk_core      clk_hub
+==================================  ============  ============
+Period                              1,176 ps      1,000 ps
+Setup uncertainty                   -35 ps        -30 ps
+Clock to Q and setup of the flops   -70 ps        -70 ps
+Late derate on the data path        -50 ps        -45 ps
+Remaining for logic and wire        about 1,020   about 855
+                                    ps            ps
+==================================  ============  ============
+
+About 1,000 ps of logic remains in a core cycle. No path relies on useful skew.
+
+8.2 Paths that set the clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The paths below set the core clock. All figures are the plan's estimates at SS and
+are replaced by the placed timing reports.
+
+=================================================================  ============
+Path                                                               Estimate
+=================================================================  ============
+L3 fix-up, victim choice, count add, write mux to the four         850 ps
+macros' ``wd_in`` (setup 50 ps plus derate), tightest path
+SRAM clock to ``rd_out`` (218 ps plus derate), wire, 50-bit        550 ps
+compare, L2 register
+H1 and H2, each half of the multiplier                             700 ps
+Ranker broadcast, 16-bit compare, three-way select of 73 bits      650 ps
+H2 register to SRAM ``addr_in`` through arbitration                450 ps
+=================================================================  ============
+
+The L3 path keeps about 80 ps of estimated margin, and the pairwise count
+comparisons are made in L2 so that L3 only corrects the forwarded ways. The A1
+victim change falls on this path (section 11).
+
+8.3 Port budgets
+~~~~~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the port registers. Every input
+is registered at its pin and every output comes from a flop, so each budget holds
+one register and the wire to the pin. The budgets are derived below.
+
+===========  ============  ==========================  ==============================
+Ports        Edge          External delay              Left inside the block
+===========  ============  ==========================  ==============================
+smp inputs   west          640 ps after the edge       1,176 - 640 - 35 = 501 ps
+smp outputs  west          600 ps before the edge      1,176 - 600 - 35 = 541 ps
+hub inputs   east          400 ps after the edge       1,000 - 400 - 30 = 570 ps
+hub outputs  east          450 ps before the edge      1,000 - 450 - 30 = 520 ps
+===========  ============  ==========================  ==============================
+
+Synthesis maps to RVT and LVT cells. Timing repair may use SLVT, and a project script
+holds SLVT to at most 32% of cells.
+
+--------------------------
+9 Sizes and margins
+--------------------------
+
+9.1 Table, queues and pointers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table holds 2 halves x 4 ways x 256 sets = 2,048 entries of 64 bits, one
+``fakeram_256x64`` per way and half. The descriptor queue holds 64 descriptors of
+128 bits, split over two ``fakeregfile_64x64`` macros. Its pointers carry a 6-bit
+index and a wrap bit, hence 7-bit Gray codes. Each half queue holds eight records,
+enough for two full port cycles of one half.
+
+9.2 Record throughput
+~~~~~~~~~~~~~~~~~~~~~
+
+A single-port macro allows one access a cycle, and each operation takes a read and
+a write. A lane therefore completes one operation per two cycles. The walker is
+guaranteed one slot in five while it has work, so records get 4 of every 5
+operations:
+
+  records per half = 0.5 x 4/5 = 0.4 per cycle = 2 per 5 cycles
+
+With hashes spread evenly over the halves, the block sustains 2 x 0.4 = 0.8 records
+per cycle, which is 4 records per 5 cycles or 800 per 1,000 cycles. When the walker
+has no visit (its places are all claimed) records take every slot, and the rate
+rises to one per cycle.
+
+9.3 Descriptor rate and the long-run bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Within a pass the ring writer sends one descriptor per hub cycle, which is 1,000 per
+1,000 hub cycles while credits and ring space allow. The long-run rate is lower.
+A pass of D entries needs at least D core cycles to fill the ranker, because the
+hand-off buffer drains one entry a cycle, and D more to pop it, because the ranker
+is empty before the next pass starts. About eight more core cycles go to the visit
+pipeline, the pass close and the pointer crossing (estimate). With D = 32:
+
+  long-run bound = D / (2D + 8) x 850 = 32 / 72 x 850 = about 378 per 1,000 hub cycles
+
+The queue is written at most once per core cycle, so no pattern can exceed 850 per
+1,000 hub cycles. The stated rate of one per hub cycle is the rate within a pass.
+
+9.4 Credits
+~~~~~~~~~~~
+
+The block holds at most 31 outbound credits in a 5-bit count. A credit returns
+through the hub, the input register at the pin and the count before the next send
+can use it, which adds three hub cycles inside the block (estimate). A hub that
+returns a credit k cycles after it receives a flit must therefore grant at least
+k + 3 credits for one flit per hub cycle. A whole pass of 32 descriptors leaves back
+to back with 31 credits if the first credit returns within 31 cycles. The inbound
+buffer holds four packets and is announced with four credits after a hub reset.
+
+9.5 Sweeps
+~~~~~~~~~~
+
+A sweep writes zero to one set of all four ways per lane and cycle, with no read.
+Both lanes run in parallel, so 256 sets per half take 256 core cycles (301 ns). The
+reset sweep and the invalidate sweep are the same operation.
+
+9.6 Hand-off buffer and ranker
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two lanes can deliver up to four ways each on consecutive edges while the buffer
+drains one a cycle. Because a visit claims no more than min(4, L) places, and L
+counts the buffer's free entries less every claim in flight, the buffer never holds
+more than eight entries and the ranker never more than D.
+
+The ranker has ``RANKER_DEPTH`` = 32 (set at first synthesis within 24 to 48)
+entries of 73 bits, 2,336 flops at 32. Each entry needs its 73 flops, a three-way
+select per bit and a 16-bit priority compare, about 280 cells. The depth moves the
+size most, so it is chosen after the first synthesis to come nearest 50,000 placed
+cells, and the rank field of six bits covers every depth up to 48.
+
+9.7 Cell estimate
+~~~~~~~~~~~~~~~~~
+
+The cell estimate by unit is below. It is an estimate and is replaced by the count
+at the first synthesis.
+
+=========================================  ========================
+Unit                                       Cells (estimate)
+=========================================  ========================
+Ingress and merge                          2,500
+Hash, four units                           18,000
+Half queues and lanes                      9,000
+Walker, sweeps and hand-off buffer         2,500
+Ranker, 32 entries of 73 bits              9,000 (about 280 a step)
+Ring writer and link                       3,000
+Configuration and crossings                2,000
+Spares, trees, hold and repair buffers     4,000
+Total                                      about 50,000
+=========================================  ========================
+
+------------
+10 Test
+------------
+
+Scan uses SDFH flops, swapped in by a script after the floorplan and stitched after
+global placement. There are nine chains, 0 to 7 in the core domain and 8 in the hub
+domain. Chains never mix domains and never end on a synchroniser's first stage. The
+asynchronously cleared flops stay off the chains. In shift mode both clock pins carry
+100 MHz and ``scan_en`` is held high. A project simulation flushes every chain.
+
+----------------
+11 Respin A1
+----------------
+
+A1 changes the victim choice to skip staged ways, drops a record whose miss finds
+all four ways staged, and sets STATUS.RECORD_DROPPED. It is a script on the routed
+A0 database that rewires spare cells only. No cell is added, moved or resized, and
+the GDS XOR against A0 differs only on metal and via layers. The RTL change is a
+patch that is applied to a copy, and A1 is proved equivalent to the patched RTL.
+
+A0 leaves STATUS bit 1 reserved and places spare clusters in both lanes and beside
+the configuration registers (section 7.6). The mask of staged ways can't be formed
+wholly in L2, because a walker visit one operation ahead may stage all four ways,
+which is known only after the L3 fix-up. The change therefore adds gates to the L3
+victim and write-enable paths, which have about 80 ps of estimated margin. The setup
+margin that A0 must reserve there is not yet set. The placed timing report of the
+L3 victim paths is the check now, and a trial A1 ECO on the routed A0 database must
+meet timing before A0 is frozen.
+
+-----------------
+12 Verification
+-----------------
+
+The specification and a Python reference model come before the RTL. Two Murphi
+models, run by ``make model`` outside CI, check the hub link messages with a reset
+of each domain ("model link") and one half's lane pipeline with the walker,
+forwarding and the A0 and A1 victim rules ("model lane"). The self-checking bench
+``tb/pfu_tb.sv`` is written from the specification. Its runs are listed below.
+
+=================  ================================================================
+Run                Covers
+=================  ================================================================
+workload           Throughput figures, activity for power, walker active
+random             Random tiles, rate reported, count conservation
+forwarding         Records behind and ahead of walker visits, back-to-back records
+restage            Reported tiles that fault again, staged ways invalidated
+config             Refusals, HASH_MULT change, invalidate, every register
+handoff            Full table drained with idle ports, ranker full while both
+                   lanes visit
+link               Credits, full ring, ring register rules, back-to-back passes
+core_reset         Core reset in traffic, one-cycle pulse, first access
+hub_reset          Hub reset in traffic and in a drain, credits after reset
+evict              Eviction, invalidate, saturation, ranker ties
+merge              Same-cycle duplicates, full half queue, backpressure
+=================  ================================================================
+
+The workload run prints ``FIGURE records_per_kcycle N`` and
+``FIGURE descriptors_per_khcycle N``, held to at least 800 and 1,000.

@@ -1,0 +1,91 @@
+# ==========================================================================
+# pfu.limits.toml  Specification limits of the pfu block
+# ==========================================================================
+
+kind  = "block"
+kit   = "asap7"
+cells = 100000                  # ceiling, twice the planned 50,000 cells
+
+[limits]
+ir_drop_pct = 3.0               # static drop on each rail
+
+[timing]
+max_delay_ns = 1.0              # crossing bound, one hub period
+
+# --------------------------------------------------------------------------
+# Clocks, functional mode
+# --------------------------------------------------------------------------
+
+[[timing.clock]]
+name           = "clk_core"
+modes          = ["func"]
+period_ns      = 1.176          # 850 MHz
+uncertainty_ns = [0.010, 0.035]
+
+[[timing.clock]]
+name           = "clk_hub"
+modes          = ["func"]
+period_ns      = 1.0            # 1.0 GHz, asynchronous to clk_core
+uncertainty_ns = [0.010, 0.030]
+
+# --------------------------------------------------------------------------
+# Clocks, scan shift mode
+# --------------------------------------------------------------------------
+
+[[timing.clock]]
+name           = "clk_core"
+modes          = ["shift"]
+period_ns      = 10.0           # 100 MHz
+uncertainty_ns = [0.010, 0.035]
+
+[[timing.clock]]
+name           = "clk_hub"
+modes          = ["shift"]
+period_ns      = 10.0           # 100 MHz
+uncertainty_ns = [0.010, 0.030]
+
+# --------------------------------------------------------------------------
+# Port budgets, functional mode
+# --------------------------------------------------------------------------
+
+# Sampler fault ports, west edge
+[[timing.port]]
+name      = "smp*"
+modes     = ["func"]
+input_ns  = [0.0, 0.640]
+output_ns = [0.0, 0.600]
+against   = "mean"
+
+# Hub write link, east edge
+[[timing.port]]
+name      = "hub_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.450]
+against   = "mean"
+
+# --------------------------------------------------------------------------
+# Layers and power
+# --------------------------------------------------------------------------
+
+[routing]
+top_layer        = "M7"         # signals on M1 to M7
+top_supply_layer = "M9"         # M8 and M9 carry power
+
+[power]
+macro_mw.fakeram_256x64    = 3.0
+macro_mw.fakeregfile_64x64 = 2.0
+
+# --------------------------------------------------------------------------
+# Throughput
+# --------------------------------------------------------------------------
+
+# Records accepted per 1,000 core cycles, hashes spread evenly
+[[goal]]
+figure = "bench_records_per_kcycle"
+min    = 800
+
+# Descriptors sent per 1,000 hub cycles within a pass
+[[goal]]
+figure = "bench_descriptors_per_khcycle"
+min    = 1000
