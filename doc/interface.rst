@@ -272,7 +272,10 @@ consumer value that is ahead of the producer is outside the protocol.
 
 Every flit, descriptor or response, takes one outbound credit. The block's count is
 0 after a hub reset, and the hub grants credits by holding ``hub_tx_credit`` high one
-cycle per credit. After a hub reset the hub must grant its buffer depth this way.
+cycle per credit. After a hub reset the hub must grant its buffer depth this way,
+starting only after it has seen the block's first ``hub_rx_credit``. Until then the
+block's hub domain may still be held in reset by the handshake of section 8, and a
+credit granted earlier would be ignored and lost.
 The block holds at most 31 credits, and a hub that returns more than 31 outstanding
 is outside the protocol. A credit returned in the cycle of a send leaves the count
 unchanged. With no credit held, no flit is sent.
@@ -401,14 +404,19 @@ this order:
 1. The walker pauses and the sampler ports stay not ready.
 2. The block waits until the port registers, hash stages, both half queues and both
    lanes are empty.
-3. The hand-off buffer and ranker are emptied. A pass that is filling ends with
-   nothing sent. A pass that is being popped ends at once, and its remaining ranker
-   entries are discarded. Descriptors of that pass already in the queue are sent as
-   a shorter pass.
+3. A pass that is filling is closed. Its entries are popped and sent as one pass,
+   with the locations of the old multiplier. A pass that is being popped goes on.
+   Neither is waited for, because behind a full ring the drain waits for a
+   RING_CONSUMER write that would queue behind this request.
 4. For a HASH_MULT write, the new multiplier takes effect.
 5. The invalidate sweep writes zero to all 256 sets of both halves in 256 core
-   cycles.
-6. The response is sent, and the walker starts a new pass at its cursors.
+   cycles, while the closed pass drains.
+6. The response is sent. The walker starts a new pass at its cursors once the
+   closed pass has been popped.
+
+No pass holds entries from before and after the change. A tile staged before it is
+reported once, at its old location, and its later faults are counted at its new
+location.
 
 No record is hashed with one multiplier and written after the sweep, so a tile is
 never held in two sets with split counts. A write that arrives during a sweep waits
@@ -587,8 +595,9 @@ Where the order is free, the table says so.
        running passes while ENABLE is 0.
    * - C16
      - HASH_MULT or invalidate with a drain pass in flight
-     - The pass is cut (section 7.4, step 3). It never waits for ring space or
-       credits, so a full ring can't block the inbound channel.
+     - The pass goes on and is sent whole (section 7.4, step 3). The request
+       never waits for ring space or credits, so a full ring can't block the
+       inbound channel.
    * - C17
      - Credit return in the cycle of a send
      - The credit count is unchanged.

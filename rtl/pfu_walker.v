@@ -147,7 +147,8 @@ module pfu_walker #(
 
   // Records still upstream would carry the old hash, so the front must be empty too.
   // A drain in progress is not waited for: behind a full ring it could wait
-  // for a consumer write that queues behind this very request.
+  // for a consumer write that queues behind this very request. The pass in
+  // progress is closed here instead, so no pass mixes the two multipliers.
   wire quiet = front_empty & ~head0_valid & ~head1_valid & ~(|lane_busy) &
                (claimed == 5'd0);
 
@@ -192,7 +193,9 @@ module pfu_walker #(
         end
         default: begin
           if (quiet) begin
-            state <= SWEEP;
+            state        <= SWEEP;
+            resume_drain <= 1'b1;
+            pass_close_q <= ~resume_drain;
           end
         end
       endcase

@@ -1,0 +1,158 @@
+..
+   ==========================================================================
+   verification.rst  Test plan of the pfu testbench
+   ==========================================================================
+
+=====================
+pfu Verification Plan
+=====================
+
+1 Testbench
+===========
+
+The testbench ``tb/pfu_tb.sv`` (top ``pfu_tb``) drives the block only at its
+ports and checks every flit that leaves it. It is written from the interface
+specification and the Python reference model ``model/pfu_model.py``, and it
+builds with ``verilator --binary --timing``. ``clk_core`` runs at the period
+given by ``+period_ns`` (1.176 ns by default) and ``clk_hub`` at 1.0 ns, started
+0.377 ns apart so that the two clocks drift through every phase.
+
+The bench contains four parts:
+
+* Sampler driver. Groups of up to four records are presented on the ports and
+  held until the ports are ready, so records of one group are always accepted
+  on the same edge.
+* Hub model. It has a 16-entry buffer and returns each outbound credit a few
+  hub cycles after the flit that used it. It sends a configuration packet only
+  while it holds an inbound credit, and it advances ``RING_CONSUMER`` whenever
+  half of the ring is in use.
+* Scoreboard. For every tile it counts accepted faults and reported counts, and
+  it marks a table set as lossy once more than four tiles have been hashed into it.
+* Reference data. ``tb/pfu_tb_data.svh`` holds the multipliers, their inverses
+  modulo 2^50, hash vectors, the directed scenarios and their expected reports.
+  It is regenerated with ``python3 model/pfu_model.py --write-tb-data``.
+
+Tiles for a chosen half and set are made by multiplying the product wanted by
+the inverse of the multiplier, so every directed tile lands exactly where the
+test needs it, under either multiplier.
+
+2 Checks in every run
+=====================
+
+The checks below are applied to every cycle and every flit of every run.
+
+============================  ==============================================================
+Item                          Rule checked
+============================  ==============================================================
+Sampler ready                 Equal on all four ports in every cycle
+Sampler reset                 No transfer at an edge where ``rst_core_n`` is low
+Hub reset                     ``hub_tx_valid`` and ``hub_rx_credit`` low while ``rst_hub_n`` is low
+Outbound credits              Flits up to a hub edge never exceed credits returned before it
+Inbound credits               Hub count never above 4, and exactly 4 in a row after a hub reset
+Response                      In request order, tag, address, index, status, data, zero fields
+Ring                          Index is the producer with wrap, phase is its wrap bit, never full
+Timestamp                     Advances by exactly one per hub cycle, bounded by time since reset
+Pass                          Ranks 0 upward, numbers rise by one, first pass after core reset is 0
+Order                         Level and count never rise within a pass, equal priorities of one set in way order
+Back to back                  No idle hub cycle inside a pass while credits and ring space are held
+Hash                          Half and set of every descriptor match its tile under the multiplier
+Multiplier change             No pass mixes multipliers, and a new place holds only faults since the change
+Count                         Never zero, and a tile is never reported above its faults
+Conservation                  At quiet, reported equals faulted for every tile of a set that held at most four
+============================  ==============================================================
+
+A run waits for quiet before it checks conservation: no descriptor for 1,600
+hub cycles, which covers two walks of the idle table. The plusarg ``+trace``
+prints every accepted record and every flit for debugging. After a sweep or a hub
+reset only the faults that follow it are owed, and the counts before it are
+bounded from above.
+
+3 Runs
+======
+
+Every run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` or
+``BENCH FAIL`` and the reason. A watchdog ends a run at 120 us of simulated
+time. The runs are listed below.
+
+==========================  ====================================================================
+Run                         What it shows
+==========================  ====================================================================
+``workload``                All four ports valid with new tiles whose halves alternate and whose sets
+                            spread evenly, walker active. Prints ``FIGURE records_per_kcycle``
+                            (at least 800) over 6,000 core cycles and ``FIGURE descriptors_per_khcycle``
+                            (at least 1,000) over the largest pass sent without a gap.
+``random +seed=1``          Random tiles on all ports (``FIGURE random_records_per_kcycle``, no bound),
+                            then pooled tiles with gaps, duplicates, held credits and register reads.
+                            Conservation at the end.
+``forwarding``              Back-to-back records to one set (hit, miss, evict, same tile) against the
+                            model with the walker held. Then records into two busy sets of each half
+                            in bursts while the walker visits them, exact conservation.
+``restage``                 A tile is reported, faults again and is reported again with the new count,
+                            also while its way is still staged. After two walks a staged way with
+                            count 0 is invalid, so the next miss of its set takes way 0.
+``config``                  Reset values, decode errors, read-only writes, ring size limits, bit 0 of
+                            ``HASH_MULT``, refusals while enabled, reads during traffic. Disable and
+                            multiplier change sent back to back behind a full half queue, then no pass
+                            mixes multipliers and faults after the change are reported exactly.
+                            Invalidate with records still waiting.
+``handoff``                 Every way of the table filled, ports idle, every tile reported exactly
+                            once. Repeated with unequal counts while both lanes visit.
+``link``                    Full ring of 5 with wrap and phase, refused ring writes, consumer advance.
+                            Held credits: the block sends exactly the credits it holds, and a
+                            response waits for a credit. ``LINK_CREDITS`` matches the bench.
+``core_reset``              Core reset in traffic with a full ranker behind held credits. Core accesses
+                            answer RESET while the pin is low, an access and held records in the first
+                            cycle after release, ready low for at least the 256-cycle sweep, nothing
+                            stale. One-cycle pulse after a multiplier change restores the reset values.
+``hub_reset``               Hub reset during a pass, with credits and packets driven while the pin is
+                            low and a packet in the first cycle after release (all discarded). Hub
+                            registers and credits after reset, lost descriptors reported again after
+                            the tiles fault again, one-cycle pulse, reset in traffic.
+``evict``                   Eviction order, ranker ties, count saturation below, at and above 4,095
+                            with ``STATUS``, write-one-to-clear, invalidate with the walker held, then
+                            the old tile misses and is reported with its new faults only.
+``merge``                   Same-cycle duplicates with differing reserved bits, a merged pair that
+                            evicts once where unmerged records would evict twice, and all four ports
+                            into one half so that the ports stall.
+==========================  ====================================================================
+
+4 Holding the walker
+====================
+
+The directed scenarios need a table that the walker does not touch. With
+``RING_SIZE`` set to 16 and the consumer left in place, 160 filler tiles are
+faulted. Once 16 descriptors fill the ring, the 64-entry descriptor queue fills
+and the ranker cannot finish its pass, so no visit can issue. The scenario is
+then replayed, and the consumer is advanced again to release the walker. Every
+report of the scenario's sets is then compared with the model: tile, count,
+half, set and way.
+
+5 Choices where the specification gives a range
+===============================================
+
+The bench checks bounds wherever the specification leaves timing free, so
+that any conforming design passes. These are the choices made.
+
+* A credit returned by the hub may be used from the next edge on. An idle cycle
+  inside a pass is excused when fewer than one credit was held six hub cycles
+  earlier, or within eight hub cycles of a consumer update.
+* A descriptor may leave up to ten hub cycles after ``rst_core_n`` falls, and is
+  then checked against the faults of the old epoch.
+* A core register access sent in the first cycle after ``rst_core_n`` rises may
+  be answered RESET or OK with the reset value.
+* After a hub reset the first pass may start at any rank and keeps or raises the
+  pass number. Across a multiplier change a pass may use the old or the new
+  multiplier, never both, and no old pass follows a new one.
+* ``RING_SIZE`` is written only while the producer index is below the new size,
+  because the specification does not say how an index beyond a reduced size
+  wraps.
+* The timestamp is checked for its step and for an upper bound since the pin
+  rose, since the specification does not fix the cycle at which it starts.
+
+6 Not checked
+=============
+
+The bench does not check the exact cycle of any transfer, the order of equal
+priorities from different sets or lanes, which ways a visit leaves for a later
+pass, the A1 victim rule and ``RECORD_DROPPED``, scan, or any figure that needs
+the netlist.
