@@ -1,0 +1,60 @@
+# ==========================================================================
+# pdn.tcl  Power grid from M1 rails to the M8 and M9 mesh
+# ==========================================================================
+
+source flow/setup.tcl
+read_db $::env(INPUT_DB)
+
+# --------------------------------------------------------------------------
+# Supply nets
+# --------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# --------------------------------------------------------------------------
+# Core grid
+# --------------------------------------------------------------------------
+
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 2.0   -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 2.0   -pitch 20.0 -offset 4.0
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# M6 and M8 both run east-west, so the mesh lands on the M5 straps through a
+# stack with M6 and M7 pads. Default via arrays there and between M8 and M9
+# break the kit's cut spacing, so the cut pitch is given.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# --------------------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------------------
+
+# The SRAM supplies are M4 bars across each macro. The core's M5 straps run
+# over the macros and drop vias onto every bar.
+define_pdn_grid -name macros -voltage_domains CORE -macro \
+  -cells {fakeram_256x64 fakeregfile_64x64} -orient {R0 R180 MX MY} \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# --------------------------------------------------------------------------
+# Supply checks
+# --------------------------------------------------------------------------
+
+check_supply_pins
+check_power_grid -net VDD -error_file $::env(STAGE_DIR)/pdn_vdd_errors.rpt
+check_power_grid -net VSS -error_file $::env(STAGE_DIR)/pdn_vss_errors.rpt
+
+write_db $::env(OUTPUT_DB)
