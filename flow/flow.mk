@@ -48,8 +48,7 @@ endef
 
 CORE_PERIOD_PS ?= 1176
 KEEP_MIN_COST  ?= 2000
-RANKER_DEPTH   ?=
-export CORE_PERIOD_PS KEEP_MIN_COST RANKER_DEPTH
+export CORE_PERIOD_PS KEEP_MIN_COST
 
 $(eval $(call content_stamp,synth,$(FLOW_RTL) $(FLOW_SCRIPTS)/synth.tcl))
 

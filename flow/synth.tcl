@@ -42,10 +42,6 @@ foreach file $::env(RTL_FILES) {
   read_verilog -defer -sv $file
 }
 hierarchy -check -top pfu
-if {[info exists ::env(RANKER_DEPTH)] && $::env(RANKER_DEPTH) ne ""} {
-  chparam -set RANKER_DEPTH $::env(RANKER_DEPTH) pfu
-  hierarchy -check -top pfu
-}
 
 # --------------------------------------------------------------------------
 # Coarse synthesis

@@ -166,7 +166,8 @@ module pfu_config (
 
         STATE_IDLE: begin
           if (pop) begin
-            state <= STATE_EXECUTE;
+            state     <= STATE_EXECUTE;
+            read_data <= 64'd0;
           end
         end
 
@@ -270,7 +271,6 @@ module pfu_config (
       tag        <= head[9:2];
       address    <= head[17:10];
       write_data <= head[81:18];
-      read_data  <= 64'd0;
     end
   end
 

@@ -127,6 +127,11 @@ module pfu_half_queue (
   assign read_step = pop_taken & (advance | ~queue_empty);
   assign consume   = first & {4{pop_taken & queue_empty & ~advance}};
 
+  // The pop comes late from the lane's arbitration, so both counts are
+  // ready before it and the pop only selects one.
+  wire [3:0] count_added = count + (advance ? {1'b0, write_total} : 4'd0);
+  wire [3:0] count_taken = count_added - 4'd1;
+
   always @(posedge clk_core) begin
     if (core_rst) begin
       read_pointer  <= 3'd0;
@@ -137,7 +142,7 @@ module pfu_half_queue (
         write_pointer <= write_pointer + write_total;
       if (read_step)
         read_pointer <= read_pointer + 3'd1;
-      count <= count + (advance ? {1'b0, write_total} : 4'd0) - {3'd0, read_step};
+      count <= read_step ? count_taken : count_added;
     end
   end
 

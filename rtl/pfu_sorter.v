@@ -3,7 +3,7 @@
 // ==========================================================================
 
 module pfu_sorter #(
-  parameter RANKER_DEPTH = 32
+  parameter RANKER_DEPTH = 24
 ) (
   input          clk_core,
   input          core_rst,

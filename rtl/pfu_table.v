@@ -3,7 +3,7 @@
 // ==========================================================================
 
 module pfu_table #(
-  parameter RANKER_DEPTH = 32
+  parameter RANKER_DEPTH = 24
 ) (
   input          clk_core,
   input          core_rst,
@@ -137,6 +137,8 @@ module pfu_table #(
     .visit_issue    (visit_issue),
     .claim_release0 (claim_release0),
     .claim_release1 (claim_release1),
+    .handoff0_valid (handoff0_valid),
+    .handoff1_valid (handoff1_valid),
     .visit_request  (visit_request),
     .visit_set      (visit_set),
     .visit_claim    (visit_claim),

@@ -3,7 +3,7 @@
 // ==========================================================================
 
 module pfu_walker #(
-  parameter RANKER_DEPTH = 32
+  parameter RANKER_DEPTH = 24
 ) (
   input         clk,
   input         core_rst,
@@ -15,6 +15,8 @@ module pfu_walker #(
   input  [1:0]  visit_issue,
   input  [2:0]  claim_release0,
   input  [2:0]  claim_release1,
+  input  [3:0]  handoff0_valid,
+  input  [3:0]  handoff1_valid,
 
   output [1:0]  visit_request,
   output [15:0] visit_set,
@@ -63,11 +65,37 @@ module pfu_walker #(
   // Free places
   // ------------------------------------------------------------------------
 
-  wire [6:0] occupied    = {3'd0, buffer_count} + {2'd0, claimed};
-  wire [6:0] ranker_used = {1'd0, ranker_count} + occupied;
-  wire [6:0] buffer_room = (occupied >= 7'd8) ? 7'd0 : 7'd8 - occupied;
-  wire [6:0] ranker_room = (ranker_used >= DEPTH) ? 7'd0 : DEPTH - ranker_used;
-  wire [6:0] room        = (buffer_room < ranker_room) ? buffer_room : ranker_room;
+  // The room for the next cycle is computed now, once for each outcome of
+  // this edge's issue, and the registered issue bits pick one. The claims,
+  // releases and hand-offs of this edge are all known from registers, so
+  // the room arrives early in the cycle and stays exact but for a buffer pop
+  // (one place, seen a cycle late).
+  reg  [6:0] room_if_none;
+  reg  [6:0] room_if_lane0;
+  reg  [6:0] room_if_lane1;
+  reg  [6:0] room_if_both;
+  reg  [1:0] issued;
+
+  wire [6:0] room = (issued == 2'b00) ? room_if_none :
+                    (issued == 2'b01) ? room_if_lane0 :
+                    (issued == 2'b10) ? room_if_lane1 : room_if_both;
+
+  function [6:0] free_places(input [6:0] occupied, input [5:0] ranked);
+    reg [6:0] used;
+    reg [6:0] buffer_room;
+    reg [6:0] ranker_room;
+    begin
+      used        = {1'b0, ranked} + occupied;
+      buffer_room = (occupied >= 7'd8) ? 7'd0 : 7'd8 - occupied;
+      ranker_room = (used >= DEPTH) ? 7'd0 : DEPTH - used;
+      free_places = (buffer_room < ranker_room) ? buffer_room : ranker_room;
+    end
+  endfunction
+
+  wire [2:0] delivered0 = {2'd0, handoff0_valid[0]} + {2'd0, handoff0_valid[1]} + {2'd0, handoff0_valid[2]} + {2'd0, handoff0_valid[3]};
+  wire [2:0] delivered1 = {2'd0, handoff1_valid[0]} + {2'd0, handoff1_valid[1]} + {2'd0, handoff1_valid[2]} + {2'd0, handoff1_valid[3]};
+  wire [4:0] claim_drop = {2'd0, claim_release0} + {2'd0, claim_release1};
+  wire [6:0] settled    = {3'd0, buffer_count} + {4'd0, delivered0} + {4'd0, delivered1} + {2'd0, claimed} - {2'd0, claim_drop};
 
   wire       walking   = (state == VISIT) & ~pending;
   wire       want0     = walking & ~visited0[8];
@@ -75,8 +103,7 @@ module pfu_walker #(
   wire       want_lead = lead ? want1 : want0;
   wire       want_next = lead ? want0 : want1;
 
-  // The lead half claims first, the other half from what is left. The lead
-  // alternates every cycle so neither half waits on the other.
+  // The lead half claims first, the other half from what is left.
   wire       lead_request = want_lead & (room != 7'd0);
   wire [2:0] lead_claim   = (room > 7'd4) ? 3'd4 : room[2:0];
   wire [6:0] next_room    = room - (lead_request ? {4'd0, lead_claim} : 7'd0);
@@ -90,16 +117,36 @@ module pfu_walker #(
   assign visit_claim   = {claim1, claim0};
   assign visit_set     = {cursor1, cursor0};
 
-  wire [4:0] claim_add  = (visit_issue[0] ? {2'd0, claim0} : 5'd0) + (visit_issue[1] ? {2'd0, claim1} : 5'd0);
-  wire [4:0] claim_drop = {2'd0, claim_release0} + {2'd0, claim_release1};
+  always @(posedge clk) begin
+    if (core_rst) begin
+      room_if_none  <= 7'd0;
+      room_if_lane0 <= 7'd0;
+      room_if_lane1 <= 7'd0;
+      room_if_both  <= 7'd0;
+      issued        <= 2'b00;
+    end else begin
+      room_if_none  <= free_places(settled, ranker_count);
+      room_if_lane0 <= free_places(settled + {4'd0, claim0}, ranker_count);
+      room_if_lane1 <= free_places(settled + {4'd0, claim1}, ranker_count);
+      room_if_both  <= free_places(settled + {4'd0, claim0} + {4'd0, claim1}, ranker_count);
+      issued        <= visit_issue;
+    end
+  end
 
+  wire [4:0] claim_add  = (visit_issue[0] ? {2'd0, claim0} : 5'd0) + (visit_issue[1] ? {2'd0, claim1} : 5'd0);
+
+  // The lead passes on only when the lead half has issued. Toggling every
+  // cycle locks in step with the four-cycle claim of a visit, so with little
+  // room one half took every visit and the other stalled for a whole round.
   always @(posedge clk) begin
     if (core_rst) begin
       claimed <= 5'd0;
       lead    <= 1'b0;
     end else begin
       claimed <= claimed + claim_add - claim_drop;
-      lead    <= ~lead;
+      if (visit_issue[lead]) begin
+        lead <= ~lead;
+      end
     end
   end
 
