@@ -11,7 +11,7 @@ BENCH        := tb/pfu_tb.sv
 BENCH_RUNS   := workload "random +seed=1" forwarding restage config handoff link core_reset hub_reset evict merge
 CORE_PERIOD  := 1.176
 
-.PHONY: all test lint bench model signoff-ci early check-floorplan signoff clean
+.PHONY: all test lint bench model signoff-ci early clean
 
 all: place
 
@@ -54,10 +54,29 @@ model:
 # --------------------------------------------------------------------------
 
 signoff-ci:
-	signoff run signoff/pfu.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	signoff run signoff/pfu.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
 
 early: $(BUILD)/pfu/3_place.odb
-	signoff run signoff/pfu.toml --early $(BUILD)/pfu/3_place.odb
+	signoff run signoff/pfu.toml --early $(BUILD)/pfu/3_place.odb -j $(THREADS) --out $(BUILD)/signoff/early
+
+# --------------------------------------------------------------------------
+# Continuous integration
+# --------------------------------------------------------------------------
+
+CI_STEPS := signoff-ci place early flow-checks
+
+test:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "=== $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "=== $$step failed"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 clean:
 	rm -rf $(BUILD)/*

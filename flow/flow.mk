@@ -40,7 +40,7 @@ $(FLOW_DIR)/$(5): $(FLOW_DIR)/stamps/$(1).sha
 endef
 
 .PHONY: FORCE synth floorplan place flow-timing check-floorplan test-floorplan-check \
-        spare-coverage floorplan-picture flow-checks
+        spare-coverage layout-picture flow-checks
 
 # --------------------------------------------------------------------------
 # Synthesis
@@ -133,8 +133,17 @@ flow-checks: check-floorplan spare-coverage test-floorplan-check
 # Picture
 # --------------------------------------------------------------------------
 
-$(FLOW_DIR)/reports/floorplan.svg: $(FLOW_DIR)/3_place.odb $(FLOW_SCRIPTS)/floorplan_picture.tcl
-	mkdir -p $(@D)
-	INPUT_DB=$< OUTPUT_SVG=$@ $(call run_openroad,$(FLOW_SCRIPTS)/floorplan_picture.tcl,$(FLOW_DIR)/floorplan_picture.log)
+LAYOUT_DB      ?= $(FLOW_DIR)/3_place.odb
+KLAYOUT        ?= klayout -zz
 
-floorplan-picture: $(FLOW_DIR)/reports/floorplan.svg
+$(eval $(call content_stamp,layout_picture,$(LAYOUT_DB) $(FLOW_SCRIPTS)/layout_picture.tcl $(FLOW_SCRIPTS)/layout_picture.py))
+
+$(FLOW_DIR)/reports/layout.png: $(FLOW_DIR)/stamps/layout_picture.sha
+	mkdir -p $(@D)
+	INPUT_DB=$(LAYOUT_DB) OUTPUT_DEF=$(FLOW_DIR)/layout.def \
+	  $(call run_openroad,$(FLOW_SCRIPTS)/layout_picture.tcl,$(FLOW_DIR)/layout_picture.log)
+	INPUT_DEF=$(FLOW_DIR)/layout.def OUTPUT_PNG=$@ $(KLAYOUT) -r $(FLOW_SCRIPTS)/layout_picture.py \
+	  >>$(FLOW_DIR)/layout_picture.log 2>&1 || { grep -v "^Warning" $(FLOW_DIR)/layout_picture.log | tail -8; exit 1; }
+	rm -f $(FLOW_DIR)/layout.def
+
+layout-picture: $(FLOW_DIR)/reports/layout.png

@@ -24,16 +24,30 @@ module pfu_hash (
   // Booth partial products
   // ------------------------------------------------------------------------
 
-  wire [24:0] select_one;
-  wire [24:0] select_two;
-  wire [24:0] negative;
+  wire [24:0] digit_one;
+  wire [24:0] digit_two;
+  wire [24:0] digit_negative;
 
   pfu_booth_encoder booth (
     .multiplier (hash_mult),
-    .select_one (select_one),
-    .select_two (select_two),
-    .negative   (negative)
+    .select_one (digit_one),
+    .select_two (digit_two),
+    .negative   (digit_negative)
   );
+
+  // The digits are registered, which takes the encoder and its fanout off
+  // the H1 path. They lag HASH_MULT by one cycle, and the ports are never
+  // ready that soon after a change, since the invalidate or reset sweep of
+  // 256 cycles comes between.
+  reg [24:0] select_one;
+  reg [24:0] select_two;
+  reg [24:0] negative;
+
+  always @(posedge clk_core) begin
+    select_one <= digit_one;
+    select_two <= digit_two;
+    negative   <= digit_negative;
+  end
 
   // Row k holds digit k times the tile from bit 2k up. A negative row is
   // inverted here and its +1 sits at bit 2k of row k+1, which is free there.
@@ -68,7 +82,7 @@ module pfu_hash (
   assign rows[1247:1200]     = {1'b0, negative[23], 46'd0};
 
   // ------------------------------------------------------------------------
-  // Compressor levels 1 and 2, 25 rows to 13 to 7
+  // Compressor levels 1 to 3, 25 rows to 13 to 7 to 4
   // ------------------------------------------------------------------------
 
   // Rows are taken four at a time into 4:2 compressors ("A Kind of
@@ -105,6 +119,26 @@ module pfu_hash (
   assign level1[649:600] = rows[1249:1200];
   assign level2[349:300] = level1[649:600];
 
+  wire [199:0] level3;
+
+  pfu_compressor_4to2 #(.WIDTH(50)) level3_upper (
+    .in0   (level2[49:0]),
+    .in1   (level2[99:50]),
+    .in2   (level2[149:100]),
+    .in3   (level2[199:150]),
+    .sum   (level3[49:0]),
+    .carry (level3[99:50])
+  );
+
+  pfu_compressor_4to2 #(.WIDTH(50)) level3_lower (
+    .in0   (level2[249:200]),
+    .in1   (level2[299:250]),
+    .in2   (level2[349:300]),
+    .in3   (50'd0),
+    .sum   (level3[149:100]),
+    .carry (level3[199:150])
+  );
+
   // ------------------------------------------------------------------------
   // H1 register
   // ------------------------------------------------------------------------
@@ -118,12 +152,12 @@ module pfu_hash (
     .gated_clk   (stage1_clock)
   );
 
-  reg [349:0] stage1_rows;
+  reg [199:0] stage1_rows;
   reg [49:0]  stage1_tile;
   reg [2:0]   stage1_multiplicity;
 
   always @(posedge stage1_clock) begin
-    stage1_rows         <= level2;
+    stage1_rows         <= level3;
     stage1_tile         <= input_tile;
     stage1_multiplicity <= input_multiplicity;
   end
@@ -136,36 +170,17 @@ module pfu_hash (
   end
 
   // ------------------------------------------------------------------------
-  // Compressor levels 3 and 4, 7 rows to 4 to 2
+  // Compressor level 4, 4 rows to 2
   // ------------------------------------------------------------------------
 
-  wire [199:0] level3;
-  wire [49:0]  level4_sum;
-  wire [49:0]  level4_carry;
+  wire [49:0] level4_sum;
+  wire [49:0] level4_carry;
 
-  pfu_compressor_4to2 #(.WIDTH(50)) level3_upper (
+  pfu_compressor_4to2 #(.WIDTH(50)) level4 (
     .in0   (stage1_rows[49:0]),
     .in1   (stage1_rows[99:50]),
     .in2   (stage1_rows[149:100]),
     .in3   (stage1_rows[199:150]),
-    .sum   (level3[49:0]),
-    .carry (level3[99:50])
-  );
-
-  pfu_compressor_4to2 #(.WIDTH(50)) level3_lower (
-    .in0   (stage1_rows[249:200]),
-    .in1   (stage1_rows[299:250]),
-    .in2   (stage1_rows[349:300]),
-    .in3   (50'd0),
-    .sum   (level3[149:100]),
-    .carry (level3[199:150])
-  );
-
-  pfu_compressor_4to2 #(.WIDTH(50)) level4 (
-    .in0   (level3[49:0]),
-    .in1   (level3[99:50]),
-    .in2   (level3[149:100]),
-    .in3   (level3[199:150]),
     .sum   (level4_sum),
     .carry (level4_carry)
   );
@@ -175,7 +190,7 @@ module pfu_hash (
   // ------------------------------------------------------------------------
 
   // Kogge-Stone keeps the carry tree at six levels, which is what fits
-  // behind two compressor levels in one cycle. Only product bits 49 to 41
+  // behind a compressor level in one cycle. Only product bits 49 to 41
   // are used, so synthesis keeps just their cone of the tree.
   wire [49:0] product;
 

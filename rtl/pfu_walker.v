@@ -92,10 +92,22 @@ module pfu_walker #(
     end
   endfunction
 
+  function [6:0] less_claim(input [6:0] places, input [3:0] claim);
+    begin
+      less_claim = (places > {3'd0, claim}) ? places - {3'd0, claim} : 7'd0;
+    end
+  endfunction
+
+  // Places still held after this edge: the buffer, the claims, less the
+  // claimed places that a visit releases now without handing them over.
   wire [2:0] delivered0 = {2'd0, handoff0_valid[0]} + {2'd0, handoff0_valid[1]} + {2'd0, handoff0_valid[2]} + {2'd0, handoff0_valid[3]};
   wire [2:0] delivered1 = {2'd0, handoff1_valid[0]} + {2'd0, handoff1_valid[1]} + {2'd0, handoff1_valid[2]} + {2'd0, handoff1_valid[3]};
-  wire [4:0] claim_drop = {2'd0, claim_release0} + {2'd0, claim_release1};
-  wire [6:0] settled    = {3'd0, buffer_count} + {4'd0, delivered0} + {4'd0, delivered1} + {2'd0, claimed} - {2'd0, claim_drop};
+  wire [2:0] unused0    = claim_release0 - delivered0;
+  wire [2:0] unused1    = claim_release1 - delivered1;
+  wire [3:0] unused     = {1'b0, unused0} + {1'b0, unused1};
+  wire [6:0] held       = {3'd0, buffer_count} + {2'd0, claimed};
+  wire [6:0] settled    = held - {3'd0, unused};
+  wire [6:0] base_room  = free_places(settled, ranker_count);
 
   wire       walking   = (state == VISIT) & ~pending;
   wire       want0     = walking & ~visited0[8];
@@ -125,15 +137,16 @@ module pfu_walker #(
       room_if_both  <= 7'd0;
       issued        <= 2'b00;
     end else begin
-      room_if_none  <= free_places(settled, ranker_count);
-      room_if_lane0 <= free_places(settled + {4'd0, claim0}, ranker_count);
-      room_if_lane1 <= free_places(settled + {4'd0, claim1}, ranker_count);
-      room_if_both  <= free_places(settled + {4'd0, claim0} + {4'd0, claim1}, ranker_count);
+      room_if_none  <= base_room;
+      room_if_lane0 <= less_claim(base_room, {1'b0, claim0});
+      room_if_lane1 <= less_claim(base_room, {1'b0, claim1});
+      room_if_both  <= less_claim(base_room, {1'b0, claim0} + {1'b0, claim1});
       issued        <= visit_issue;
     end
   end
 
   wire [4:0] claim_add  = (visit_issue[0] ? {2'd0, claim0} : 5'd0) + (visit_issue[1] ? {2'd0, claim1} : 5'd0);
+  wire [4:0] claim_drop = {2'd0, claim_release0} + {2'd0, claim_release1};
 
   // The lead passes on only when the lead half has issued. Toggling every
   // cycle locks in step with the four-cycle claim of a visit, so with little
