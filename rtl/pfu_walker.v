@@ -65,49 +65,22 @@ module pfu_walker #(
   // Free places
   // ------------------------------------------------------------------------
 
-  // The room for the next cycle is computed now, once for each outcome of
-  // this edge's issue, and the registered issue bits pick one. The claims,
-  // releases and hand-offs of this edge are all known from registers, so
-  // the room arrives early in the cycle and stays exact but for a buffer pop
-  // (one place, seen a cycle late).
-  reg  [6:0] room_if_none;
-  reg  [6:0] room_if_lane0;
-  reg  [6:0] room_if_lane1;
-  reg  [6:0] room_if_both;
-  reg  [1:0] issued;
+  // The free places are kept as two counts that follow every event that
+  // moves them, so the room is ready early in the cycle. Within a pass the
+  // ranker only takes entries, and the buffer passes one to it in every
+  // cycle in which it holds any. Both counts start full with each pass,
+  // when the buffer, the ranker and the claims are all empty.
+  reg  [3:0] buffer_free;
+  reg  [6:0] ranker_free;
 
-  wire [6:0] room = (issued == 2'b00) ? room_if_none :
-                    (issued == 2'b01) ? room_if_lane0 :
-                    (issued == 2'b10) ? room_if_lane1 : room_if_both;
+  wire [6:0] room = ({3'd0, buffer_free} < ranker_free) ? {3'd0, buffer_free} : ranker_free;
 
-  function [6:0] free_places(input [6:0] occupied, input [5:0] ranked);
-    reg [6:0] used;
-    reg [6:0] buffer_room;
-    reg [6:0] ranker_room;
-    begin
-      used        = {1'b0, ranked} + occupied;
-      buffer_room = (occupied >= 7'd8) ? 7'd0 : 7'd8 - occupied;
-      ranker_room = (used >= DEPTH) ? 7'd0 : DEPTH - used;
-      free_places = (buffer_room < ranker_room) ? buffer_room : ranker_room;
-    end
-  endfunction
-
-  function [6:0] less_claim(input [6:0] places, input [3:0] claim);
-    begin
-      less_claim = (places > {3'd0, claim}) ? places - {3'd0, claim} : 7'd0;
-    end
-  endfunction
-
-  // Places still held after this edge: the buffer, the claims, less the
-  // claimed places that a visit releases now without handing them over.
   wire [2:0] delivered0 = {2'd0, handoff0_valid[0]} + {2'd0, handoff0_valid[1]} + {2'd0, handoff0_valid[2]} + {2'd0, handoff0_valid[3]};
   wire [2:0] delivered1 = {2'd0, handoff1_valid[0]} + {2'd0, handoff1_valid[1]} + {2'd0, handoff1_valid[2]} + {2'd0, handoff1_valid[3]};
   wire [2:0] unused0    = claim_release0 - delivered0;
   wire [2:0] unused1    = claim_release1 - delivered1;
   wire [3:0] unused     = {1'b0, unused0} + {1'b0, unused1};
-  wire [6:0] held       = {3'd0, buffer_count} + {2'd0, claimed};
-  wire [6:0] settled    = held - {3'd0, unused};
-  wire [6:0] base_room  = free_places(settled, ranker_count);
+  wire       buffer_pop = (buffer_count != 4'd0);
 
   wire       walking   = (state == VISIT) & ~pending;
   wire       want0     = walking & ~visited0[8];
@@ -128,22 +101,6 @@ module pfu_walker #(
   assign visit_request = lead ? {lead_request, next_request} : {next_request, lead_request};
   assign visit_claim   = {claim1, claim0};
   assign visit_set     = {cursor1, cursor0};
-
-  always @(posedge clk) begin
-    if (core_rst) begin
-      room_if_none  <= 7'd0;
-      room_if_lane0 <= 7'd0;
-      room_if_lane1 <= 7'd0;
-      room_if_both  <= 7'd0;
-      issued        <= 2'b00;
-    end else begin
-      room_if_none  <= base_room;
-      room_if_lane0 <= less_claim(base_room, {1'b0, claim0});
-      room_if_lane1 <= less_claim(base_room, {1'b0, claim1});
-      room_if_both  <= less_claim(base_room, {1'b0, claim0} + {1'b0, claim1});
-      issued        <= visit_issue;
-    end
-  end
 
   wire [4:0] claim_add  = (visit_issue[0] ? {2'd0, claim0} : 5'd0) + (visit_issue[1] ? {2'd0, claim1} : 5'd0);
   wire [4:0] claim_drop = {2'd0, claim_release0} + {2'd0, claim_release1};
@@ -170,6 +127,16 @@ module pfu_walker #(
   wire sweep_end  = (state == SWEEP) & (sweep_count == 8'hff);
   wire pass_start = (sweep_end & ~(pending & ~config_sweep) & ~(config_sweep & resume_drain)) |
                     ((state == DRAIN) & ~pass_close_q & ~drain_busy & ~pending);
+
+  always @(posedge clk) begin
+    if (core_rst || pass_start) begin
+      buffer_free <= 4'd8;
+      ranker_free <= DEPTH;
+    end else begin
+      buffer_free <= buffer_free + unused + {3'd0, buffer_pop} - claim_add[3:0];
+      ranker_free <= ranker_free + {3'd0, unused} - {2'd0, claim_add};
+    end
+  end
 
   always @(posedge clk) begin
     if (core_rst) begin
