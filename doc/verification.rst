@@ -28,13 +28,26 @@ The bench contains four parts:
   half of the ring is in use.
 * Scoreboard. For every tile it counts accepted faults and reported counts, and
   it marks a table set as lossy once more than four tiles have been hashed into it.
-* Reference data. ``tb/pfu_tb_data.svh`` holds the multipliers, their inverses
-  modulo 2^50, hash vectors, the directed scenarios and their expected reports.
-  It is regenerated with ``python3 model/pfu_model.py --write-tb-data``.
+* Reference data. ``tb/pfu_tb_data.svh`` holds the three multipliers, their
+  inverses modulo 2^50, hash vectors, the directed scenarios and their expected
+  reports. It is regenerated with ``python3 model/pfu_model.py --write-tb-data``.
 
 Tiles for a chosen half and set are made by multiplying the product wanted by
 the inverse of the multiplier, so every directed tile lands exactly where the
-test needs it, under either multiplier.
+test needs it, under any of the multipliers.
+
+The multipliers used are listed below. The third one flips every even bit from
+2 to 48 of the reset value, so every radix-4 Booth digit above the lowest
+changes its one-times select against the reset value, and the three together
+drive each select both ways.
+
+==============  ===================  ================================================
+Name            Value                Used in
+==============  ===================  ================================================
+Reset           0x278DDE6E5FD29      Every run after a core reset
+Alternate       0x1B3C5A7E92D4B      ``config``, ``core_reset``
+Third           0x32D88B3B0A87D      ``config``, ``core_reset``, ``hub_reset``
+==============  ===================  ================================================
 
 2 Checks in every run
 =====================
@@ -55,8 +68,11 @@ Timestamp                     Advances by exactly one per hub cycle, bounded by 
 Pass                          Ranks 0 upward, numbers rise by one, first pass after core reset is 0
 Order                         Level and count never rise within a pass, equal priorities of one set in way order
 Back to back                  No idle hub cycle inside a pass while credits and ring space are held
-Hash                          Half and set of every descriptor match its tile under the multiplier
-Multiplier change             No pass mixes multipliers, and a new place holds only faults since the change
+Hash                          Half and set of every descriptor match its tile under the multiplier of
+                              the tile's last accepted fault
+Multiplier change             No pass mixes multipliers, a tile faulted before the change may appear
+                              once at its old place only until a pass of the new multiplier has been
+                              sent, and a new place holds only faults since the change
 Count                         Never zero, and a tile is never reported above its faults
 Conservation                  At quiet, reported equals faulted for every tile of a set that held at most four
 ============================  ==============================================================
@@ -66,6 +82,12 @@ hub cycles, which covers two walks of the idle table. The plusarg ``+trace``
 prints every accepted record and every flit for debugging. After a sweep or a hub
 reset only the faults that follow it are owed, and the counts before it are
 bounded from above.
+
+The bench records, for every tile, the multiplier in force at the edge where
+each of its faults was accepted. The register write that changes the
+multiplier is only accepted with ENABLE at 0, so that value is exact. A
+descriptor sent within ten hub cycles of a core reset is checked against the
+multipliers of the epoch before it.
 
 3 Runs
 ======
@@ -91,23 +113,35 @@ Run                         What it shows
                             also while its way is still staged. After two walks a staged way with
                             count 0 is invalid, so the next miss of its set takes way 0.
 ``config``                  Reset values, decode errors, read-only writes, ring size limits, bit 0 of
-                            ``HASH_MULT``, refusals while enabled, reads during traffic. Disable and
-                            multiplier change sent back to back behind a full half queue, then no pass
-                            mixes multipliers and faults after the change are reported exactly.
-                            Invalidate with records still waiting.
-``handoff``                 Every way of the table filled, ports idle, every tile reported exactly
-                            once. Repeated with unequal counts while both lanes visit.
+                            ``HASH_MULT``, refusals while enabled, reads during traffic. Four changes
+                            through all three multipliers, each with disable and multiplier write
+                            sent back to back while the ports stall behind a full half queue, so
+                            records stand in the port registers and hash stages. Every record taken
+                            before ready fell is reported only at its old place, no pass mixes
+                            multipliers and faults after the change are reported exactly on all four
+                            ports. Invalidate with records still waiting.
+``handoff``                 Ranker a few places short of full with the buffer empty when both lanes
+                            reach full sets (section 4). Every way of the table filled, ports idle, every
+                            tile reported exactly once. Repeated with unequal counts while both lanes
+                            visit.
 ``link``                    Full ring of 5 with wrap and phase, refused ring writes, consumer advance.
                             Held credits: the block sends exactly the credits it holds, and a
                             response waits for a credit. ``LINK_CREDITS`` matches the bench.
-``core_reset``              Core reset in traffic with a full ranker behind held credits. Core accesses
+``core_reset``              Core reset in traffic with the third multiplier, ``STATUS`` bit 0 set by a
+                            saturated tile and a full ranker behind held credits. Core accesses
                             answer RESET while the pin is low, an access and held records in the first
-                            cycle after release, ready low for at least the 256-cycle sweep, nothing
-                            stale. One-cycle pulse after a multiplier change restores the reset values.
+                            cycle after release, ready low for at least the 256-cycle sweep, then
+                            ``HASH_MULT``, ``CTRL`` and ``STATUS`` read their reset values and nothing
+                            stale is reported. One-cycle pulse after a multiplier change restores the
+                            reset values.
 ``hub_reset``               Hub reset during a pass, with credits and packets driven while the pin is
                             low and a packet in the first cycle after release (all discarded). Hub
                             registers and credits after reset, lost descriptors reported again after
-                            the tiles fault again, one-cycle pulse, reset in traffic.
+                            the tiles fault again, one-cycle pulse, reset in traffic. Last, a hub reset
+                            while a ``HASH_MULT`` write waits for its sweep in the core. The reads that
+                            follow return their own tags, in order, with the new multiplier, no
+                            other response appears, and traffic under the new multiplier is reported
+                            exactly.
 ``evict``                   Eviction order, ranker ties, count saturation below, at and above 4,095
                             with ``STATUS``, write-one-to-clear, invalidate with the walker held, then
                             the old tile misses and is reported with its new faults only.
@@ -116,7 +150,31 @@ Run                         What it shows
                             into one half so that the ports stall.
 ==========================  ====================================================================
 
-4 Holding the walker
+4 Ranker short of full
+======================
+
+Pass 0 after a core reset starts at set 0 of both halves when the reset sweep
+ends, and ``ENABLE`` is written during the sweep so that the ports open at the
+same time. ``handoff`` then writes single ways into both halves from set 128 up
+and four full sets in each half behind them. The walker reaches set 128 long
+after the records are in the table, so the ranker holds as many entries as
+there are single ways, with the buffer empty, when both lanes reach the full
+sets. Only the remaining places may be claimed, split between the lanes, and
+every way must be reported exactly once with its count.
+
+The rounds are listed below. The depth is taken from the largest pass of the
+first round, which must lie between 24 and 48, and a core reset separates the
+rounds.
+
+=====  =================  ==========================================
+Round  Single ways        Purpose
+=====  =================  ==========================================
+0      20                 Depth minus 4 for the smallest depth
+1      depth minus 6      Both lanes issue, the second with a partial claim
+2      depth minus 4      Only when the depth is not 24
+=====  =================  ==========================================
+
+5 Holding the walker
 ====================
 
 The directed scenarios need a table that the walker does not touch. With
@@ -127,7 +185,7 @@ then replayed, and the consumer is advanced again to release the walker. Every
 report of the scenario's sets is then compared with the model: tile, count,
 half, set and way.
 
-5 Choices where the specification gives a range
+6 Choices where the specification gives a range
 ===============================================
 
 The bench checks bounds wherever the specification leaves timing free, so
@@ -149,10 +207,12 @@ that any conforming design passes. These are the choices made.
 * The timestamp is checked for its step and for an upper bound since the pin
   rose, since the specification does not fix the cycle at which it starts.
 
-6 Not checked
+7 Not checked
 =============
 
 The bench does not check the exact cycle of any transfer, the order of equal
 priorities from different sets or lanes, which ways a visit leaves for a later
 pass, the A1 victim rule and ``RECORD_DROPPED``, scan, or any figure that needs
-the netlist.
+the netlist. The specification sets no bound on how long a walk of the idle
+table takes, so whether both lanes can issue a visit in the same cycle is not
+checked. Only the quiet interval of 1,600 hub cycles limits it.

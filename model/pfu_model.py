@@ -16,6 +16,10 @@ SETS = 256
 HASH_MULT_RESET = 0x278DDE6E5FD29
 HASH_MULT_ALT = 0x1B3C5A7E92D4B
 
+# Even bits 2 to 48 of the reset value flipped, so every Booth digit but the
+# lowest changes its one-times select.
+HASH_MULT_THIRD = 0x32D88B3B0A87D
+
 STATUS_OK = 0
 STATUS_REFUSED = 1
 STATUS_RESET = 2
@@ -420,13 +424,15 @@ def write_tb_data(path):
     lines.append("")
     lines.append("localparam logic [49:0] HASH_MULT_RESET = %s;" % sv_hex(HASH_MULT_RESET, 50))
     lines.append("localparam logic [49:0] HASH_MULT_ALT   = %s;" % sv_hex(HASH_MULT_ALT, 50))
+    lines.append("localparam logic [49:0] HASH_MULT_THIRD = %s;" % sv_hex(HASH_MULT_THIRD, 50))
     lines.append("localparam logic [49:0] MULT_INV_RESET  = %s;" % sv_hex(inverse(HASH_MULT_RESET), 50))
     lines.append("localparam logic [49:0] MULT_INV_ALT    = %s;" % sv_hex(inverse(HASH_MULT_ALT), 50))
+    lines.append("localparam logic [49:0] MULT_INV_THIRD  = %s;" % sv_hex(inverse(HASH_MULT_THIRD), 50))
     lines.append("")
 
     vectors = []
     for index in range(16):
-        mult = [HASH_MULT_RESET, HASH_MULT_ALT][index % 2]
+        mult = [HASH_MULT_RESET, HASH_MULT_ALT, HASH_MULT_THIRD][index % 3]
         tile = rng.getrandbits(50)
         if index == 0:
             tile = MASK50
@@ -495,7 +501,7 @@ def write_tb_data(path):
 # --------------------------------------------------------------------------
 
 def self_check():
-    for mult in (HASH_MULT_RESET, HASH_MULT_ALT):
+    for mult in (HASH_MULT_RESET, HASH_MULT_ALT, HASH_MULT_THIRD):
         for half in range(2):
             for set_index in (0, 1, 0x80, 0xFF):
                 tile = tile_for(half, set_index, 12345, mult)

@@ -168,6 +168,8 @@ module pfu_tb;
   bit          directed   [logic [49:0]];
   logic [10:0] last_place [logic [49:0]];
   logic [8:0]  tile_home  [logic [49:0]];
+  logic [49:0] tile_mult  [logic [49:0]];
+  logic [49:0] old_tile_mult [logic [49:0]];
   int          home_tiles [logic [8:0]];
   bit          home_lossy [logic [8:0]];
 
@@ -199,6 +201,7 @@ module pfu_tb;
       reports[tile] = 0;
     end
     faults[tile] = faults[tile] + 1;
+    tile_mult[tile] = cur_mult;
     home = place_of(tile, cur_mult);
     if (!tile_home.exists(tile) || tile_home[tile] != home) begin
       tile_home[tile] = home;
@@ -225,6 +228,8 @@ module pfu_tb;
   task automatic new_core_epoch();
     old_faults = faults;
     old_reported = reported;
+    old_tile_mult = tile_mult;
+    tile_mult.delete();
     faults.delete();
     reported.delete();
     lower_base.delete();
@@ -371,6 +376,7 @@ module pfu_tb;
   longint       descriptors_total;
   longint       last_descriptor_cycle;
   int           figure_pass_size;
+  int           largest_pass;
   int           figure_pass_cycles;
   bit           measure_passes;
   longint       timestamp_origin;
@@ -575,6 +581,7 @@ module pfu_tb;
     bit          old_epoch;
     bit          match_new;
     bit          match_old;
+    bit          staged_before;
     longint      since;
 
     tile = data[49:0];
@@ -616,8 +623,19 @@ module pfu_tb;
     old_epoch = $realtime < old_epoch_until;
     match_new = mult_matches(tile, where, cur_mult);
     match_old = old_mult_allowed && mult_matches(tile, where, old_mult);
-    if (!old_epoch && !match_new && !match_old)
-      fail($sformatf("descriptor tile %0h at half %0d set %0h does not hash there", tile, where[8], where[7:0]));
+
+    // place under the multiplier of the tile's last accepted fault
+    if (old_epoch) begin
+      if (old_tile_mult.exists(tile) && !mult_matches(tile, where, old_tile_mult[tile]))
+        fail($sformatf("descriptor tile %0h at half %0d set %0h, its multiplier %0h places it at %0h",
+                       tile, where[8], where[7:0], old_tile_mult[tile], place_of(tile, old_tile_mult[tile])));
+    end else if (tile_mult.exists(tile)) begin
+      // a tile staged before a multiplier change is reported once at its old place
+      staged_before = old_mult_allowed && !new_mult_pass_done && sweep_faults.exists(tile) && match_old;
+      if (!mult_matches(tile, where, tile_mult[tile]) && !staged_before)
+        fail($sformatf("descriptor tile %0h at half %0d set %0h, its multiplier %0h places it at %0h",
+                       tile, where[8], where[7:0], tile_mult[tile], place_of(tile, tile_mult[tile])));
+    end
     if (old_mult_allowed && new_mult_pass_done && !match_new)
       fail($sformatf("descriptor tile %0h placed by the old multiplier after a new pass", tile));
 
@@ -675,6 +693,8 @@ module pfu_tb;
         fail($sformatf("pass %0d mixes old and new multipliers", pass));
     end
     pass_tiles.push_back(tile);
+    if (pass_size > largest_pass)
+      largest_pass = pass_size;
     pass_priority = rank_key;
     pass_last_place = {where, way};
     pass_last_cycle = hub_cycle;
@@ -1177,7 +1197,14 @@ module pfu_tb;
     for (int index = 0; index < 200; index++)
       push_group(4'hF, with_reserved(tiles[(4 * index) % 64]), with_reserved(tiles[(4 * index + 1) % 64]),
                  with_reserved(tiles[(4 * index + 2) % 64]), with_reserved(tiles[(4 * index + 3) % 64]));
+    wait_ready();
+    not_ready_cycles = 0;
     wait_core(delay);
+
+    // Every record taken before ready falls carries the old multiplier, and the
+    // descriptor check holds each tile to the multiplier of its last fault.
+    if (not_ready_cycles == 0 || groups_q.size() == 0)
+      fail($sformatf("half queue not full when multiplier change %0d was sent", change_round));
     cfg_post(OP_WRITE, A_CTRL, 64'd0, 4'b0001, 1'b0, 64'd0, id_disable);
     cfg_post(OP_WRITE, A_HASH_MULT, {14'd0, next_mult}, 4'b0001, 1'b0, 64'd0, id_mult);
     cfg_wait(id_disable, status, value);
@@ -1274,8 +1301,8 @@ module pfu_tb;
 
     // disable with a full half queue, then change the multiplier at once
     change_multiplier(HASH_MULT_ALT, MULT_INV_RESET, MULT_INV_ALT, 60);
-    change_multiplier(HASH_MULT_RESET, MULT_INV_ALT, MULT_INV_RESET, 25);
-    change_multiplier(HASH_MULT_ALT, MULT_INV_RESET, MULT_INV_ALT, 90);
+    change_multiplier(HASH_MULT_THIRD, MULT_INV_ALT, MULT_INV_THIRD, 25);
+    change_multiplier(HASH_MULT_ALT, MULT_INV_THIRD, MULT_INV_ALT, 90);
     change_multiplier(HASH_MULT_RESET, MULT_INV_ALT, MULT_INV_RESET, 45);
     for (int index = 0; index < 64; index++)
       half_tiles.push_back(tile_for(1'b0, 8'(index * 4), 64'(700 + index), MULT_INV_RESET));
@@ -1304,11 +1331,73 @@ module pfu_tb;
       fail("sampler ready while disabled");
   endtask
 
+  // Pass 0 starts at set 0 when the reset sweep ends. Its first entries are
+  // single ways from set 128 up, so the ranker is a few places short of full
+  // with the buffer empty when both lanes reach four full sets behind them.
+  task automatic short_ranker(input int singles, input int round);
+    logic [49:0] tiles [$];
+    logic [49:0] padded [4];
+    int          count [2];
+    count[0] = 0;
+    count[1] = 0;
+    for (int index = 0; index < singles; index++) begin
+      tiles.push_back(tile_for(index[0], 8'(128 + count[index % 2]), 64'(20000 + 100 * round + index), MULT_INV_RESET));
+      count[index % 2]++;
+    end
+    for (int set_index = 0; set_index < 4; set_index++)
+      for (int way = 0; way < 4; way++)
+        for (int half = 0; half < 2; half++)
+          tiles.push_back(tile_for(half[0], 8'(128 + count[half] + set_index),
+                                   64'(30000 + 100 * round + 8 * set_index + way), MULT_INV_RESET));
+    for (int index = 0; index < tiles.size(); index += 4) begin
+      logic [3:0] valid;
+      valid = 4'h0;
+      for (int port = 0; port < 4; port++) begin
+        padded[port] = index + port < tiles.size() ? tiles[index + port] : 50'd0;
+        valid[port] = index + port < tiles.size();
+      end
+      push_group(valid, with_reserved(padded[0]), with_reserved(padded[1]), with_reserved(padded[2]),
+                 with_reserved(padded[3]));
+    end
+    wait_quiet();
+    foreach (tiles[index])
+      if (!reports.exists(tiles[index]) || reports[tiles[index]] != 1 || reported[tiles[index]] != 1)
+        fail($sformatf("round %0d with %0d single ways: tile %0h reported %0d times", round, singles,
+                       tiles[index], reports.exists(tiles[index]) ? reports[tiles[index]] : 0));
+    if (largest_pass < 24 || largest_pass > RANKER_MAX)
+      fail($sformatf("largest pass holds %0d entries, outside 24 to %0d", largest_pass, RANKER_MAX));
+    check_accounts($sformatf("handoff short ranker %0d", singles));
+  endtask
+
+  // a new core epoch, with ENABLE written during the sweep so that ready rises as pass 0 starts
+  task automatic restart_core();
+    logic [63:0] value;
+    logic [1:0]  status;
+    wait_cfg_idle();
+    reset_core_pulse(3.0 * core_period);
+    do
+      cfg(OP_WRITE, A_CTRL, 64'd1, 4'b0101, 1'b0, 64'd0, status, value);
+    while (status != ST_OK);
+    wait_ready();
+  endtask
+
   task automatic test_handoff();
     logic [49:0] tiles [$];
+    int          depth;
     credit_delay_min = 2;
     credit_delay_max = 4;
     bring_up();
+
+    // ranker nearly full as both lanes visit full sets, for the smallest depth
+    // and then for the depth that the passes show
+    short_ranker(20, 0);
+    depth = largest_pass;
+    restart_core();
+    short_ranker(depth - 6, 1);
+    if (depth != 24) begin
+      restart_core();
+      short_ranker(depth - 4, 2);
+    end
 
     // fill every way of the table, then leave the ports idle
     for (int set_index = 0; set_index < 256; set_index++)
@@ -1423,6 +1512,7 @@ module pfu_tb;
 
   task automatic test_core_reset();
     logic [49:0] pool [$];
+    logic [49:0] saturated;
     logic [63:0] value;
     logic [1:0]  status;
     longint      release_cycle;
@@ -1433,10 +1523,32 @@ module pfu_tb;
     for (int index = 0; index < 2000; index++)
       pool.push_back(rnd50());
 
+    // a changed multiplier and a set STATUS bit that the reset must clear
+    set_enable(1'b0);
+    cfg_expect(OP_WRITE, A_HASH_MULT, {14'd0, HASH_MULT_THIRD}, ST_OK);
+    cur_mult = HASH_MULT_THIRD;
+    cfg_read_expect(A_HASH_MULT, {14'd0, HASH_MULT_THIRD});
+    set_enable(1'b1);
+    wait_ready();
+
     // a full ranker stuck behind held credits, traffic running
     credit_hold = 1'b1;
     push_random(1500, pool, 0);
-    wait_core(1200);
+    wait_groups();
+    saturated = rnd50();
+    repeat (1024)
+      push_group(4'hF, with_reserved(saturated), with_reserved(saturated), with_reserved(saturated),
+                 with_reserved(saturated));
+    push_random(900, pool, 0);
+    while (groups_q.size() > 800)
+      @(posedge clk_core);
+
+    // Credits flow only for the read, then the ranker fills again behind them.
+    credit_hold = 1'b0;
+    cfg_read_expect(A_STATUS, 64'd1);
+    credit_hold = 1'b1;
+    while (groups_q.size() > 100)
+      @(posedge clk_core);
     @(posedge clk_core);
     #(core_period * 0.61);
     rst_core_n = 1'b0;
@@ -1445,6 +1557,7 @@ module pfu_tb;
     expect_pass_zero = 1'b1;
     pass_open = 1'b0;
     pass_seen = 1'b0;
+    cur_mult = HASH_MULT_RESET;
     credit_hold = 1'b0;
     cfg(OP_READ, A_CTRL, 64'd0, 4'b0100, 1'b0, 64'd0, status, value);
     cfg(OP_WRITE, A_HASH_MULT, 64'd7, 4'b0100, 1'b0, 64'd0, status, value);
@@ -1461,6 +1574,11 @@ module pfu_tb;
       if (smp_ready[0])
         fail($sformatf("sampler ready %0d cycles after core reset", core_cycle - release_cycle));
     end
+    do
+      cfg(OP_READ, A_HASH_MULT, 64'd0, 4'b0101, 1'b1, {14'd0, HASH_MULT_RESET}, status, value);
+    while (status != ST_OK);
+    cfg_read_expect(A_CTRL, 64'd0);
+    cfg_read_expect(A_STATUS, 64'd0);
     do
       cfg(OP_WRITE, A_CTRL, 64'd1, 4'b0101, 1'b0, 64'd0, status, value);
     while (status != ST_OK);
@@ -1577,6 +1695,41 @@ module pfu_tb;
     wait_link();
     wait_quiet();
     check_accounts("after hub reset in traffic");
+
+    // reset while a multiplier write waits for its sweep in the core
+    push_random(300, pool, 0);
+    wait_groups();
+    set_enable(1'b0);
+    cfg_post(OP_WRITE, A_HASH_MULT, {14'd0, HASH_MULT_THIRD}, 4'b0001, 1'b0, 64'd0, id);
+    while (send_q.size() > 0)
+      @(posedge clk_hub);
+    wait_core(100);
+    if (done_flag.exists(id))
+      fail("multiplier write answered before its sweep could end");
+    reset_hub_pulse(2.0 * hub_period, 1'b0);
+    old_mult = cur_mult;
+    cur_mult = HASH_MULT_THIRD;
+    old_mult_allowed = 1'b1;
+    new_mult_pass_done = 1'b0;
+    sweep_faults = faults;
+    sweep_reported.delete();
+    forget_homes();
+    wait_link();
+
+    // each later access gets its own answer, in order, and the write has taken effect
+    cfg_post(OP_READ, A_HASH_MULT, 64'd0, 4'b0001, 1'b1, {14'd0, HASH_MULT_THIRD}, id);
+    cfg_post(OP_READ, A_RING_SIZE, 64'd0, 4'b0001, 1'b1, 64'd4096, id);
+    cfg_post(OP_READ, A_CTRL, 64'd0, 4'b0001, 1'b1, 64'd0, id);
+    cfg_post(OP_READ, A_HASH_MULT, 64'd0, 4'b0001, 1'b1, {14'd0, HASH_MULT_THIRD}, id);
+    wait_cfg_idle();
+    wait_hub(200);
+    set_enable(1'b1);
+    wait_ready();
+    push_random(300, pool, 0);
+    push_stream(150, MULT_INV_THIRD);
+    wait_quiet();
+    check_accounts("after hub reset with a multiplier write in the core");
+    old_mult_allowed = 1'b0;
   endtask
 
   task automatic test_evict();
@@ -1713,6 +1866,7 @@ module pfu_tb;
     change_round = 0;
     filler_serial = 64'd1 << 24;
     figure_pass_size = 0;
+    largest_pass = 0;
     measure_passes = 1'b0;
     window_open = 1'b0;
     window_first = -1;
