@@ -185,3 +185,53 @@ held for the plan, and each fix is now in the specification.
        paths and place spares beside them. The reserve is not yet set.
      - Now the placed timing report of the L3 victim paths. Later a trial A1 ECO on
        the routed A0 database, which must meet timing before A0 is frozen.
+
+-----------------------------
+3 Faults found in later work
+-----------------------------
+
+The cases below came from the Murphi models, the bench and the writing of the
+interface specification after the two reviews. Each changed the specification or
+the design, and the same table form is kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L1
+     - serious
+     - Two visits issued on one edge, one in each lane, were each limited by the
+       places free before that edge, so both could claim the same places and the
+       buffer overflowed.
+     - Claims on one edge are counted in order: the lead half first, the other half
+       from what is left.
+     - Model lane (the variant that counts them apart fails as expected). Bench run
+       handoff (ranker a few places short of full, both lanes on full sets).
+   * - L2
+     - serious
+     - A HASH_MULT write that waited for a drain in progress could wait behind a
+       full ring for a RING_CONSUMER write queued after it on the inbound channel,
+       which never came.
+     - The request closes the filling pass and lets it drain during the sweep. It
+       never waits for ring space or credits.
+     - Bench run config.
+   * - L3
+     - serious
+     - After a hub reset the hub granted credits at once, while the block's hub
+       domain was still held in reset by the handshake and ignored them, so the
+       credits were lost and the link could hang.
+     - The hub grants its credits only after the block's first inbound credit.
+     - Model link. Bench run hub_reset.
+   * - L4
+     - serious
+     - The walker's lead half toggled every cycle and a visit held its claim for four
+       cycles, so with four places or fewer one half led every time and the other
+       was not visited for a whole walk. A pass then took longer than a fault could
+       wait to be reported.
+     - The lead passes on only when the lead half has issued.
+     - Bench runs merge and handoff.

@@ -33,7 +33,7 @@ Sampler ports                      4, valid/ready, 64-bit records
 Fault table                        2 halves x 4 ways x 256 sets = 2,048 entries
 Record throughput                  4 records per 5 core cycles (section 9.2)
 Descriptor rate within a pass      1 per hub cycle
-Ranker depth (``RANKER_DEPTH``)    32 (set at first synthesis within 24 to 48)
+Ranker depth (``RANKER_DEPTH``)    24 (set at first synthesis within 24 to 48)
 Descriptor queue                   64 entries of 128 bits
 Cells                              about 50,000 (estimate)
 Core outline                       200 x 133 um, 54% utilization (estimate)
@@ -154,6 +154,16 @@ occupancy, D the depth and C the ways claimed by visits in flight in both lanes.
 A visit issues when L is at least 1, claims min(4, L) places and hands over at most
 that many ways. The first term keeps the buffer from overflowing when both lanes
 deliver on consecutive edges, and the second keeps the pass within the ranker.
+When both halves issue on one edge their claims are counted in order: the lead half
+claims first and the other half from what is left. The lead passes to the other half
+each time the lead half issues, so neither half can be held back for a whole walk.
+
+The walker keeps 8 - B - C and D - R - B - C as two registers rather than summing
+them in the cycle that uses them, because the room feeds the lane arbitration and so
+the SRAM address. Within a pass the ranker only takes entries and the buffer passes
+one to it in each cycle in which it holds any, so the two counts follow every claim,
+every claimed place released unused, and every buffer pop exactly. Both start full
+with each pass, when the buffer, the ranker and the claims are empty.
 
 The hand-off buffer takes up to eight ways on one edge, lane 0 first, and drains one
 entry a cycle into the ranker. Ranker insertion compares the new entry's 16-bit
@@ -598,31 +608,37 @@ drains one a cycle. Because a visit claims no more than min(4, L) places, and L
 counts the buffer's free entries less every claim in flight, the buffer never holds
 more than eight entries and the ranker never more than D.
 
-The ranker has ``RANKER_DEPTH`` = 32 (set at first synthesis within 24 to 48)
-entries of 73 bits, 2,336 flops at 32. Each entry needs its 73 flops, a three-way
-select per bit and a 16-bit priority compare, about 280 cells. The depth moves the
-size most, so it is chosen after the first synthesis to come nearest 50,000 placed
-cells, and the rank field of six bits covers every depth up to 48.
+The ranker has ``RANKER_DEPTH`` = 24 entries of 73 bits, 1,752 flops. The depth
+moves the size most, so it was chosen after the first synthesis to come nearest
+50,000 placed cells, and the rank field of six bits covers every depth up to 48.
+The first synthesis at depth 32 gave 57,495 cells, about 408 cells an entry for the
+ranker against an estimate of 280, and 59,045 placed cells. Every depth in the
+accepted range therefore leaves the block above 50,000 cells, and the nearest, 24,
+was taken.
 
 9.7 Cell estimate
 ~~~~~~~~~~~~~~~~~
 
-The cell estimate by unit is below. It is an estimate and is replaced by the count
-at the first synthesis.
+The cell estimate of the plan is below, beside the count by unit at the first
+synthesis (``RANKER_DEPTH`` 32, macros counted as one cell, no scan, taps, spares or
+trees).
 
-=========================================  ========================
-Unit                                       Cells (estimate)
-=========================================  ========================
-Ingress and merge                          2,500
-Hash, four units                           18,000
-Half queues and lanes                      9,000
-Walker, sweeps and hand-off buffer         2,500
-Ranker, 32 entries of 73 bits              9,000 (about 280 a step)
-Ring writer and link                       3,000
-Configuration and crossings                2,000
-Spares, trees, hold and repair buffers     4,000
-Total                                      about 50,000
-=========================================  ========================
+=========================================  ========================  ===============
+Unit                                       Cells (estimate)          First synthesis
+=========================================  ========================  ===============
+Ingress and merge                          2,500                     893
+Hash, four units                           18,000                    20,244
+Half queues and lanes                      9,000                     12,744
+Walker, sweeps and hand-off buffer         2,500                     4,744
+Ranker, 32 entries of 73 bits              9,000 (about 280 a step)  13,068
+Ring writer and link                       3,000                     2,099
+Configuration and crossings                2,000                     3,439
+Spares, trees, hold and repair buffers     4,000                     not in synthesis
+Total                                      about 50,000              57,408
+=========================================  ========================  ===============
+
+Configuration and crossings include the core registers and the reset control. The
+total also holds 177 cells of the unit wrappers and the top level.
 
 ------------
 10 Test

@@ -216,3 +216,30 @@ pass, the A1 victim rule and ``RECORD_DROPPED``, scan, or any figure that needs
 the netlist. The specification sets no bound on how long a walk of the idle
 table takes, so whether both lanes can issue a visit in the same cycle is not
 checked. Only the quiet interval of 1,600 hub cycles limits it.
+
+8 Mutants and known weaknesses
+==============================
+
+The sign-off mutation check draws 30 mutants over all modules and 20 in
+control logic. On commit 9b48a40 the bench caught 27 of 30 (bar 26) and 19 of
+20 (bar 14). The survivors are listed below with the reason each was left. The
+reasons rest on reading the design, not on a proof.
+
+=========================================================  =====================================================
+Survivor                                                   Reason
+=========================================================  =====================================================
+One low partial-product bit of a hash stuck at 1           Changes product bits far below the set field, and a
+(two such mutants)                                         carry into bits 49 to 41 needs the low 41 bits within
+                                                           a few counts of overflow
+``config_apply`` inverted in the HASH_MULT update          Records hashed early are written while the walker is
+                                                           paused, and the sweep that follows erases them
+``front_empty`` ignoring ``ready``                         A HASH_MULT or invalidate request is accepted only
+                                                           with ENABLE at 0, so ``ready`` is already low
+=========================================================  =====================================================
+
+At a core period of 1.5 ns, which the specification does not use, merge
+(directed scenario 0) and hub_reset (after a hub reset in traffic) fail on a
+tile that is not reported within the quiet interval. With ``RANKER_DEPTH`` 32
+both passed at that period. A walk of an idle table at depth 24 takes about
+1,000 core cycles, which at 1.5 ns comes near the 1,600 hub cycles of the
+quiet interval, but this explanation has not been confirmed by a trace.

@@ -48,6 +48,6 @@ arithmetic lay in front of the SRAM address::
 4 Fix
 =====
 
-The free places are computed one cycle ahead (placement-02 and
-placement-03), the half queue's count takes the late pop as a final select,
-and the hash stages are rebalanced (placement-03).
+The free places are computed one cycle ahead (place-02 and
+place-03-04), the half queue's count takes the late pop as a final select,
+and the hash stages are rebalanced (place-03-04).

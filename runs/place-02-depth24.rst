@@ -44,5 +44,5 @@ tree), and the ranker at -17 ps.
 The base room is computed once, from the places held less the claimed
 places that a visit releases without handing them over, and each candidate
 subtracts only its own claims. The hash registers its Booth digits and
-moves compressor level 3 into H1 (placement-03). The placed cell count of
+moves compressor level 3 into H1 (place-03-04). The placed cell count of
 this run was not kept.

@@ -47,9 +47,13 @@ the range, so ``RANKER_DEPTH`` is set to 24 (commit 64933f4), saving about
 3,300 cells. The design is then still about 11% above the planned size.
 No function was removed and no logic was added to reach a size.
 
-=================  ===============  =================
-RANKER_DEPTH       Synthesis cells  Placed std cells
-=================  ===============  =================
-32                 57,495           59,045
-24                 55,758           see placement-03
-=================  ===============  =================
+=====================  ===============  ====================
+RANKER_DEPTH, commit   Synthesis cells  Placed std cells
+=====================  ===============  ====================
+32, 1f9f2ce            57,495           59,045
+24, 64933f4            55,758           not kept
+24, 755830d            54,259           54,729 (place-03-04)
+=====================  ===============  ====================
+
+The last row also carries the hash change of commit 2029192, which
+registers the Booth digits and holds four rows in H1 instead of seven.

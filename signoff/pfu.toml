@@ -23,6 +23,46 @@ name = "shift"
 sdc  = ["constraints/pfu_shift.sdc"]
 
 # --------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# --------------------------------------------------------------------------
+
+# The functional budgets hold in shift mode too, where the SDC keeps them.
+[[timing.port]]
+name      = "smp*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.640]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name      = "hub_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.450]
+
+# Scan ports get half a period of their chain's clock
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.000]
+output_ns = [0.0, 5.000]
+
+# Drivers and loads outside the block
+[[timing.port]]
+name   = "clk_*"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# --------------------------------------------------------------------------
 # Macros
 # --------------------------------------------------------------------------
 

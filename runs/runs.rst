@@ -1,0 +1,31 @@
+..
+   ==========================================================================
+   runs.rst  Table of flow runs
+   ==========================================================================
+
+1 Runs
+======
+
+Every run that decided something is listed below with its record. Timing
+is at SS in functional mode, with placement parasitics and ideal clocks,
+in ps. Overflow and DRC count need global and detailed routing, which no
+run has reached yet.
+
+=========  =======  =========  =====  ========  ==========  ========  =====  ==============  =======================
+Run        Commit   Stage      Depth  WNS core  TNS core    WNS hub   Hold   Overflow / DRC  Cell area (um2), cells
+=========  =======  =========  =====  ========  ==========  ========  =====  ==============  =======================
+synth-01   1f9f2ce  synthesis  32     n/a       n/a         n/a       n/a    n/a             7,577.6, 57,495
+place-01   1f9f2ce  placement  32     -131.3    -13,052.1   +9.2      +17.7  not routed      8,620, 59,045
+place-02   64933f4  placement  24     -220.5    -3,967.8    +21.2     +17.8  not routed      not kept
+place-03   2029192  placement  24     -226.4    -3,200.9    +9.5      +16.2  not routed      not kept
+place-04   755830d  placement  24     -36.4     -119.2      +15.4     +17.3  not routed      8,232.4, 54,729
+=========  =======  =========  =====  ========  ==========  ========  =====  ==============  =======================
+
+2 Records
+=========
+
+* synth-01-first-count.rst: the first synthesis count by unit and the ranker depth.
+* place-01-first.rst: the first placement and its failing path groups.
+* place-02-depth24.rst: depth 24 and the free places a cycle ahead.
+* place-03-04-paths.rst: the free-place counts, the hash balance and the placed design.
+* bench-01-walker.rst: the first bench runs on the full RTL and the walker's lead.
