@@ -181,10 +181,17 @@ held for the plan, and each fix is now in the specification.
        which has about 80 ps of estimated margin and nothing reserved. Spares up to
        25 um away add wire both ways, so A1 could miss 850 MHz with no cell allowed
        to move.
-     - Still open. A0 must reserve setup margin on the L3 victim and write-enable
-       paths and place spares beside them. The reserve is not yet set.
-     - Now the placed timing report of the L3 victim paths. Later a trial A1 ECO on
-       the routed A0 database, which must meet timing before A0 is frozen.
+     - Still open. The victim choice reaches only the chip enables of the table
+       macros, through the write mask, because a record's write data and the
+       write enable do not depend on which way is written. In the placed design
+       of run place-04 at SS, the paths from the count-order registers through the
+       victim choice to the chip enables have at least +544 ps of setup slack. The
+       write data has +56 ps and the chip enable +70 ps, both on paths that A1
+       does not change. No reserve is fixed yet, and spares are not yet placed
+       beside the lanes on purpose.
+     - Placed timing of the L3 write pins (run place-04). Later the routed timing
+       and a trial A1 ECO on the routed A0 database, which must meet timing
+       before A0 is frozen.
 
 -----------------------------
 3 Faults found in later work
