@@ -54,7 +54,7 @@ model:
 # --------------------------------------------------------------------------
 
 signoff-ci:
-	signoff run signoff/pfu.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
+	signoff run signoff/pfu.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
 
 early: $(BUILD)/pfu/3_place.odb
 	signoff run signoff/pfu.toml --early $(BUILD)/pfu/3_place.odb -j $(THREADS) --out $(BUILD)/signoff/early

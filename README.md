@@ -39,7 +39,7 @@ and mutants). The runs are listed in `runs/runs.rst`.
 | Static IR drop | 3% per rail | not run | open |
 | Bench runs | all pass | 11 of 11 pass (`signoff --only bench`) | bench |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | mutants |
-| Coverage | 90% lines and branches | not run | open |
+| Coverage | 90% lines and branches | 98.0% lines, 98.4% branches | coverage |
 | Constraints before routing | `signoff --early` | PASS (lock, placement, constrained, exceptions, sdc) | place-04 |
 
 What is closed: the specification, the interface, the review table, the two
@@ -49,8 +49,8 @@ of both periods.
 
 What is open:
 - Clock trees, timing repair with both corners, routing, the ECO stage and GDS.
-- A whole `signoff run`: gatesim, coverage, equivalence, crossings, slack at
-  every corner, power, IR drop, DRC and LVS have not been run.
+- A whole `signoff run`: gatesim, equivalence, crossings, slack at every
+  corner, power, IR drop, DRC and LVS have not been run.
 - The project's own checks that need a tree or routing: scan shift simulation,
   four-state simulation, insertion delay and skew, routing layers.
 - The cell count stays about 9% above 50,000 at the lowest accepted depth.
@@ -80,7 +80,7 @@ is needed for `make model` only.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | The CI test: `signoff` lock, design, bench and mutants; the flow through placement; `signoff --early` on the placed database; the floorplan checks |
+| `make test` | The CI test: `signoff` lock, design, bench, coverage and mutants; the flow through placement; `signoff --early` on the placed database; the floorplan checks |
 | `make bench` | The eleven bench runs with Verilator |
 | `make synth`, `make floorplan`, `make place` | The flow stages, each with its checkpoint under `build/pfu/` |
 | `make flow-checks` | Floorplan and scan check, spare coverage, and the check's bad case |
