@@ -109,8 +109,10 @@ order:
    reset with the block and holds no inbound credit.
 2. Wait for the four cycles of ``hub_rx_credit``, which give the hub four inbound
    credits. No packet may be sent before the first of them.
-3. The hub grants its receive buffer depth, at most 31, by holding ``hub_tx_credit``
-   high one cycle per credit. LINK_CREDITS can be read to check the count.
+3. After the first cycle of ``hub_rx_credit``, and not before, the hub grants its
+   receive buffer depth, at most 31, by holding ``hub_tx_credit`` high one cycle per
+   credit. A credit granted earlier can meet the block's hub domain still in reset
+   and be lost. LINK_CREDITS can be read to check the count.
 4. Write RING_SIZE while the ring is empty, then RING_CONSUMER if the driver's ring
    doesn't start at 0.
 5. Write HASH_MULT if another multiplier is wanted. ENABLE must still be 0, and the

@@ -177,7 +177,7 @@ cursors are 0 after a core reset. A pass visits sets until the ranker holds
 the pass began. The ranker then pops every entry, one per core cycle while the
 descriptor queue has space, and the next pass starts where the cursors stopped. The
 ranker is empty between passes. The walker runs whether ENABLE is 0 or 1.
-``RANKER_DEPTH`` is 32 (set at first synthesis within 24 to 48).
+``RANKER_DEPTH`` is 24 (set at first synthesis within 24 to 48).
 
 5.2 Visits
 ~~~~~~~~~~
@@ -209,7 +209,9 @@ A visit may issue only if L >= 1, where
 
 with B the hand-off buffer occupancy, R the ranker occupancy and C the ways claimed
 by visits in flight in both lanes. The visit claims min(4, L) places and hands over
-at most that many ways, lowest way numbers first. The hand-off buffer is a FIFO of
+at most that many ways, lowest way numbers first. When both halves issue a visit at
+one edge, the claims are counted in order: one half claims from L and the other from
+what is left, so two visits never claim the same places. The hand-off buffer is a FIFO of
 eight entries. When both lanes deliver at one edge, lane 0's ways enter first, each
 lane's in ascending way order. The buffer moves one entry a cycle into the ranker.
 No entry is ever lost between a visit and the ranker.
