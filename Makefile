@@ -31,8 +31,8 @@ $(BUILD)/bench/Vpfu_tb: $(RTL) $(SIM_MODELS) $(BENCH) $(wildcard tb/*.svh tb/dat
 bench: $(BUILD)/bench/Vpfu_tb
 	@fail=0; for run in $(BENCH_RUNS); do \
 	  set -- $$run; log=$(BUILD)/bench/$$1.log; \
-	  $(BUILD)/bench/Vpfu_tb +test=$$run +period_ns=$(CORE_PERIOD) >$$log 2>&1; \
-	  last=$$(tail -1 $$log); echo "$$1: $$last"; \
+	  $(BUILD)/bench/Vpfu_tb +test=$$run +period_ns=$(CORE_PERIOD) +verilator+quiet >$$log 2>&1; \
+	  last=$$(grep -v '^- ' $$log | tail -1); echo "$$1: $$last"; \
 	  [ "$$last" = "BENCH PASS" ] || fail=1; \
 	done; exit $$fail
 
