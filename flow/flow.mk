@@ -40,7 +40,8 @@ $(FLOW_DIR)/$(5): $(FLOW_DIR)/stamps/$(1).sha
 endef
 
 .PHONY: FORCE synth floorplan place flow-timing check-floorplan test-floorplan-check \
-        spare-coverage layout-picture flow-checks
+        spare-coverage layout-picture flow-checks scan-check test-scan-check xprop-check \
+        test-xprop-check cts route final
 
 # --------------------------------------------------------------------------
 # Synthesis
@@ -95,6 +96,31 @@ $(FLOW_DIR)/reports/timing_%.txt: $(FLOW_DIR)/3_place.odb $(FLOW_SCRIPTS)/timing
 flow-timing: $(FLOW_DIR)/reports/timing_func.txt $(FLOW_DIR)/reports/timing_shift.txt
 
 # --------------------------------------------------------------------------
+# Clock trees, routing, final layout
+# --------------------------------------------------------------------------
+
+CORNER_SCRIPTS := $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/stage_report.tcl
+
+# Detailed routing starts only above these slacks after global route
+ROUTE_SETUP_FLOOR_PS ?= -25
+ROUTE_HOLD_FLOOR_PS  ?= -5
+export ROUTE_SETUP_FLOOR_PS ROUTE_HOLD_FLOOR_PS
+
+$(eval $(call openroad_stage,cts,3_place.odb,cts.tcl,$(CORNER_SCRIPTS),4_cts.odb))
+$(eval $(call openroad_stage,route,4_cts.odb,route.tcl,$(CORNER_SCRIPTS),5_route.odb))
+$(eval $(call openroad_stage,final,5_route.odb,final.tcl,,6_final.odb))
+
+$(eval $(call content_stamp,gds,$(FLOW_DIR)/6_final.odb $(FLOW_SCRIPTS)/stream_gds.py))
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/stamps/gds.sha
+	INPUT_DEF=$(FLOW_DIR)/6_final.def OUTPUT_GDS=$@ $(KLAYOUT) -r $(FLOW_SCRIPTS)/stream_gds.py \
+	  >$(FLOW_DIR)/gds.log 2>&1 || { tail -8 $(FLOW_DIR)/gds.log; exit 1; }
+
+cts: $(FLOW_DIR)/4_cts.odb
+route: $(FLOW_DIR)/5_route.odb
+final: $(FLOW_DIR)/6_final.gds
+
+# --------------------------------------------------------------------------
 # Floorplan, scan and spare checks
 # --------------------------------------------------------------------------
 
@@ -128,6 +154,65 @@ test-floorplan-check: $(FLOW_DIR)/3_place.odb
 	done
 
 flow-checks: check-floorplan spare-coverage test-floorplan-check
+
+# --------------------------------------------------------------------------
+# Gate-level simulation checks
+# --------------------------------------------------------------------------
+
+SCAN_DB        ?= $(FLOW_DIR)/3_place.odb
+SCAN_CHAINS    ?= $(dir $(SCAN_DB))scan_chains.txt
+XPROP_DB       ?= $(FLOW_DIR)/3_place.odb
+GATE_SIM_DIR   := $(FLOW_DIR)/gate_sim
+PYTHON         ?= python3
+
+SCAN_CHECK     := $(PYTHON) $(FLOW_SCRIPTS)/scan_check.py --chains $(SCAN_CHAINS)
+XPROP_CHECK    := $(PYTHON) $(FLOW_SCRIPTS)/xprop_check.py
+
+# A check reads a finished checkpoint and never builds one, so the
+# checkpoint is no prerequisite.
+# (checkpoint, netlist)
+define write_netlist
+@test -f $(1) || { echo "$(1) is missing"; exit 1; }
+mkdir -p $(dir $(2))
+INPUT_DB=$(1) OUTPUT_VERILOG=$(2) $(call run_openroad,$(FLOW_SCRIPTS)/write_netlist.tcl,$(2:.v=.log))
+endef
+
+# Each case edits the good netlist into a known bad one. The check must
+# fail on it, with the message that the case names.
+# (case folders, check command, good netlist)
+define gate_sim_cases
+@mkdir -p $(FLOW_DIR)/cases
+@for case in $(1); do \
+  name=$$(basename $$case); work=$(FLOW_DIR)/cases/$$name; log=$$work.log; \
+  mkdir -p $$work; \
+  $(PYTHON) $$case/mutate.py $(3) $$work/pfu.v >$$log.mutate 2>&1 || { cat $$log.mutate; exit 1; }; \
+  if $(2) --netlist $$work/pfu.v --work $$work --report $$work/report.txt >$$log 2>&1; then \
+    echo "$$name: check passed a bad netlist"; exit 1; \
+  fi; \
+  if ! grep -q -F -f $$case/expected.txt $$log; then \
+    echo "$$name: check failed for another reason"; tail -20 $$log; exit 1; \
+  fi; \
+  echo "$$name: rejected as expected"; grep FAIL $$log; \
+done
+endef
+
+scan-check:
+	$(call write_netlist,$(SCAN_DB),$(GATE_SIM_DIR)/scan/pfu.v)
+	$(SCAN_CHECK) --netlist $(GATE_SIM_DIR)/scan/pfu.v --work $(GATE_SIM_DIR)/scan \
+	  --report $(FLOW_DIR)/reports/scan_check.txt
+
+test-scan-check:
+	$(call write_netlist,$(SCAN_DB),$(GATE_SIM_DIR)/scan_cases/pfu.v)
+	$(call gate_sim_cases,$(wildcard tests/cases/scan_*),$(SCAN_CHECK),$(GATE_SIM_DIR)/scan_cases/pfu.v)
+
+xprop-check:
+	$(call write_netlist,$(XPROP_DB),$(GATE_SIM_DIR)/xprop/pfu.v)
+	$(XPROP_CHECK) --netlist $(GATE_SIM_DIR)/xprop/pfu.v --work $(GATE_SIM_DIR)/xprop \
+	  --report $(FLOW_DIR)/reports/xprop_check.txt
+
+test-xprop-check:
+	$(call write_netlist,$(XPROP_DB),$(GATE_SIM_DIR)/xprop_cases/pfu.v)
+	$(call gate_sim_cases,$(wildcard tests/cases/xprop_*),$(XPROP_CHECK),$(GATE_SIM_DIR)/xprop_cases/pfu.v)
 
 # --------------------------------------------------------------------------
 # Picture

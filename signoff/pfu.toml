@@ -7,8 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/pfu/synth.v"
-odb   = "build/pfu/final.odb"
-gds   = "build/pfu/final.gds"
+odb   = "build/pfu/6_final.odb"
+gds   = "build/pfu/6_final.gds"
 
 # --------------------------------------------------------------------------
 # Modes
