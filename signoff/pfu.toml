@@ -5,10 +5,13 @@
 include = "signoff/pfu.limits.toml"
 design  = "design.json"
 
+[vars]
+flow_dir = "build/pfu"
+
 [files]
-synth = "build/pfu/synth.v"
-odb   = "build/pfu/6_final.odb"
-gds   = "build/pfu/6_final.gds"
+synth = "$flow_dir/synth.v"
+odb   = "$flow_dir/6_final.odb"
+gds   = "$flow_dir/6_final.gds"
 
 # --------------------------------------------------------------------------
 # Modes
