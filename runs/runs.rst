@@ -6,20 +6,24 @@
 1 Runs
 ======
 
-Every run that decided something is listed below with its record. Timing
-is at SS in functional mode, with placement parasitics and ideal clocks,
-in ps. Overflow and DRC count need global and detailed routing, which no
-run has reached yet.
+Every run that decided something is listed below with its record. Setup
+timing is at SS in functional mode, in ps, with placement parasitics and
+ideal clocks up to placement and with extracted parasitics and propagated
+clocks once routed. Hold is the worst of the corners that the run loaded
+(SS only up to placement, FF once routed).
 
-=========  =======  =========  =====  ========  ==========  ========  =====  ==============  =======================
-Run        Commit   Stage      Depth  WNS core  TNS core    WNS hub   Hold   Overflow / DRC  Cell area (um2), cells
-=========  =======  =========  =====  ========  ==========  ========  =====  ==============  =======================
-synth-01   1f9f2ce  synthesis  32     n/a       n/a         n/a       n/a    n/a             7,577.6, 57,495
-place-01   1f9f2ce  placement  32     -131.3    -13,052.1   +9.2      +17.7  not routed      8,620, 59,045
-place-02   64933f4  placement  24     -220.5    -3,967.8    +21.2     +17.8  not routed      not kept
-place-03   2029192  placement  24     -226.4    -3,200.9    +9.5      +16.2  not routed      not kept
-place-04   755830d  placement  24     -36.4     -119.2      +15.4     +17.3  not routed      8,232.4, 54,729
-=========  =======  =========  =====  ========  ==========  ========  =====  ==============  =======================
+==========  =======  =========  =====  ========  =========  =======  =====  ==============  ======================
+Run         Commit   Stage      Depth  WNS core  TNS core   WNS hub  Hold   Overflow / DRC  Cell area (um2), cells
+==========  =======  =========  =====  ========  =========  =======  =====  ==============  ======================
+synth-01    1f9f2ce  synthesis  32     n/a       n/a        n/a      n/a    n/a             7,577.6, 57,495
+place-01    1f9f2ce  placement  32     -131.3    -13,052.1  +9.2     +17.7  not routed      8,620, 59,045
+place-02    64933f4  placement  24     -220.5    -3,967.8   +21.2    +17.8  not routed      not kept
+place-03    2029192  placement  24     -226.4    -3,200.9   +9.5     +16.2  not routed      not kept
+place-04    755830d  placement  24     -36.4     -119.2     +15.4    +17.3  not routed      8,232.4, 54,729
+route-01    8a265a3  routed     24     +8.0      0.0        +28.9    +0.6   0 / 0           8,961.6, 60,536
+signoff-01  8a265a3  sign-off   24     +8.0      0.0        +28.9    -2.9   0 / 96 (deck)   8,961.6, 60,536
+signoff-02  11e9b5a  sign-off   24     +8.0      0.0        +28.9    -2.9   0 / 96 (deck)   8,961.6, 60,536
+==========  =======  =========  =====  ========  =========  =======  =====  ==============  ======================
 
 2 Records
 =========
@@ -29,3 +33,7 @@ place-04   755830d  placement  24     -36.4     -119.2      +15.4     +17.3  not
 * place-02-depth24.rst: depth 24 and the free places a cycle ahead.
 * place-03-04-paths.rst: the free-place counts, the hash balance and the placed design.
 * bench-01-walker.rst: the first bench runs on the full RTL and the walker's lead.
+* route-01-first-pass.rst: the first pass through trees, routing, fill and GDS.
+* signoff-01-first-whole.rst: the first whole sign-off run, on the design of route-01,
+  and signoff-02, the same design with the crossings and unread inputs listed
+  (SIGNOFF OPEN: 25 passed; ir, drc and slack open), which wrote runs/signoff.csv.

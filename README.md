@@ -11,54 +11,67 @@ block, `pfu`, in ASAP7 at 850 MHz (core) and 1.0 GHz (hub), with ten SRAM macros
 
 The picture is the placed design of run place-04 (commit 755830d): the eight
 table macros in two rows with their pins facing the channels, the two queue
-macros in the east, and the M8/M9 power mesh.
+macros in the east, and the M8/M9 power mesh. `runs/route-01-layout.png` shows
+the filled and routed design.
 
 ## Status
 
-The design is not signed off. The RTL, the bench, the constraints and the flow
-through placement are complete, and the placed design meets the trial targets.
-The clock trees, routing, GDS and a whole sign-off run are not built yet.
+The design is not signed off. The RTL, the bench, the constraints and the whole
+flow to GDS are in place, and a whole `signoff run` on the routed design gives
+SIGNOFF OPEN: 25 checks pass and three stand in `signoff/pending`: a hold miss of 2.9 ps at
+FF on one scan input, the static IR drop of both rails, and two DRC rules on the
+power grid's via stacks. The clk_core insertion delay also misses its cap.
 
-The figures below come from commit 755830d (flow and RTL) and 9b48a40 (bench
-and mutants). The runs are listed in `runs/runs.rst`.
+The figures below come from the routed design of run route-01 and sign-off runs
+signoff-01 and signoff-02 (design of commit 8a265a3, sign-off configuration of
+commit 11e9b5a; `runs/signoff.csv` is written by `signoff run --record`), the
+placed design of run place-04 (commit 755830d), and the bench at commit 9b48a40.
+The runs are listed in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at SS, placed | 1,176 ps, WNS no worse than -59 ps at placement | WNS -36.4 ps, TNS -119.2 ps (11 endpoints) | place-04 |
-| Hub clock, setup at SS, placed | 1,000 ps, WNS no worse than -50 ps at placement | WNS +15.4 ps | place-04 |
-| Hold at SS, placed, ideal clocks | 10 ps uncertainty | +17.3 ps (core), +44.1 ps (hub) | place-04 |
-| Hold at FF | met | not run | open |
+| Core clock, setup at SS | 1,176 ps | +8.0 ps routed (place-04: -36.4 ps placed, bound -59 ps) | signoff-01 |
+| Hub clock, setup at SS | 1,000 ps | +28.9 ps routed (place-04: +15.4 ps placed) | route-01 |
+| Hold at FF | met | -2.9 ps on one scan input (clk_core); +13.5 ps on clk_hub | signoff-01 (pending) |
 | Records per 1,000 core cycles | at least 800 | 864 | bench workload |
 | Descriptors per 1,000 hub cycles within a pass | at least 1,000 | 1,000 | bench workload |
-| Placed cells | about 50,000 | 54,729 standard cells with 1,443 spares (depth 24, the lowest accepted) | place-04 |
-| Utilization, spares in | 54%, 1.5:1 | 51.5% over a 205.8 x 136.4 um core (1.51:1), before trees and routing | place-04 |
+| Placed cells | about 50,000 | 54,729 placed (1,443 spares), 60,536 routed; depth 24, the lowest accepted | place-04, route-01 |
+| Utilization, spares in | 54%, 1.5:1 | 51.5% over a 205.8 x 136.4 um core (1.51:1) at placement | place-04 |
 | Spares | about 2% of cell area, every cell within 25 um | 1.89%, farthest cell 21.0 um | place-04 |
-| SLVT share | at most 32% | 0% | place-04 |
-| Insertion delay and skew per domain | 350 ps, 80 ps | no clock tree yet | open |
-| Signals on M1 to M7 | M1 to M7 | not routed | open |
-| Static IR drop | 3% per rail | not run | open |
-| Bench runs | all pass | 11 of 11 pass (`signoff --only bench`) | bench |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | mutants |
-| Coverage | 90% lines and branches | 98.0% lines, 98.4% branches | coverage |
-| Constraints before routing | `signoff --early` | PASS (lock, placement, constrained, exceptions, sdc) | place-04 |
+| SLVT share | at most 32% | 0.2% (121 cells) | route-01 |
+| Insertion delay, per domain | at most 350 ps | clk_core 373 ps, clk_hub 133 ps at SS | route-01 (missed) |
+| Skew, per domain | at most 80 ps | clk_core 78.4 ps, clk_hub 17.1 ps at SS | route-01 |
+| Signals on M1 to M7 | M1 to M7 | routed on M2 to M7, no markers | route-01 |
+| Static IR drop | 3% per rail | VDD 5.95%, VSS 9.97% | signoff-01 (pending) |
+| DRC | no marker beyond a stock block's | M6.W.2 (62), V7.M7.EN.1 (34) on the grid's via stacks | signoff-01 (pending) |
+| LVS, gatesim, equivalence | pass | pass | signoff-01 |
+| Bench runs | all pass | 11 of 11 | signoff-01 |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff-01 |
+| Coverage | 90% lines and branches | 98.0% lines, 98.4% branches | signoff-01 |
+| Scan chains flushed | every chain | 9 of 9 (876, 869 and 1,009 flops) | make scan-check on place-04 |
+| Control outputs known after reset | no X | none X in Icarus from unknown flops | make xprop-check on place-04 |
 
 What is closed: the specification, the interface, the review table, the two
 Murphi models, the full RTL with `RANKER_DEPTH` set from the count, the bench
-with mutants, the constraints by mode, and the flow through placement within 5%
-of both periods.
+with mutants and coverage, the constraints by mode, the flow to GDS, and a
+whole sign-off run with every miss listed.
 
 What is open:
-- Clock trees, timing repair with both corners, routing, the ECO stage and GDS.
-- A whole `signoff run`: gatesim, equivalence, crossings, slack at every
-  corner, power, IR drop, DRC and LVS have not been run.
-- The project's own checks that need a tree or routing: scan shift simulation,
-  four-state simulation, insertion delay and skew, routing layers.
+- The three sign-off misses above, and the clk_core insertion delay, which the
+  tree builder pads to balance about 6,000 sinks behind 67 clock gates.
+- RTL freeze and the outline fixed at freeze have not been declared.
+- The project's own checks of insertion delay and skew, SLVT share and routing
+  layers are read from the stage reports, not yet scripts of their own that
+  fail on a bad input.
 - The cell count stays about 9% above 50,000 at the lowest accepted depth.
-- The A1 victim path has no reserved setup margin yet (review row S6).
+- The A1 victim path has no reserved setup margin yet (review row S6), and A1
+  itself is not built.
 - At a core period of 1.5 ns, which the specification does not use, two bench
   runs (merge and hub_reset) fail their wait for a report. The cause is not traced.
-- Three mutants survive that the bench cannot show by reasoning; they are listed
-  in `doc/verification.rst`.
+- Three mutants survive that the bench cannot show, by reasoning that is not a
+  proof; they are listed in `doc/verification.rst`.
+- The flow's guards against an illegal macro and an unconnected supply have not
+  been seen to fail on a bad input.
 
 ## Documents
 
@@ -82,7 +95,9 @@ is needed for `make model` only.
 | --- | --- |
 | `make test` | The CI test: `signoff` lock, design, bench, coverage and mutants; the flow through placement; `signoff --early` on the placed database; the floorplan checks |
 | `make bench` | The eleven bench runs with Verilator |
-| `make synth`, `make floorplan`, `make place` | The flow stages, each with its checkpoint under `build/pfu/` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | The flow stages, each with its checkpoint under `build/pfu/` |
+| `make scan-check`, `make xprop-check` | Scan shift through every chain and the four-state reset run, each with its bad case (`test-scan-check`, `test-xprop-check`) |
+| `signoff run signoff/pfu.toml` | The whole sign-off run on `build/pfu/6_final.*` |
 | `make flow-checks` | Floorplan and scan check, spare coverage, and the check's bad case |
 | `make layout-picture` | `build/pfu/reports/layout.png` |
 | `make model` | The Murphi models (outside CI, about seven minutes) |
