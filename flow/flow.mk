@@ -232,3 +232,86 @@ $(FLOW_DIR)/reports/layout.png: $(FLOW_DIR)/stamps/layout_picture.sha
 	rm -f $(FLOW_DIR)/layout.def
 
 layout-picture: $(FLOW_DIR)/reports/layout.png
+
+# --------------------------------------------------------------------------
+# Clock, threshold, layer and utilization checks of the routed design
+# --------------------------------------------------------------------------
+
+CLOCK_DB         ?= $(FLOW_DIR)/6_final.odb
+CLOCK_SPEF       ?= $(wildcard $(dir $(CLOCK_DB))5_route.spef)
+CHECK_THREADS    ?= 2
+INSERTION_MAX_PS ?= 350
+SKEW_MAX_PS      ?= 80
+SLVT_MAX         ?= 32
+SIGNAL_TOP_LAYER ?= M7
+ASPECT_TARGET    ?= 1.5
+ASPECT_TOLERANCE ?= 2
+export INSERTION_MAX_PS SKEW_MAX_PS SLVT_MAX SIGNAL_TOP_LAYER ASPECT_TARGET ASPECT_TOLERANCE
+
+ROUTED_CHECKS    := clock-check vt-check layer-check utilization-check
+ROUTED_TESTS     := $(addprefix test-,$(ROUTED_CHECKS))
+
+.PHONY: $(ROUTED_CHECKS) $(ROUTED_TESTS)
+
+$(ROUTED_CHECKS) $(ROUTED_TESTS): NUM_CORES = $(CHECK_THREADS)
+
+# The checkpoint is read, never built. A script that stops without its
+# verdict line counts as a failure and shows the end of its log.
+# (script, message prefix, settings)
+define routed_check
+@test -f $(CLOCK_DB) || { echo "$(2): $(CLOCK_DB) is missing"; echo "$(2): FAILED"; exit 1; }
+@log=$(dir $(CLOCK_DB))$(2).log; \
+INPUT_DB=$(CLOCK_DB) $(3) $(OPENROAD) $(FLOW_SCRIPTS)/$(1) >$$log 2>&1; status=$$?; \
+if grep -q "^$(2): \(PASSED\|FAILED\)" $$log; then \
+  grep "^$(2):" $$log; \
+else \
+  grep -v STA-1212 $$log | tail -8; echo "$(2): FAILED (no verdict)"; \
+fi; \
+[ $$status -eq 0 ] && grep -q "^$(2): PASSED" $$log
+endef
+
+clock-check:
+	$(call routed_check,check_clocks.tcl,check_clocks,INPUT_SPEF=$(CLOCK_SPEF))
+
+vt-check:
+	$(call routed_check,check_vt.tcl,check_vt)
+
+layer-check:
+	$(call routed_check,check_layers.tcl,check_layers)
+
+utilization-check:
+	$(call routed_check,check_utilization.tcl,check_utilization)
+
+# Each case edits a copy of the checkpoint into a known bad one. The check
+# must fail on it, with the message that the case names. The copies have
+# no SPEF, so the clock check extracts them.
+# (case folders, script, message prefix)
+define routed_cases
+@test -f $(CLOCK_DB) || { echo "$(CLOCK_DB) is missing"; exit 1; }
+@test -n "$(1)" || { echo "no cases for $(2)"; exit 1; }
+@mkdir -p $(FLOW_DIR)/cases
+@for case in $(1); do \
+  name=$$(basename $$case); bad=$(FLOW_DIR)/cases/$$name.odb; log=$(FLOW_DIR)/cases/$$name.log; \
+  INPUT_DB=$(CLOCK_DB) OUTPUT_DB=$$bad $(OPENROAD) $$case/mutate.tcl >$$log.mutate 2>&1 \
+    || { grep -v STA-1212 $$log.mutate | tail -8; exit 1; }; \
+  if INPUT_DB=$$bad $(OPENROAD) $(FLOW_SCRIPTS)/$(2) >$$log 2>&1; then \
+    echo "$$name: check passed a bad checkpoint"; exit 1; \
+  fi; \
+  if ! grep -q -F -f $$case/expected.txt $$log; then \
+    echo "$$name: check failed for another reason"; grep -v STA-1212 $$log | tail -8; exit 1; \
+  fi; \
+  echo "$$name: rejected as expected"; grep "^$(3):" $$log; \
+done
+endef
+
+test-clock-check:
+	$(call routed_cases,$(wildcard tests/cases/clock_*),check_clocks.tcl,check_clocks)
+
+test-vt-check:
+	$(call routed_cases,$(wildcard tests/cases/vt_*),check_vt.tcl,check_vt)
+
+test-layer-check:
+	$(call routed_cases,$(wildcard tests/cases/layers_*),check_layers.tcl,check_layers)
+
+test-utilization-check:
+	$(call routed_cases,$(wildcard tests/cases/utilization_*),check_utilization.tcl,check_utilization)
