@@ -36,12 +36,12 @@ The runs are listed in `runs/runs.rst`.
 | Records per 1,000 core cycles | at least 800 | 864 | bench workload |
 | Descriptors per 1,000 hub cycles within a pass | at least 1,000 | 1,000 | bench workload |
 | Placed cells | about 50,000 | 54,729 placed (1,443 spares), 60,536 routed; depth 24, the lowest accepted | place-04, route-01 |
-| Utilization, spares in | 54%, 1.5:1 | 51.5% over a 205.8 x 136.4 um core (1.51:1) at placement | place-04 |
+| Utilization, spares in | 54%, 1.5:1 | 54.07% routed (51.5% placed) over a 205.8 x 136.4 um core, 1.51:1 | make utilization-check on route-01 (missed) |
 | Spares | about 2% of cell area, every cell within 25 um | 1.89%, farthest cell 21.0 um | place-04 |
-| SLVT share | at most 32% | 0.2% (121 cells) | route-01 |
-| Insertion delay, per domain | at most 350 ps | clk_core 373 ps, clk_hub 133 ps at SS | route-01 (missed) |
-| Skew, per domain | at most 80 ps | clk_core 78.4 ps, clk_hub 17.1 ps at SS | route-01 |
-| Signals on M1 to M7 | M1 to M7 | routed on M2 to M7, no markers | route-01 |
+| SLVT share | at most 32% | 0.2% (121 cells) | make vt-check on route-01 |
+| Insertion delay, per domain | at most 350 ps | clk_core 373 ps, clk_hub 133 ps at SS | make clock-check on route-01 (missed) |
+| Skew, per domain | at most 80 ps | clk_core 78.4 ps, clk_hub 17.1 ps at SS | make clock-check on route-01 |
+| Signals on M1 to M7 | M1 to M7 | no signal or clock net above M7 | make layer-check on route-01 |
 | Static IR drop | 3% per rail | VDD 5.95%, VSS 9.97% | signoff-01 (pending) |
 | DRC | no marker beyond a stock block's | M6.W.2 (62), V7.M7.EN.1 (34) on the grid's via stacks | signoff-01 (pending) |
 | LVS, gatesim, equivalence | pass | pass | signoff-01 |
@@ -57,12 +57,11 @@ with mutants and coverage, the constraints by mode, the flow to GDS, and a
 whole sign-off run with every miss listed.
 
 What is open:
-- The three sign-off misses above, and the clk_core insertion delay, which the
-  tree builder pads to balance about 6,000 sinks behind 67 clock gates.
+- The three sign-off misses above, and two of the project's own checks, also in
+  `signoff/pending`: the clk_core insertion delay, which the tree builder pads to
+  balance about 6,000 sinks behind 67 clock gates, and the routed utilization of
+  54.07%, since the outline was sized from synthesis before RTL freeze.
 - RTL freeze and the outline fixed at freeze have not been declared.
-- The project's own checks of insertion delay and skew, SLVT share and routing
-  layers are read from the stage reports, not yet scripts of their own that
-  fail on a bad input.
 - The cell count stays about 9% above 50,000 at the lowest accepted depth.
 - The A1 victim path has no reserved setup margin yet (review row S6), and A1
   itself is not built.
@@ -97,6 +96,7 @@ is needed for `make model` only.
 | `make bench` | The eleven bench runs with Verilator |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | The flow stages, each with its checkpoint under `build/pfu/` |
 | `make scan-check`, `make xprop-check` | Scan shift through every chain and the four-state reset run, each with its bad case (`test-scan-check`, `test-xprop-check`) |
+| `make clock-check`, `vt-check`, `layer-check`, `utilization-check` | Insertion delay and skew, SLVT share, signal layers and utilization of the routed design, each with its `test-` bad case |
 | `signoff run signoff/pfu.toml` | The whole sign-off run on `build/pfu/6_final.*` |
 | `make flow-checks` | Floorplan and scan check, spare coverage, and the check's bad case |
 | `make layout-picture` | `build/pfu/reports/layout.png` |
