@@ -1,5 +1,5 @@
 # ==========================================================================
-# pdn.tcl  Power grid from M1 rails to the M8 and M9 mesh
+# pdn.tcl  Power grid from M1 rails to the M9 mesh
 # ==========================================================================
 
 source flow/setup.tcl
@@ -24,16 +24,17 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.56  -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 2.0   -pitch 20.0 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 2.0   -pitch 20.0 -offset 4.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# M6 and M8 both run east-west, so the mesh lands on the M5 straps through a
-# stack with M6 and M7 pads. Default via arrays there and between M8 and M9
-# break the kit's cut spacing, so the cut pitch is given.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# pdngen's default via arrays between M6 and M7 and between M8 and M9 break
+# the kit's cut spacing, so their cut pitch is given.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # --------------------------------------------------------------------------

@@ -36,7 +36,9 @@ report_stage 5_1_global_route {slow fast}
 # Repair on global-route parasitics
 # --------------------------------------------------------------------------
 
-set hold_margin 10
+# Detailed routing took about 10 ps of hold at the fast corner, so repair
+# leaves twice that.
+set hold_margin 20
 set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
                  HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 unset_dont_use $delay_cells
@@ -51,7 +53,7 @@ proc worst_slacks {} {
 }
 
 lassign [worst_slacks] setup_slack hold_slack
-if {$setup_slack < 0 || $hold_slack < 0} {
+if {$setup_slack < 0 || $hold_slack < $hold_margin} {
   repair_timing -setup -setup_margin 0 -repair_tns 100
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $hold_margin
