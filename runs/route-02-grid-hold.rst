@@ -59,3 +59,19 @@ The sign-off routing check finds one corner-spacing marker on M2, on the
 scan-enable net between a spare flop and a ranker flop, which the flow's
 own detailed route did not report. It is to be mended by a metal-only
 repair of that net; that stage is not written yet.
+
+4 Sign-off run on this design (signoff-03)
+==========================================
+
+``signoff run signoff/pfu.toml`` whole, both modes, every corner:
+SIGNOFF FAIL, 26 checks passed, ``electrical`` failed and ``routing`` open.
+
+* ``electrical``: 12 pins over the 0.32 ns transition limit at SS in both
+  modes, worst 0.3261 ns at ``_37741_/C``. All 12 are OR3 inputs on one net
+  of 58 loads, driven by a BUFx5 placement buffer about 55 um north of its
+  farthest loads. The flow's own extracted report (``5_route``) shows the
+  same 326.1 ps; the flow repairs transition at placement and after the
+  trees, but not after routing, where the hold buffers lengthened the net.
+* ``routing``: the corner-spacing marker above.
+* ``ir``, ``drc`` and ``slack`` passed; setup +9.3 ps and hold +10.2 ps are
+  the sign-off figures that runs/signoff.csv records.

@@ -23,6 +23,8 @@ place-04    755830d  placement  24     -36.4     -119.2     +15.4    +17.3  not 
 route-01    8a265a3  routed     24     +8.0      0.0        +28.9    +0.6   0 / 0           8,961.6, 60,536
 signoff-01  8a265a3  sign-off   24     +8.0      0.0        +28.9    -2.9   0 / 96 (deck)   8,961.6, 60,536
 signoff-02  11e9b5a  sign-off   24     +8.0      0.0        +28.9    -2.9   0 / 96 (deck)   8,961.6, 60,536
+route-02    d01675b  routed     24     +9.3      0.0        +26.2    +10.2  0 / 0           9,071.8, 61,616
+signoff-03  d01675b  sign-off   24     +9.3      0.0        +26.2    +10.2  0 / 1 (M2)      9,071.8, 61,616
 ==========  =======  =========  =====  ========  =========  =======  =====  ==============  ======================
 
 2 Records
@@ -36,4 +38,6 @@ signoff-02  11e9b5a  sign-off   24     +8.0      0.0        +28.9    -2.9   0 / 
 * route-01-first-pass.rst: the first pass through trees, routing, fill and GDS.
 * signoff-01-first-whole.rst: the first whole sign-off run, on the design of route-01,
   and signoff-02, the same design with the crossings and unread inputs listed
-  (SIGNOFF OPEN: 25 passed; ir, drc and slack open), which wrote runs/signoff.csv.
+  (SIGNOFF OPEN: 25 passed; ir, drc and slack open).
+* route-02-grid-hold.rst: the power grid's M7 joins and the global-route hold
+  margin, and signoff-03 on that design, which wrote runs/signoff.csv.
