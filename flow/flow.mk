@@ -41,7 +41,7 @@ endef
 
 .PHONY: FORCE synth floorplan place flow-timing check-floorplan test-floorplan-check \
         spare-coverage layout-picture flow-checks scan-check test-scan-check xprop-check \
-        test-xprop-check cts route final
+        test-xprop-check cts route eco final
 
 # --------------------------------------------------------------------------
 # Synthesis
@@ -108,7 +108,13 @@ export ROUTE_SETUP_FLOOR_PS ROUTE_HOLD_FLOOR_PS
 
 $(eval $(call openroad_stage,cts,3_place.odb,cts.tcl,$(CORNER_SCRIPTS),4_cts.odb))
 $(eval $(call openroad_stage,route,4_cts.odb,route.tcl,$(CORNER_SCRIPTS),5_route.odb))
-$(eval $(call openroad_stage,final,5_route.odb,final.tcl,,6_final.odb))
+# Nets that a sign-off routing report marked and the router's own rules
+# did not: same-net corner spacing on M2 in the sign-off run of route-02.
+ECO_REROUTE_NETS ?= net7865
+export ECO_REROUTE_NETS
+
+$(eval $(call openroad_stage,eco,5_route.odb,eco.tcl,$(CORNER_SCRIPTS) $(FLOW_DIR)/5_route.spef,5_eco.odb))
+$(eval $(call openroad_stage,final,5_eco.odb,final.tcl,,6_final.odb))
 
 $(eval $(call content_stamp,gds,$(FLOW_DIR)/6_final.odb $(FLOW_SCRIPTS)/stream_gds.py))
 
@@ -118,6 +124,10 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/stamps/gds.sha
 
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_route.odb
+eco: $(FLOW_DIR)/5_eco.odb
+
+# The extraction is written with the routed checkpoint
+$(FLOW_DIR)/5_route.spef: $(FLOW_DIR)/5_route.odb
 final: $(FLOW_DIR)/6_final.gds
 
 # --------------------------------------------------------------------------
@@ -238,7 +248,7 @@ layout-picture: $(FLOW_DIR)/reports/layout.png
 # --------------------------------------------------------------------------
 
 CLOCK_DB         ?= $(FLOW_DIR)/6_final.odb
-CLOCK_SPEF       ?= $(wildcard $(dir $(CLOCK_DB))5_route.spef)
+CLOCK_SPEF       ?= $(wildcard $(dir $(CLOCK_DB))5_eco.spef)
 CHECK_THREADS    ?= 2
 INSERTION_MAX_PS ?= 350
 SKEW_MAX_PS      ?= 80

@@ -1,0 +1,162 @@
+# ==========================================================================
+# eco.tcl  Last repairs on the routed database, rerouted incrementally
+# ==========================================================================
+
+# The route stage's database and its extraction come in. Transition and
+# capacitance are repaired on the extracted wires, the cells that change
+# are legalised with every other cell held, and only the nets whose pins
+# changed or moved, and the nets that ECO_REROUTE_NETS names, lose their
+# wires and are routed again. The rest of the routing stays.
+
+source flow/setup.tcl
+source flow/corners.tcl
+source flow/stage_report.tcl
+read_corners {slow fast}
+read_db $::env(INPUT_DB)
+read_slvt_views
+set_wire_parasitics
+set_wire_rc -clock -layer M5
+read_built_constraints constraints/pfu_func.sdc
+set_flow_dont_use
+set_dont_use *_ASAP7_75t_SL
+set_thread_count $::env(NUM_CORES)
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set block   [ord::get_db_block]
+set reports $::env(STAGE_DIR)/reports
+set spef    [file rootname $::env(INPUT_DB)].spef
+
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+set ::parasitics "extracted"
+report_stage 5_3_eco_before {slow fast}
+
+# --------------------------------------------------------------------------
+# Cells before the repair
+# --------------------------------------------------------------------------
+
+# Name, master and place of every placed cell, to find what the repair
+# adds, resizes or moves.
+proc cell_states {block} {
+  set states {}
+  foreach inst [$block getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $states
+}
+set before [cell_states $block]
+
+# --------------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------------
+
+global_route -start_incremental
+
+# The repair reads the extracted wires of the nets that it leaves alone;
+# the nets that it changes are estimated until they are extracted again.
+repair_design -slew_margin 5 -cap_margin 5
+
+# --------------------------------------------------------------------------
+# Legalisation of the changed cells alone
+# --------------------------------------------------------------------------
+
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend held $inst
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+check_supply_pins
+
+# --------------------------------------------------------------------------
+# Nets to route again
+# --------------------------------------------------------------------------
+
+set after [cell_states $block]
+set changed {}
+dict for {name state} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+    lappend changed $name
+  }
+}
+set removed 0
+dict for {name state} $before {
+  if {![dict exists $after $name]} {
+    incr removed
+  }
+}
+
+set reroute {}
+foreach name $changed {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set reroute [$net getName] $net
+  }
+}
+
+# Nets named from a sign-off routing report: markers that the router's own
+# rules did not show. A name that matches no net stops the stage.
+foreach name $::env(ECO_REROUTE_NETS) {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "ECO_REROUTE_NETS: no net $name"
+  }
+  dict set reroute $name $net
+}
+
+# Nets whose driver the repair removed are gone; the rest lose their wires
+set unrouted 0
+dict for {name net} $reroute {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+}
+puts "eco: [llength $changed] cells added, resized or moved, $removed removed"
+puts "eco: [dict size $reroute] nets to route again, $unrouted of them had wires"
+
+global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
+
+# --------------------------------------------------------------------------
+# Detailed route of the changed nets
+# --------------------------------------------------------------------------
+
+detailed_route -output_drc $reports/5_3_eco_drc.rpt -save_guide_updates -verbose 1
+
+set violations 0
+if {[file exists $reports/5_3_eco_drc.rpt]} {
+  set drc [open $reports/5_3_eco_drc.rpt]
+  set violations [regexp -all -line {^violation type} [read $drc]]
+  close $drc
+}
+puts "eco: $violations violations after detailed route"
+
+write_db $::env(OUTPUT_DB)
+
+# --------------------------------------------------------------------------
+# Extraction and report
+# --------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set eco_spef [file rootname $::env(OUTPUT_DB)].spef
+write_spef $eco_spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $eco_spef
+}
+report_stage 5_3_eco {slow fast}
+
+if {$violations > 0} {
+  error "$violations routing violations after the ECO"
+}
