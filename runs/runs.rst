@@ -25,6 +25,10 @@ signoff-01  8a265a3  sign-off   24     +8.0      0.0        +28.9    -2.9   0 / 
 signoff-02  11e9b5a  sign-off   24     +8.0      0.0        +28.9    -2.9   0 / 96 (deck)   8,961.6, 60,536
 route-02    d01675b  routed     24     +9.3      0.0        +26.2    +10.2  0 / 0           9,071.8, 61,616
 signoff-03  d01675b  sign-off   24     +9.3      0.0        +26.2    +10.2  0 / 1 (M2)      9,071.8, 61,616
+eco-01      97cf0d4  routed     24     +9.3      0.0        +26.2    +10.2  0 / 0           9,072.0, 61,617
+signoff-04  97cf0d4  sign-off   24     +9.3      0.0        +26.2    +10.2  0 / 0           9,072.0, 61,617
+signoff-05  97cf0d4  sign-off   24     +9.3      0.0        +26.2    +10.2  0 / 0           9,072.0, 61,617
+signoff-06  97cf0d4  sign-off   24     +9.3      0.0        +26.2    +10.2  0 / 0           9,072.0, 61,617
 ==========  =======  =========  =====  ========  =========  =======  =====  ==============  ======================
 
 2 Records
@@ -40,4 +44,7 @@ signoff-03  d01675b  sign-off   24     +9.3      0.0        +26.2    +10.2  0 / 
   and signoff-02, the same design with the crossings and unread inputs listed
   (SIGNOFF OPEN: 25 passed; ir, drc and slack open).
 * route-02-grid-hold.rst: the power grid's M7 joins and the global-route hold
-  margin, and signoff-03 on that design, which wrote runs/signoff.csv.
+  margin, and signoff-03 on that design.
+* eco-01-routed-repair.rst: the repair stage on the routed database, the
+  sign-off runs signoff-04 to signoff-06 on its result (signoff-06 wrote
+  runs/signoff.csv), and a tree experiment with SLVT clock buffers.
