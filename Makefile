@@ -11,7 +11,7 @@ BENCH        := tb/pfu_tb.sv
 BENCH_RUNS   := workload "random +seed=1" forwarding restage config handoff link core_reset hub_reset evict merge
 CORE_PERIOD  := 1.176
 
-.PHONY: all test lint bench model signoff-ci early clean
+.PHONY: all test lint bench model signoff signoff-ci early clean
 
 all: place
 
@@ -55,6 +55,24 @@ model:
 
 signoff-ci:
 	signoff run signoff/pfu.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
+
+# The whole sign-off from a clean checkout: every stage to GDS and the
+# hand-off views, the command in both modes at every corner, then the
+# project's own scripts on the routed design. Every part runs, and the
+# target fails if any part failed.
+SIGNOFF_SCRIPTS := check-floorplan spare-coverage scan-check xprop-check \
+                   clock-check vt-check layer-check utilization-check
+
+signoff: views
+	@failed=""; \
+	signoff run signoff/pfu.toml -j $(THREADS) --out $(BUILD)/signoff/full || failed="$$failed signoff"; \
+	for check in $(SIGNOFF_SCRIPTS); do \
+	  echo "=== $$check"; \
+	  $(MAKE) --no-print-directory $$check SCAN_DB=$(BUILD)/pfu/6_final.odb XPROP_DB=$(BUILD)/pfu/6_final.odb \
+	    || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every part passed"
 
 early: $(BUILD)/pfu/3_place.odb
 	signoff run signoff/pfu.toml --early $(BUILD)/pfu/3_place.odb -j $(THREADS) --out $(BUILD)/signoff/early

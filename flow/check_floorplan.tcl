@@ -93,6 +93,16 @@ foreach inst [$block getInsts] {
 if {[llength $tables] != 8} {
   fail "found [llength $tables] table macros, expected 8"
 }
+foreach inst $macros {
+  set box [$inst getBBox]
+  foreach other [lrange $macros [expr {[lsearch -exact $macros $inst] + 1}] end] {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      fail "macros [$inst getName] and [$other getName] overlap"
+    }
+  }
+}
 
 # Pins of the kit's SRAMs lie on the cell's west edge, so the orientation
 # tells the side that they face.
@@ -390,6 +400,33 @@ if {$stitched} {
   }
 } else {
   lappend summary "chains not stitched yet"
+}
+
+# --------------------------------------------------------------------------
+# Supply pins
+# --------------------------------------------------------------------------
+
+# Every supply pin of every cell and macro sits on the net of its own kind
+set supply_faults 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      set fault "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+    } elseif {[$net getSigType] ne $type} {
+      set fault "supply pin [$inst getName]/[[$iterm getMTerm] getName] ($type) is on [$net getName]"
+    } else {
+      continue
+    }
+    if {[incr supply_faults] <= 5} {
+      fail $fault
+    }
+  }
+}
+if {$supply_faults > 5} {
+  fail "[expr {$supply_faults - 5}] more supply pins are unconnected or on the wrong net"
 }
 
 # --------------------------------------------------------------------------

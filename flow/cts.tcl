@@ -50,16 +50,42 @@ foreach root $clock_roots {
 puts "cts: [llength $macro_pins] macro clock pins taken off the roots"
 
 # --------------------------------------------------------------------------
+# Clock gates
+# --------------------------------------------------------------------------
+
+# The wrapper's ICGx1 drives its subtree slowly, and the builder then
+# delays the free registers' tree to match every gated branch. ICGx2
+# takes 16 ps off the insertion delay of clk_core at the tree stage.
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_R]
+set gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster $gate_master
+    incr gates
+  }
+}
+puts "cts: $gates clock gates sized to ICGx2"
+detailed_placement
+
+# --------------------------------------------------------------------------
 # Clock trees
 # --------------------------------------------------------------------------
 
 # Both roots sit at mid edge, so one BUFx12 trunk per domain spans the
-# die. Leaf clusters stay within 40 um. Each clock gate counts as a sink
+# die. Leaf clusters hold 12 sinks within 30 um: with 20 within 40 um, leaf
+# nets up to 84 um long left the slowest registers 90 ps behind their
+# branch buffer. Each clock gate counts as a sink
 # that carries its own subtree's delay, and the builder delays the free
 # registers' tree to match it.
-set clock_buffer BUFx12f_ASAP7_75t_L
+# The clock buffers are SLVT, the only SLVT that the tree stage allows
+# before repair: with LVT buffers the padding of the free registers' tree
+# left clk_core at 378.0 ps of insertion and 85.0 ps of skew at SS in the
+# routed run eco-01, against 350 and 80 ps; the same tree in SLVT gave
+# 325.6 and 62.5 ps at the tree stage (run eco-01, tree experiment).
+set clock_buffer BUFx12f_ASAP7_75t_SL
+unset_dont_use $clock_buffer
 clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 30 \
   -apply_ndr none
 set_propagated_clock [all_clocks]
 

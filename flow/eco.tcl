@@ -3,10 +3,11 @@
 # ==========================================================================
 
 # The route stage's database and its extraction come in. Transition and
-# capacitance are repaired on the extracted wires, the cells that change
-# are legalised with every other cell held, and only the nets whose pins
-# changed or moved, and the nets that ECO_REROUTE_NETS names, lose their
-# wires and are routed again. The rest of the routing stays.
+# capacitance, then setup and hold, are repaired on the extracted wires,
+# the cells that change are legalised with every other cell held, and only
+# the nets whose pins changed or moved, and the nets that ECO_REROUTE_NETS
+# names, lose their wires and are routed again. The rest of the routing
+# stays.
 
 source flow/setup.tcl
 source flow/corners.tcl
@@ -56,6 +57,11 @@ global_route -start_incremental
 # The repair reads the extracted wires of the nets that it leaves alone;
 # the nets that it changes are estimated until they are extracted again.
 repair_design -slew_margin 5 -cap_margin 5
+
+# Setup and hold on the extracted wires, with a few picoseconds kept for
+# the difference between this extraction and the sign-off one
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 5
 
 # --------------------------------------------------------------------------
 # Legalisation of the changed cells alone

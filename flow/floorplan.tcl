@@ -52,18 +52,20 @@ set sized_width  [expr {sqrt(($grown_area + $macro_area) / $target_util * $aspec
 # the width, which sets a least width.
 set least_width  [expr {(4 * $table_width + 2 * $pin_channel + 2 * $halo) / 0.505 + 2 * $core_margin}]
 
-# The outline follows synthesis until the run fixes it.
-if {$::env(DIE_WIDTH) ne "" && $::env(DIE_HEIGHT) ne ""} {
-  set die_width  $::env(DIE_WIDTH)
-  set die_height $::env(DIE_HEIGHT)
-} else {
-  set die_width  [expr {ceil(max($sized_width, $least_width))}]
-  set die_height [expr {$die_width / $aspect}]
+# The outline is fixed at RTL freeze (review row R9). The routed trial run
+# eco-01 held 15,288 um2 of cells, taps and macros with scan, trees, hold
+# buffers, repair and spares in, 54.47% of its 205.85 x 136.35 um core. The
+# frozen core is 3,833 sites by 511 rows (206.982 x 137.970 um, aspect
+# 1.5002:1, 28,557 um2), where the same cells fill 53.5%: half a point is
+# left for the run-to-run spread of hold and repair buffers. The width from
+# synthesis is still reported, to show how far the netlist has moved.
+set frozen_sites 3833
+set frozen_rows  511
+set die_width   [expr {$frozen_sites * $site_width + 2 * $core_margin}]
+set die_height  [expr {$frozen_rows * $row_height + 2 * $core_margin}]
+if {$die_width < $least_width} {
+  error [format "frozen width %.3f um is below the macro rows' least width %.3f um" $die_width $least_width]
 }
-set core_height [expr {floor(($die_height - 2 * $core_margin) / $row_height) * $row_height}]
-set die_height  [expr {$core_height + 2 * $core_margin}]
-set die_width   [expr {round($die_width / $site_width) * $site_width}]
-
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
@@ -83,7 +85,8 @@ puts $sizing [format "%-36s %10.1f um2" "macros"                           $macr
 puts $sizing [format "%-36s %10.1f um2" "cells with scan, trees and spares" $grown_area]
 puts $sizing [format "%-36s %10.1f um"  "width from synthesis at 54%"      $sized_width]
 puts $sizing [format "%-36s %10.1f um"  "least width for the macro rows"   $least_width]
-puts $sizing [format "%-36s %4.1f x %4.1f um" "outline"                     $die_width $die_height]
+puts $sizing [format "%-36s %.3f x %.3f um" "frozen outline (die)"        $die_width $die_height]
+puts $sizing [format "%-36s %.3f x %.3f um" "frozen core"                 [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
 puts $sizing [format "%-36s %10.1f %%"  "synthesised utilization"          [expr {100 * ($flop_area + $logic_area + $macro_area) / $core_area}]]
 puts $sizing [format "%-36s %10.1f %%"  "expected final utilization"       [expr {100 * ($grown_area + $macro_area) / $core_area}]]
 close $sizing
@@ -132,13 +135,14 @@ foreach entry $table_macros {
   set pair   [expr {$way / 2}]
   set member [expr {$way % 2}]
   set x [expr {$row_x0 + $pair * ($pair_width + 2 * $halo) + $member * ($table_width + $pin_channel)}]
-  # The placer moves the pins onto the M4 tracks (0.048 um), so each row
-  # is asked for half a track inside the core edge to stay within it.
+  # The placer snaps the macro origin to the M4 track pitch (0.048 um)
+  # from the die origin, so each row is asked for the nearest grid line
+  # inside the core edge.
   if {$lane == 0} {
-    set y [expr {$core_y1 - $table_height - 0.024}]
+    set y [expr {floor(($core_y1 - $table_height) / 0.048) * 0.048}]
     set orient [expr {$member == 0 ? "MY" : "R0"}]
   } else {
-    set y [expr {$core_y0 + 0.024}]
+    set y [expr {ceil($core_y0 / 0.048) * 0.048}]
     set orient [expr {$member == 0 ? "R180" : "MX"}]
   }
   place_macro -macro_name $name -location [list $x $y] -orientation $orient

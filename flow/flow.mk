@@ -64,11 +64,6 @@ synth: $(FLOW_DIR)/synth.v
 # Floorplan, scan swap, taps, power grid, spares
 # --------------------------------------------------------------------------
 
-# Empty: the outline follows the synthesised area
-DIE_WIDTH      ?=
-DIE_HEIGHT     ?=
-export DIE_WIDTH DIE_HEIGHT
-
 $(eval $(call openroad_stage,floorplan,synth.v,floorplan.tcl,,2_1_floorplan.odb))
 $(eval $(call openroad_stage,scan_swap,2_1_floorplan.odb,scan_swap.tcl,,2_2_scan.odb))
 $(eval $(call openroad_stage,tap,2_2_scan.odb,tap.tcl,,2_3_tap.odb))
@@ -109,8 +104,10 @@ export ROUTE_SETUP_FLOOR_PS ROUTE_HOLD_FLOOR_PS
 $(eval $(call openroad_stage,cts,3_place.odb,cts.tcl,$(CORNER_SCRIPTS),4_cts.odb))
 $(eval $(call openroad_stage,route,4_cts.odb,route.tcl,$(CORNER_SCRIPTS),5_route.odb))
 # Nets that a sign-off routing report marked and the router's own rules
-# did not: same-net corner spacing on M2 in the sign-off run of route-02.
-ECO_REROUTE_NETS ?= net7865
+# did not, named for the routed design that the report read. Net names
+# change with any rebuild before routing, so the list is read again from
+# each new sign-off report (route-02's marker was on net7865).
+ECO_REROUTE_NETS ?=
 export ECO_REROUTE_NETS
 
 $(eval $(call openroad_stage,eco,5_route.odb,eco.tcl,$(CORNER_SCRIPTS) $(FLOW_DIR)/5_route.spef,5_eco.odb))
@@ -325,3 +322,43 @@ test-layer-check:
 
 test-utilization-check:
 	$(call routed_cases,$(wildcard tests/cases/utilization_*),check_utilization.tcl,check_utilization)
+
+# --------------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------------
+
+VIEW_DIR   := $(FLOW_DIR)/views
+VIEW_FILES := $(addprefix $(VIEW_DIR)/,pfu.gds pfu.lef pfu.v pfu_pg.v pfu.spef \
+                pfu_ss.lib pfu_tt.lib pfu_ff.lib pfu_func.sdc pfu_shift.sdc)
+FINAL_SPEF := $(FLOW_DIR)/5_eco.spef
+view_corner = $(if $(filter ss,$(1)),slow,$(if $(filter tt,$(1)),typical,fast))
+
+.PHONY: views
+
+# The extraction is written with the repaired checkpoint
+$(FINAL_SPEF): $(FLOW_DIR)/5_eco.odb
+
+$(VIEW_DIR)/pfu.gds: $(FLOW_DIR)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_DIR)/pfu.spef: $(FINAL_SPEF)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_DIR)/pfu.lef $(VIEW_DIR)/pfu.v $(VIEW_DIR)/pfu_pg.v &: $(FLOW_DIR)/6_final.odb $(FLOW_SCRIPTS)/view_physical.tcl
+	mkdir -p $(VIEW_DIR)
+	INPUT_DB=$< VIEW_DIR=$(VIEW_DIR) \
+	  $(call run_openroad,$(FLOW_SCRIPTS)/view_physical.tcl,$(VIEW_DIR)/view_physical.log)
+
+$(VIEW_DIR)/pfu_%.lib: $(FLOW_DIR)/6_final.odb $(FINAL_SPEF) $(FLOW_SCRIPTS)/view_timing.tcl $(CORNER_SCRIPTS) $(SDC_FILES)
+	mkdir -p $(@D)
+	CORNER=$(call view_corner,$*) INPUT_DB=$< INPUT_SPEF=$(FINAL_SPEF) OUTPUT_LIB=$@ \
+	  $(call run_openroad,$(FLOW_SCRIPTS)/view_timing.tcl,$(VIEW_DIR)/view_timing_$*.log)
+
+$(VIEW_DIR)/pfu_%.sdc: $(FLOW_DIR)/6_final.odb $(FINAL_SPEF) $(FLOW_SCRIPTS)/view_sdc.tcl $(CORNER_SCRIPTS) $(SDC_FILES)
+	mkdir -p $(@D)
+	MODE=$* INPUT_DB=$< INPUT_SPEF=$(FINAL_SPEF) OUTPUT_SDC=$@ \
+	  $(call run_openroad,$(FLOW_SCRIPTS)/view_sdc.tcl,$(VIEW_DIR)/view_sdc_$*.log)
+
+views: $(VIEW_FILES)
