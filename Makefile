@@ -8,10 +8,10 @@ THREADS      ?= 8
 RTL          := $(sort $(wildcard rtl/*.v))
 SIM_MODELS   := $(sort $(wildcard macros/*.v tb/cells/*.v))
 BENCH        := tb/pfu_tb.sv
-BENCH_RUNS   := workload "random +seed=1" forwarding restage config handoff link core_reset hub_reset evict merge
+BENCH_RUNS   := workload "random +seed=1" forwarding restage config handoff link core_reset hub_reset evict merge hash
 CORE_PERIOD  := 1.176
 
-.PHONY: all test lint bench model signoff signoff-ci early clean
+.PHONY: all test lint bench model proof signoff signoff-ci early clean
 
 all: place
 
@@ -35,6 +35,21 @@ bench: $(BUILD)/bench/Vpfu_tb
 	  last=$$(grep -v '^- ' $$log | tail -1); echo "$$1: $$last"; \
 	  [ "$$last" = "BENCH PASS" ] || fail=1; \
 	done; exit $$fail
+
+# --------------------------------------------------------------------------
+# Formal proof of the front_empty read
+# --------------------------------------------------------------------------
+
+PROOF_DIR := $(BUILD)/formal/front_empty
+
+# The nopause task must end in a counterexample. Its expect option makes sby
+# exit 0 on FAIL only, so a pass, an undecided result or a timeout stops make.
+proof:
+	rm -rf $(PROOF_DIR) && mkdir -p $(PROOF_DIR)/rtl
+	cp tests/formal/front_empty/* $(PROOF_DIR)
+	cp rtl/pfu_ingress.v rtl/pfu_core_regs.v rtl/pfu_walker.v rtl/pfu_table.v $(PROOF_DIR)/rtl
+	cd $(PROOF_DIR) && patch -s -p0 <proof.patch && sby -j 4 front_empty.sby hold
+	cd $(PROOF_DIR) && patch -s -o rtl/pfu_table_nopause.v rtl/pfu_table.v <nopause.patch && sby -j 4 front_empty.sby nopause
 
 # --------------------------------------------------------------------------
 # Protocol models (outside CI)
@@ -81,7 +96,7 @@ early: $(BUILD)/pfu/3_place.odb
 # Continuous integration
 # --------------------------------------------------------------------------
 
-CI_STEPS := signoff-ci place early flow-checks
+CI_STEPS := signoff-ci proof place early flow-checks
 
 test:
 	@passed=0; failed=0; \

@@ -72,7 +72,8 @@
       "+test=core_reset",
       "+test=hub_reset",
       "+test=evict",
-      "+test=merge"
+      "+test=merge",
+      "+test=hash"
     ]
   },
   "spec": "doc/interface.rst",

@@ -28,9 +28,11 @@ The bench contains four parts:
   half of the ring is in use.
 * Scoreboard. For every tile it counts accepted faults and reported counts, and
   it marks a table set as lossy once more than four tiles have been hashed into it.
-* Reference data. ``tb/pfu_tb_data.svh`` holds the three multipliers, their
-  inverses modulo 2^50, hash vectors, the directed scenarios and their expected
-  reports. It is regenerated with ``python3 model/pfu_model.py --write-tb-data``.
+* Reference data. ``tb/pfu_tb_data.svh`` holds the first three multipliers,
+  their inverses modulo 2^50, hash vectors, the directed scenarios and their
+  expected reports. It is regenerated with
+  ``python3 model/pfu_model.py --write-tb-data``. The bench computes the inverses
+  of the other two multipliers itself, by Newton steps modulo 2^50.
 
 Tiles for a chosen half and set are made by multiplying the product wanted by
 the inverse of the multiplier, so every directed tile lands exactly where the
@@ -38,15 +40,20 @@ test needs it, under any of the multipliers.
 
 The multipliers used are listed below. The third one flips every even bit from
 2 to 48 of the reset value, so every radix-4 Booth digit above the lowest
-changes its one-times select against the reset value, and the three together
-drive each select both ways.
+changes its one-times select against the reset value. The first three leave the
+two-times select of 8 digits and the negation of 12 digits at one value. In the
+last two every digit above the lowest selects two times, negated on the odd
+digits in one and on the even digits in the other. The five together drive
+every select that an odd multiplier can reach both ways.
 
 ==============  ===================  ================================================
 Name            Value                Used in
 ==============  ===================  ================================================
 Reset           0x278DDE6E5FD29      Every run after a core reset
-Alternate       0x1B3C5A7E92D4B      ``config``, ``core_reset``
-Third           0x32D88B3B0A87D      ``config``, ``core_reset``, ``hub_reset``
+Alternate       0x1B3C5A7E92D4B      ``config``, ``core_reset``, ``hash``
+Third           0x32D88B3B0A87D      ``config``, ``core_reset``, ``hub_reset``, ``hash``
+Two odd         0x1999999999999      ``hash``
+Two even        0x2666666666667      ``hash``
 ==============  ===================  ================================================
 
 2 Checks in every run
@@ -77,11 +84,31 @@ Count                         Never zero, and a tile is never reported above its
 Conservation                  At quiet, reported equals faulted for every tile of a set that held at most four
 ============================  ==============================================================
 
-A run waits for quiet before it checks conservation: no descriptor for 1,600
-hub cycles, which covers two walks of the idle table. The plusarg ``+trace``
-prints every accepted record and every flit for debugging. After a sweep or a hub
+A run waits for quiet before it checks conservation: no descriptor for 4,304
+core cycles and the 32 hub cycles after them. The plusarg ``+trace`` prints
+every accepted record and every flit for debugging. After a sweep or a hub
 reset only the faults that follow it are owed, and the counts before it are
 bounded from above.
+
+A pass ends only when the ranker is full or both cursors have visited all 256
+sets (interface specification, section 5.1). With the ranker within four places
+of full, a visit claims every free place, so one visit is in flight at a time.
+A visit holds its claim for four core cycles, from issue through the read, the
+write-back two edges later and the hand-off. A tile written just behind a
+cursor is reported only by the pass after the next, so quiet must cover two of
+these slowest passes. The interval is counted in cycles of each clock, so it
+holds at every core period from 1.176 ns up. It is derived below.
+
+====================  ===========  ==================================================
+Item                  Cycles       Derivation
+====================  ===========  ==================================================
+Visit                 4 core       Claim held from issue to hand-off
+Walk                  2,048 core   256 sets of both halves, one visit in flight
+Ranker                104 core     Fill and pop of 48 entries, 8 for the pass close
+Pass                  2,152 core   Walk and ranker
+Quiet                 4,304 core   Two passes
+Link                  32 hub       Pointer crossing and start of the ring writer
+====================  ===========  ==================================================
 
 The bench records, for every tile, the multiplier in force at the edge where
 each of its faults was accepted. The register write that changes the
@@ -93,8 +120,8 @@ multipliers of the epoch before it.
 ======
 
 Every run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` or
-``BENCH FAIL`` and the reason. A watchdog ends a run at 120 us of simulated
-time. The runs are listed below.
+``BENCH FAIL`` and the reason. A watchdog ends a run after 100,000 core cycles
+(117.6 us at 1.176 ns). The runs are listed below.
 
 ==========================  ====================================================================
 Run                         What it shows
@@ -148,6 +175,12 @@ Run                         What it shows
 ``merge``                   Same-cycle duplicates with differing reserved bits, a merged pair that
                             evicts once where unmerged records would evict twice, and all four ports
                             into one half so that the ports stall.
+``hash``                    Under each of the five multipliers, 32 tiles on all four ports whose
+                            products lie one to four counts below a carry into the set field or zero
+                            to three counts above a borrow from it. A partial-product bit that is wrong
+                            for one of these products changes it by a power of two below 2^41, which
+                            moves the record to another set, and the location check of every
+                            descriptor reports it. Every tile is reported once.
 ==========================  ====================================================================
 
 4 Ranker short of full
@@ -215,31 +248,104 @@ priorities from different sets or lanes, which ways a visit leaves for a later
 pass, the A1 victim rule and ``RECORD_DROPPED``, scan, or any figure that needs
 the netlist. The specification sets no bound on how long a walk of the idle
 table takes, so whether both lanes can issue a visit in the same cycle is not
-checked. Only the quiet interval of 1,600 hub cycles limits it.
+checked. A walk slower than one visit every four core cycles would fail the
+wait for quiet.
 
 8 Mutants and known weaknesses
 ==============================
 
 The sign-off mutation check draws 30 mutants over all modules and 20 in
-control logic. On commit 9b48a40 the bench caught 27 of 30 (bar 26) and 19 of
-20 (bar 14). The survivors are listed below with the reason each was left. The
-reasons rest on reading the design, not on a proof.
+control logic, the same 50 in both runs below. The results of
+``signoff run signoff/pfu.toml --only bench,mutants`` on the unchanged RTL,
+before and after the ``hash`` run and the quiet interval of section 2, are
+listed below.
 
-=========================================================  =====================================================
-Survivor                                                   Reason
-=========================================================  =====================================================
-One low partial-product bit of a hash stuck at 1           Changes product bits far below the set field, and a
-(two such mutants)                                         carry into bits 49 to 41 needs the low 41 bits within
-                                                           a few counts of overflow
-``config_apply`` inverted in the HASH_MULT update          Records hashed early are written while the walker is
-                                                           paused, and the sweep that follows erases them
-``front_empty`` ignoring ``ready``                         A HASH_MULT or invalidate request is accepted only
-                                                           with ENABLE at 0, so ``ready`` is already low
-=========================================================  =====================================================
+==============  ==========  ==========  =========
+Draw            Before      After       Required
+==============  ==========  ==========  =========
+All modules     26 of 30    28 of 30    26
+Control logic   19 of 20    19 of 20    14
+==============  ==========  ==========  =========
+
+Three other mutants of the first draw were proved equivalent by the check
+itself. The ``hash`` run catches the two hash mutants that survived before
+(row 2 bit 2 of hash unit 0 stuck at 1, and tile bit 3 inverted in the
+two-times term of row 12). Both need a digit that the first three multipliers
+never form, a non-negative digit 1 or a two-times digit 12. The survivors are
+listed below with what was found for each.
+
+=======================================  =================================================================
+Survivor                                 Finding
+=======================================  =================================================================
+``front_empty`` ignoring ``ready``       Equivalent. The walker reads ``front_empty`` only in its HOLD
+                                         state, and there ``ready`` is 0. This was proved by k-induction
+                                         (SymbiYosys, depth 4) on the walker, the core registers, the
+                                         port acceptance flop and the ingress ``ready`` flop, with every
+                                         other signal free, using two lemmas. HOLD implies a pending
+                                         request, and a pending request or a sweep holds the acceptance
+                                         flop at 0. With the pause removed from the acceptance flop and
+                                         the lemmas dropped, PDR finds a counterexample at step 259,
+                                         after the reset sweep. ``make proof`` repeats both runs and
+                                         fails unless the proof passes and the run without the pause
+                                         fails.
+``want_next`` stuck at 0                 Only the lead half requests a visit, so the halves never issue
+                                         on one edge. This changes the order in which the halves are
+                                         visited, hence the order of equal priorities from the two lanes
+                                         and the length of a walk, all of which the specification leaves
+                                         free (section 7). With one tile faulting throughout, passes
+                                         took 906 to 1,012 core cycles in the design and 908 to 1,033
+                                         with the mutant. No check taken from the specification can
+                                         show it.
+``config_apply`` inverted in the         The new multiplier reaches the hash three core cycles after
+HASH_MULT update                         the write is taken instead of after the front has drained. Only
+                                         a record still in a port register then is hashed with it, and
+                                         the sweep that follows erases that record, so a saturating hit
+                                         (``STATUS`` bit 0) is the only trace it could leave. Packets are
+                                         handled one at a time, so the write was taken 10 to 13 core
+                                         cycles after the disable that must precede it, while the ports
+                                         take records for at most 2 cycles after the disable. A record
+                                         would have to stay in a port register for 10 cycles, and no run
+                                         held one there for more than 7. Within these figures it is not
+                                         observable at the specified clocks.
+=======================================  =================================================================
+
+The disable-to-write round trip shortens at slower core clocks. It was 9, 8,
+7 and 6 core cycles at core periods of 1.5, 2, 3 and 5 ns, so at about 3 ns
+and beyond the ``config_apply`` mutant might be reached by a run that holds a
+tile at a count of 4,091 or more in the port registers across the change. No
+such run was written.
+
+9 Core period of 1.5 ns
+=======================
 
 At a core period of 1.5 ns, which the specification does not use, merge
-(directed scenario 0) and hub_reset (after a hub reset in traffic) fail on a
-tile that is not reported within the quiet interval. With ``RANKER_DEPTH`` 32
-both passed at that period. A walk of an idle table at depth 24 takes about
-1,000 core cycles, which at 1.5 ns comes near the 1,600 hub cycles of the
-quiet interval, but this explanation has not been confirmed by a trace.
+(directed scenario 0) and hub_reset (after the hub reset in traffic) failed
+with the earlier quiet interval of 1,600 hub cycles. A trace of the walker
+showed that the bench, not the design, was at fault. In merge, pass 6 starts at
+set 136 of both halves when the walker is released. It takes the 16 filler
+ways left and the scenario's ways of sets 18, 25 and 49, and after the visit
+of set 49 hands over tile 23e0e5fc9ef19 with count 5 the ranker holds 22
+entries. Every later visit then claims both free places, so the pass walks
+the rest of the table one visit every four core cycles and closes only when
+both cursors have gone round. Its first descriptor left 1,847 ns (1,231 core
+cycles) after the one before. At 1.176 ns the same gap is 1,442 ns, which is
+why the run passed there. In hub_reset, tile 409958a43e67 was handed over with
+22 entries already in the ranker and waited the same way. The specification
+ends a pass only on a full ranker or a full walk, so the design is right.
+
+The quiet interval is now sized from the slowest pass (section 2). The results
+are listed below.
+
+=============  ===========  ===========  ===========  ===========
+Run            1.176 ns     1.176 ns     1.5 ns       1.5 ns
+               before       after        before       after
+=============  ===========  ===========  ===========  ===========
+merge          PASS         PASS         FAIL         PASS
+hub_reset      PASS         PASS         FAIL         PASS
+others (9)     PASS         PASS         PASS         PASS
+hash           none         PASS         none         PASS
+=============  ===========  ===========  ===========  ===========
+
+Every run also passes at 2.0 ns. The longest run, config, takes 62,503 core
+cycles. The twelve runs together take 6.0 s in the sign-off bench check,
+against 5.2 s for the eleven runs before.

@@ -113,7 +113,7 @@ class ScanConnectivity:
 def write_cell_models(netlist, platform_dir, work_dir, extra_models):
     lib_dir = os.path.join(platform_dir, "lib", "NLDM")
     reads = []
-    for vt in ("R", "L"):
+    for vt in ("R", "L", "SL"):
         for name in LIBERTY_NAMES:
             reads.append("read_liberty -ignore_miss_func " + os.path.join(lib_dir, name.format(vt=vt)))
     liberty_models = os.path.join(work_dir, "liberty_cells.v")

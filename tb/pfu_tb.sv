@@ -10,11 +10,21 @@ module pfu_tb;
 
   localparam logic [49:0] MASK50       = {50{1'b1}};
   localparam int          HUB_BUFFER   = 16;
-  localparam int          QUIET_HUB    = 1600;
   localparam int          CREDIT_LAG   = 6;
   localparam int          RING_LAG     = 8;
   localparam int          FILLERS      = 160;
   localparam int          RANKER_MAX   = 48;
+
+  // In the slowest pass the ranker is within four of full, so one visit is in
+  // flight at a time and holds its claim for four core cycles, over 256 sets
+  // of both halves. Quiet covers two passes, because a tile written just
+  // behind a cursor is reported only by the pass after the next.
+  localparam int          SETS         = 256;
+  localparam int          VISIT_CORE   = 4;
+  localparam int          PASS_CORE    = 2 * SETS * VISIT_CORE + 2 * RANKER_MAX + 8;
+  localparam int          QUIET_CORE   = 2 * PASS_CORE;
+  localparam int          QUIET_HUB    = 32;
+  localparam int          LIMIT_CORE   = 100000;
 
   localparam logic [1:0]  OP_READ      = 2'd1;
   localparam logic [1:0]  OP_WRITE     = 2'd2;
@@ -155,6 +165,20 @@ module pfu_tb;
     logic [63:0] product;
     product = {14'd0, half, set_index, serial[40:0]} * {14'd0, inverse};
     return product[49:0];
+  endfunction
+
+  // Every Booth digit above the lowest selects two times the tile, negated on
+  // odd digits in the first and on even digits in the second.
+  localparam logic [49:0] HASH_MULT_TWO_ODD  = 50'h1999999999999;
+  localparam logic [49:0] HASH_MULT_TWO_EVEN = 50'h2666666666667;
+
+  // Newton steps modulo 2^50, each doubling the correct low bits from three
+  function automatic logic [49:0] inverse_of(input logic [49:0] mult);
+    logic [49:0] inverse;
+    inverse = mult;
+    repeat (5)
+      inverse = inverse * (50'd2 - mult * inverse);
+    return inverse;
   endfunction
 
   // ------------------------------------------------------------------------
@@ -375,6 +399,7 @@ module pfu_tb;
   logic [49:0]  pass_tiles [$];
   longint       descriptors_total;
   longint       last_descriptor_cycle;
+  longint       last_descriptor_core;
   int           figure_pass_size;
   int           largest_pass;
   int           figure_pass_cycles;
@@ -700,6 +725,7 @@ module pfu_tb;
     pass_last_cycle = hub_cycle;
     unjustified_idle = 0;
     last_descriptor_cycle = hub_cycle;
+    last_descriptor_core = core_cycle;
 
     // scoreboard
     if (old_epoch) begin
@@ -810,13 +836,24 @@ module pfu_tb;
       @(posedge clk_hub);
   endtask
 
-  // Everything faulted so far has been reported once the walker has gone round twice without a descriptor.
+  // Everything faulted so far has been reported once two passes have gone by without a descriptor.
   task automatic wait_quiet();
+    longint seen;
     wait_groups();
     wait_core(20);
     last_descriptor_cycle = hub_cycle;
-    while (hub_cycle - last_descriptor_cycle < QUIET_HUB || send_q.size() > 0 || outstanding.size() > 0)
-      @(posedge clk_hub);
+    last_descriptor_core = core_cycle;
+    do begin
+      seen = descriptors_total;
+      while (core_cycle - last_descriptor_core < QUIET_CORE || send_q.size() > 0 || outstanding.size() > 0)
+        @(posedge clk_core);
+      wait_hub(QUIET_HUB);
+    end while (descriptors_total != seen || send_q.size() > 0 || outstanding.size() > 0);
+  endtask
+
+  // one pass of the walker over the idle table
+  task automatic wait_pass();
+    wait_core(PASS_CORE);
   endtask
 
   task automatic bring_up();
@@ -1156,7 +1193,7 @@ module pfu_tb;
                      with_reserved(tiles[index + 2]), with_reserved(tiles[index + 3]));
       end
       wait_quiet();
-      wait_hub(1500);
+      wait_pass();
       for (int index = 0; index < 8; index++) begin
         if (!reports.exists(tiles[index]) || reports[tiles[index]] <= earlier_reports[index])
           fail($sformatf("round %0d tile %0h not reported again", round, tiles[index]));
@@ -1173,7 +1210,7 @@ module pfu_tb;
     wait_quiet();
     if (last_place[quad[3]][1:0] != 2'd3)
       fail($sformatf("fourth tile of an empty set in way %0d", last_place[quad[3]][1:0]));
-    wait_hub(1500);
+    wait_pass();
     push_group(4'h4, 64'd0, 64'd0, with_reserved(quad[3]), 64'd0);
     wait_quiet();
     if (last_place[quad[3]] != {1'b1, 8'h71, 2'd0})
@@ -1786,6 +1823,68 @@ module pfu_tb;
     check_accounts("evict");
   endtask
 
+  task automatic write_multiplier(input logic [49:0] mult);
+    set_enable(1'b0);
+    cfg_expect(OP_WRITE, A_HASH_MULT, {14'd0, mult}, ST_OK);
+    cur_mult = mult;
+    lose_unreported();
+    forget_homes();
+    cfg_read_expect(A_HASH_MULT, {14'd0, mult});
+    set_enable(1'b1);
+    wait_ready();
+  endtask
+
+  task automatic wait_reported(input logic [49:0] tiles [$], input string what);
+    int waited;
+    bit all_seen;
+    wait_groups();
+    waited = 0;
+    do begin
+      all_seen = 1'b1;
+      foreach (tiles[index])
+        if (!reports.exists(tiles[index]) || reports[tiles[index]] == 0)
+          all_seen = 1'b0;
+      if (!all_seen) begin
+        @(posedge clk_core);
+        waited++;
+      end
+    end while (!all_seen && waited < QUIET_CORE);
+    if (!all_seen)
+      fail($sformatf("%s: tiles not reported within two passes", what));
+  endtask
+
+  // Products one count below a carry into the set field, or at a borrow from
+  // it, on every port and under five multipliers. A wrong partial-product bit
+  // of any weight below the set field then moves the record to another set.
+  task automatic test_hash();
+    logic [49:0] mults [5];
+    logic [49:0] tiles [$];
+    logic [49:0] inverse;
+    longint      serial;
+    credit_delay_min = 2;
+    credit_delay_max = 4;
+    bring_up();
+    mults = '{HASH_MULT_RESET, HASH_MULT_ALT, HASH_MULT_THIRD, HASH_MULT_TWO_ODD, HASH_MULT_TWO_EVEN};
+    foreach (mults[index]) begin
+      if (mults[index] != cur_mult)
+        write_multiplier(mults[index]);
+      inverse = inverse_of(mults[index]);
+      if (inverse * mults[index] != 50'd1)
+        fail($sformatf("no inverse found for multiplier %h", mults[index]));
+      tiles.delete();
+      for (int offset = 0; offset < 8; offset++) begin
+        serial = offset < 4 ? (longint'(1) << 41) - 1 - offset : offset - 4;
+        for (int port = 0; port < 4; port++)
+          tiles.push_back(tile_for(port[0], 8'(8 * offset + port), serial, inverse));
+        push_group(4'hF, with_reserved(tiles[4 * offset]), with_reserved(tiles[4 * offset + 1]),
+                   with_reserved(tiles[4 * offset + 2]), with_reserved(tiles[4 * offset + 3]));
+      end
+      wait_reported(tiles, $sformatf("multiplier %h", mults[index]));
+    end
+    wait_quiet();
+    check_accounts("hash");
+  endtask
+
   task automatic test_merge();
     logic [49:0] tiles [$];
     credit_delay_min = 2;
@@ -1833,7 +1932,6 @@ module pfu_tb;
 
   initial begin
     int     seed;
-    real    limit_ns;
     failed = 1'b0;
     core_cycle = 0;
     hub_cycle = 0;
@@ -1904,14 +2002,14 @@ module pfu_tb;
     window_last = 0;
     not_ready_cycles = 0;
     last_descriptor_cycle = 0;
+    last_descriptor_core = 0;
     group_driven = 1'b0;
     new_mult_pass_done = 1'b0;
     check_hash_vectors();
 
-    limit_ns = 120000.0;
     fork
       begin
-        #(limit_ns);
+        wait_core(LIMIT_CORE);
         fail("watchdog");
       end
     join_none
@@ -1928,6 +2026,7 @@ module pfu_tb;
       "hub_reset":   test_hub_reset();
       "evict":       test_evict();
       "merge":       test_merge();
+      "hash":        test_hash();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     wait_hub(10);
