@@ -54,6 +54,32 @@ set before [cell_states $block]
 
 global_route -start_incremental
 
+# Clock pins over the slew limit
+# The tree builder can hang a lone sink on a branch net instead of a leaf,
+# far from its driver (spare_25_flop in route-04, 87.8 ps at SS against
+# sign-off's 60 ps at TT). Each register clock pin above 60 ps at SS gets
+# a buffer of its own beside it.
+set clock_slew_max 60
+set clock_buffer   BUFx4f_ASAP7_75t_SL
+unset_dont_use $clock_buffer
+set clock_fixes 0
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew <= $clock_slew_max} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [[$iterm getInst] getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $clock_buffer \
+    -load_pins [list $pin] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name clkbuf_eco_$clock_fixes -net_name clknet_eco_$clock_fixes
+  # The tool may extend the names given, so the new net is found at the pin
+  set leaf_net [$iterm getNet]
+  $leaf_net setSigType CLOCK
+  puts [format "eco: %s at %.1f ps, buffered on %s" [get_full_name $pin] $slew [$leaf_net getName]]
+  incr clock_fixes
+}
+set_dont_use $clock_buffer
+
 # The repair reads the extracted wires of the nets that it leaves alone;
 # the nets that it changes are estimated until they are extracted again.
 repair_design -slew_margin 5 -cap_margin 5
