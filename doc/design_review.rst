@@ -90,8 +90,9 @@ now carries and the run that covers it. Bench runs are the ``+test`` runs of
        hold buffers, trees and repair are in.
      - The outline is fixed at RTL freeze from a trial run through scan, clock tree
        and repair, and utilization is measured over the core.
-     - Utilization check on the placed database (``flow/check_floorplan``), later
-       on the routed one.
+     - Utilization check on the placed database (``flow/check_floorplan``) and
+       on the routed one (``make utilization-check``); frozen outline from run
+       eco-01.
    * - R10
      - serious
      - A 35 um spare grid left cells at the closed ends of the macro channels more

@@ -6,8 +6,8 @@ Zydeco-PFU page-fault unit: integration notes
 1 Block
 ----------
 
-``pfu`` is a flat hard block in ASAP7 with an outline of about 200 x 133 um
-(estimate, fixed at RTL freeze). It has sampler ports on the west edge, the hub link
+``pfu`` is a flat hard block in ASAP7 with an outline of 209.142 x 140.130 um,
+fixed at RTL freeze. It has sampler ports on the west edge, the hub link
 on the east edge and no pins on the north or south edges. Revision A1 has the same
 outline, pins and timing views, and differs from A0 only on metal and via layers.
 The ports and registers are specified in the interface specification.
@@ -163,17 +163,28 @@ chip-level limit must be shared between the levels.
 8 Hand-off views
 ------------------
 
-The views below are built by the Makefile from the routed database. The constraint
-sources by mode are ``constraints/pfu_func.sdc`` and ``constraints/pfu_shift.sdc``.
+The views below are built by ``make views`` from the routed and repaired database
+into ``build/pfu/views/``. Each Liberty model is written in an OpenROAD session of
+its own with one corner loaded, and without the interface's driving cells and
+loads, which would otherwise be counted into every arc. The SDC files are written
+from the block's constraints once the trees stand, so each port budget carries the
+reference pin and figure that the block was closed against.
 
-===========  ==========================================  ================
-View         Content                                     Status
-===========  ==========================================  ================
-GDS          Layout of ``pfu``, and of ``pfu-a1``        not yet built
-LEF          Abstract with pins, obstructions on M1      not yet built
-             to M7 and the M9 supply straps
-Liberty      Timing model at the sign-off corners        not yet built
-Netlist      Verilog with scan chains stitched           not yet built
-SPEF         Extracted parasitics                        not yet built
-SDC          Constraints for ``func`` and ``shift``      not yet built
-===========  ==========================================  ================
+===============================  ==========================================  ====================
+File                             Content                                     Status
+===============================  ==========================================  ====================
+``pfu.gds``                      Layout of A0                                built
+``pfu.lef``                      Abstract with pins, obstructions on M1      built
+                                 to M7 and the M9 supply straps
+``pfu_ss.lib``, ``pfu_tt.lib``,  Timing model at SS, TT and FF               built
+``pfu_ff.lib``
+``pfu.v``, ``pfu_pg.v``          Netlist with scan chains stitched, without  built
+                                 and with supply pins
+``pfu.spef``                     Extracted parasitics of the routed design   built
+``pfu_func.sdc``,                Constraints for ``func`` and ``shift``      built
+``pfu_shift.sdc``
+A1 views                         The same set for ``pfu-a1``                 not yet built
+===============================  ==========================================  ====================
+
+The SRAM views exist at the typical corner only, so the timing models' macro arcs
+are estimates at SS and FF under the wider derate that the constraints give them.

@@ -36,7 +36,7 @@ Descriptor rate within a pass      1 per hub cycle
 Ranker depth (``RANKER_DEPTH``)    24 (set at first synthesis within 24 to 48)
 Descriptor queue                   64 entries of 128 bits
 Cells                              about 50,000 (estimate)
-Core outline                       200 x 133 um, 54% utilization (estimate)
+Core outline                       206.982 x 137.970 um core, fixed at RTL freeze
 =================================  ==============================================
 
 ------------
@@ -292,6 +292,13 @@ clk_hub     at most 350 ps    at most 80   Short tree, east region only
                               ps
 ==========  ================  ===========  ==========================================
 
+The trees are built with ``BUFx12f`` in SLVT, the only SLVT cells placed before
+timing repair. The clock gates are sized to ``ICGx2`` ahead of the tree, since the
+builder delays the ungated registers to match the slowest gated branch, and leaf
+clusters hold at most 12 sinks within 30 um. Each macro clock pin is taken off the
+root before the tree is built and fed afterwards by a buffer of its own from the
+nearest register branch, so that the macros are clocked at the registers' level.
+
 The 350 ps cap leaves no useful skew to borrow. Every path is met by logic and
 placement, and the trees are balanced, not skewed. Hold on the SRAM input pins is
 met within the 80 ps skew by buffers in the macro channels.
@@ -304,9 +311,8 @@ met within the 80 ps skew by buffers in the macro channels.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The outline is 1.5:1 at 54% utilization, macros included, measured over the core
-area. The first estimate is derived below. The die and the core area are the same
-rectangle, rounded by the floorplan script to whole sites (0.054 um) and rows
-(0.27 um).
+area. The first estimate is derived below. The core lies 1.08 um inside the die on
+every side and is a whole number of sites (0.054 um) and rows (0.27 um).
 
 ================================  =========================================
 Item                              Value
@@ -324,6 +330,23 @@ Scan flops add about 25% to each flop's area, and hold buffers, trees and repair
 add 15 to 20%. A synthesised area taken at 54% therefore ends near 62%. The outline
 is fixed at RTL freeze from a trial run through scan, clock tree and repair, and
 the utilization is checked on the placed database and later on the routed one.
+
+The frozen outline is derived below from the routed trial run eco-01, whose cells,
+taps, spares and macros held 54.47% of a 205.85 x 136.35 um core.
+
+================================  =========================================
+Item                              Value
+================================  =========================================
+Occupied area, routed trial run   0.5447 x 28,067 um2 = 15,288 um2
+Core at 53.5%                     15,288 / 0.535 = 28,576 um2
+Core, whole sites and rows        3,833 x 0.054 = 206.982 um by
+                                  511 x 0.27 = 137.970 um (28,557 um2)
+Core aspect                       1.5002:1
+Die, 1.08 um margin on each side  209.142 x 140.130 um (29,307 um2)
+================================  =========================================
+
+Half a point is left below 54% for the spread of hold and repair buffers from one
+run to the next.
 
 7.2 Regions
 ~~~~~~~~~~~

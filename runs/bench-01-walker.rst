@@ -55,3 +55,8 @@ still fails its directed scenario 0 (tile 23e0e5fc9ef19 reported 0 times,
 expected 5) with ``RANKER_DEPTH`` 24. The bench freezes the walker by filling
 the ring and waits a fixed 2,500 core cycles, and the cause was not traced.
 It is listed as open.
+
+A later trace found the bench's wait for quiet too short for the slowest pass
+at that period, not a design fault. The wait is now counted in cycles of each
+clock, and both runs pass at 1.176, 1.5 and 2.0 ns (verification plan,
+section 9).

@@ -29,7 +29,16 @@ eco-01      97cf0d4  routed     24     +9.3      0.0        +26.2    +10.2  0 / 
 signoff-04  97cf0d4  sign-off   24     +9.3      0.0        +26.2    +10.2  0 / 0           9,072.0, 61,617
 signoff-05  97cf0d4  sign-off   24     +9.3      0.0        +26.2    +10.2  0 / 0           9,072.0, 61,617
 signoff-06  97cf0d4  sign-off   24     +9.3      0.0        +26.2    +10.2  0 / 0           9,072.0, 61,617
+route-03    65e7275  routed     24     +7.5      0.0        -0.1     +5.3   0 / 0           9,049.7, 61,382
+route-04    65e7275  routed     24     +16.6     0.0        +14.9    +10.1  0 / 0           9,059.1, 61,232
+eco-02      65e7275  routed     24     +16.6     0.0        +14.9    +10.1  0 / 0           9,059.1, 61,232
+signoff-07  65e7275  sign-off   24     +16.6     0.0        +14.9    +10.1  0 / 0           9,059.1, 61,232
+eco-03      0386fe8  routed     24     +16.6     0.0        +14.9    +7.2   0 / 0           9,059.3, 61,233
+signoff-08  0386fe8  sign-off   24     +16.6     0.0        +14.9    +7.2   0 / 0           9,059.3, 61,233
 ==========  =======  =========  =====  ========  =========  =======  =====  ==============  ======================
+
+Run route-03 used the frozen outline of commit 65e7275 with the tree settings
+of eco-01 and SLVT clock buffers, a combination that no commit holds.
 
 2 Records
 =========
@@ -46,5 +55,9 @@ signoff-06  97cf0d4  sign-off   24     +9.3      0.0        +26.2    +10.2  0 / 
 * route-02-grid-hold.rst: the power grid's M7 joins and the global-route hold
   margin, and signoff-03 on that design.
 * eco-01-routed-repair.rst: the repair stage on the routed database, the
-  sign-off runs signoff-04 to signoff-06 on its result (signoff-06 wrote
-  runs/signoff.csv), and a tree experiment with SLVT clock buffers.
+  sign-off runs signoff-04 to signoff-06 on its result, and a tree experiment
+  with SLVT clock buffers.
+* route-03-04-frozen-outline.rst: RTL freeze and the frozen outline, the tree
+  settings tried at the tree stage, the routed runs route-03 and route-04,
+  the ECO stages eco-02 and eco-03, and the sign-off runs signoff-07 and
+  signoff-08 (signoff-08 wrote runs/signoff.csv).

@@ -7,75 +7,71 @@ takes tiled-resource faults from four texture samplers, counts repeats in a
 descriptors to the driver's ring over a credit-based hub link. It is one flat
 block, `pfu`, in ASAP7 at 850 MHz (core) and 1.0 GHz (hub), with ten SRAM macros.
 
-![Placed design, run place-04](runs/place-04-layout.png)
+![Routed design, run eco-03](runs/eco-03-layout.png)
 
-The picture is the placed design of run place-04 (commit 755830d): the eight
-table macros in two rows with their pins facing the channels, the two queue
-macros in the east, and the M8/M9 power mesh. `runs/route-01-layout.png` shows
-the filled and routed design of run route-01.
+The picture is the filled and routed design of run eco-03 (commit 0386fe8): the
+eight table macros in two rows with their pins facing the channels, the two
+queue macros in the east, and the M8/M9 power mesh over the standard cells.
 
 ## Status
 
-A whole `signoff run` on the routed and repaired design, both modes at every
-corner (run signoff-06), gives SIGNOFF PASS: 28 checks pass, and no sign-off
-check is pending. The block is still not ready for hand-off: its RTL is not frozen, the
-outline is not fixed, and two of the project's own checks miss their targets
-(the clk_core insertion delay and skew, and the utilization); they stand in
-`signoff/pending`.
+The RTL is frozen and the outline is fixed: a die of 209.142 x 140.130 um
+(29,307 um2) around a core of 206.982 x 137.970 um (28,557 um2). A whole
+`signoff run` on the routed and repaired design, both modes at every corner
+(run signoff-08), gives SIGNOFF PASS: 28 checks pass and none is pending. Every one of the project's own checks
+passes on the same design.
 
-The figures below come from the routed and repaired design of run eco-01 and
-sign-off run signoff-06 (commit 97cf0d4; `runs/signoff.csv` is written by
-`signoff run --record`), the placed design of run place-04 (commit 755830d),
-and the bench at commit 9b48a40. The runs are listed in `runs/runs.rst`.
+The figures below come from the routed design of run eco-03 and sign-off run
+signoff-08 (commit 0386fe8; `runs/signoff.csv` is written by `signoff run
+--record`), the placed design of run route-04 (commit 65e7275), and the bench
+at commit ef68335. The runs are listed in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at SS | 1,176 ps | +9.3 ps routed (place-04: -36.4 ps placed, bound -59 ps) | signoff-06 |
-| Hub clock, setup at SS | 1,000 ps | +26.2 ps routed (place-04: +15.4 ps placed) | eco-01 |
-| Hold at FF | met | +10.2 ps on clk_core, +17.5 ps on clk_hub | signoff-06, eco-01 |
+| Core clock, setup at SS | 1,176 ps | +16.6 ps routed (worst of both clocks in sign-off +14.9 ps) | eco-03, signoff-08 |
+| Hub clock, setup at SS | 1,000 ps | +14.9 ps routed | eco-03, signoff-08 |
+| Hold at FF | met | +7.2 ps (clk_core), +14.4 ps (clk_hub) | signoff-08, eco-03 |
 | Records per 1,000 core cycles | at least 800 | 864 | bench workload |
 | Descriptors per 1,000 hub cycles within a pass | at least 1,000 | 1,000 | bench workload |
-| Placed cells | about 50,000 | 54,729 placed (1,443 spares), 61,617 routed; depth 24, the lowest accepted | place-04, eco-01 |
-| Utilization, spares in | 54%, 1.5:1 | 54.47% routed (51.5% placed) over a 205.85 x 136.35 um core, 1.51:1 | make utilization-check on eco-01 (missed) |
-| Spares | about 2% of cell area, every cell within 25 um | 1.89%, farthest cell 21.0 um | place-04 |
-| SLVT share | at most 32% | 0.2% (114 cells) | make vt-check on eco-01 |
-| Insertion delay, per domain | at most 350 ps | clk_core 378.0 ps, clk_hub 134.8 ps at SS | make clock-check on eco-01 (missed) |
-| Skew, per domain | at most 80 ps | clk_core 85.0 ps, clk_hub 16.8 ps at SS | make clock-check on eco-01 (missed) |
-| Signals on M1 to M7 | M1 to M7 | no signal or clock net above M7 | make layer-check on eco-01 |
-| Static IR drop | 3% per rail | VDD 2.955%, VSS 2.984% | signoff-06 |
-| DRC | no marker beyond a stock block's | none in the judged rules | signoff-06 |
-| Routing rules | no marker | none | signoff-06 |
-| Transition | at most 0.32 ns | none over (12 pins at up to 0.3261 ns before the repair stage) | signoff-06 |
-| LVS, gatesim, equivalence | pass | pass | signoff-06 |
-| Bench runs | all pass | 11 of 11 | signoff-06 |
-| Mutants | 85% and 70% caught | 26 of 30 caught and 3 proved equivalent (86.7%), 19 of 20 (95%) | signoff-06 |
-| Coverage | 90% lines and branches | 98.0% lines, 98.4% branches | signoff-06 |
-| Scan chains flushed | every chain | 9 of 9 (876, 869 and 1,009 flops) | make scan-check on place-04 |
-| Control outputs known after reset | no X | none X in Icarus from unknown flops | make xprop-check on place-04 |
+| Placed cells | about 50,000 | 61,233 routed (1,443 spares); depth 24, the lowest accepted | eco-03 |
+| Utilization, spares in | 54%, 1.5:1 | 53.49% over the frozen core, 1.5002:1 | make utilization-check on eco-03 |
+| Spares | about 2% of cell area, every cell within 25 um | 1.89%, farthest cell 21.3 um | make spare-coverage on route-04 |
+| SLVT share | at most 32% | 1.8% (1,091 cells) | make vt-check on eco-03 |
+| Insertion delay, per domain | at most 350 ps | clk_core 314.3 ps, clk_hub 121.3 ps at SS | make clock-check on eco-03 |
+| Skew, per domain | at most 80 ps | clk_core 58.1 ps, clk_hub 23.8 ps at SS | make clock-check on eco-03 |
+| Signals on M1 to M7 | M1 to M7 | no signal or clock net above M7 | make layer-check on eco-03 |
+| Static IR drop | 3% per rail | VDD 2.167%, VSS 2.122% | signoff-08 |
+| DRC | no marker beyond a stock block's | none in the judged rules | signoff-08 |
+| Clock pin slew at TT | at most 60 ps | 36.6 ps worst | signoff-08 |
+| LVS, gatesim, equivalence | pass | pass | signoff-08 |
+| Bench runs | all pass | 12 of 12 | signoff-08 |
+| Mutants | 85% and 70% caught | 28 of 30 caught and 3 proved equivalent (93.3%), 19 of 20 (95%) | signoff-08 |
+| Coverage | 90% lines and branches | 98.0% lines, 98.4% branches | signoff-08 |
+| Scan chains flushed | every chain | 9 of 9 (876, 869 and 1,009 flops) | make scan-check on eco-03 |
+| Control outputs known after reset | no X | none X in Icarus from unknown flops | make xprop-check on eco-03 |
 
 What is closed: the specification, the interface, the review table, the two
-Murphi models, the full RTL with `RANKER_DEPTH` set from the count, the bench
-with mutants and coverage, the constraints by mode, the flow to GDS with its
-repair stage on the routed database, and every check of `signoff run` on the
-current design.
+Murphi models, the frozen RTL with `RANKER_DEPTH` set from the count, the
+bench with mutants and coverage, the constraints by mode, the flow from a clean
+checkout to GDS with its repair stage on the routed database, the hand-off
+views (`make views`), and every check of `signoff run` and of the project's own
+scripts on the current design.
+
+RTL freeze was declared at commit 65e7275. From then on an RTL change needs a
+reason from a report, a review row or a failing test.
 
 What is open:
-- Two of the project's own checks, also in `signoff/pending`: the clk_core
-  insertion delay and skew (378.0 and 85.0 ps), which the tree builder pads
-  to balance about 6,000 sinks behind 67 clock gates, and the routed
-  utilization of 54.47%, since the outline was sized from synthesis before
-  RTL freeze. A tree with SLVT clock buffers gave 325.6 ps and 62.5 ps at the
-  tree stage (`runs/eco-01-routed-repair.rst`); it is not yet in the flow.
-- RTL freeze and the outline fixed at freeze have not been declared.
 - The cell count stays about 9% above 50,000 at the lowest accepted depth.
 - The A1 victim path has no reserved setup margin yet (review row S6), and A1
-  itself is not built.
-- At a core period of 1.5 ns, which the specification does not use, two bench
-  runs (merge and hub_reset) fail their wait for a report. The cause is not traced.
-- Three mutants survive that the bench cannot show, by reasoning that is not a
-  proof; they are listed in `doc/verification.rst`.
-- The flow's guards against an illegal macro and an unconnected supply have not
-  been seen to fail on a bad input.
+  itself is not built, so its views, its sign-off configuration and the XOR
+  against A0 do not exist.
+- Two mutants survive that the bench cannot show: `want_next` stuck at 0
+  changes only the order and length of a walk, which the specification leaves
+  free, and `config_apply` inverted needs a record held in a port register
+  longer than any run holds one. Both rest on reasoning, not a proof
+  (`doc/verification.rst`, section 8).
+- `make signoff` has not yet been run from a clean checkout in one go; its
+  parts were run one by one on the same commit.
 
 ## Documents
 
@@ -90,20 +86,23 @@ What is open:
 
 ## Building and testing
 
-The tools are those installed on the machine: Yosys, OpenROAD, Verilator and
-KLayout, with the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and
+The tools are those installed on the machine: Yosys, OpenROAD, Verilator,
+Icarus Verilog, SymbiYosys and KLayout, with the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and
 the `signoff` command, which is the project's sign-off. `rumur` (Debian package)
 is needed for `make model` only.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | The CI test: `signoff` lock, design, bench, coverage and mutants; the flow through placement; `signoff --early` on the placed database; the floorplan checks |
-| `make bench` | The eleven bench runs with Verilator |
+| `make test` | The CI test: `signoff` lock, design, bench, coverage and mutants; the front_empty proof; the flow through placement; `signoff --early` on the placed database; the floorplan checks |
+| `make bench` | The twelve bench runs with Verilator |
+| `make proof` | The k-induction proof that the front_empty mutant is equivalent, and its case that must fail (SymbiYosys) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | The flow stages, each with its checkpoint under `build/pfu/`; `eco` repairs the routed database and reroutes only what changed |
 | `make scan-check`, `make xprop-check` | Scan shift through every chain and the four-state reset run, each with its bad case (`test-scan-check`, `test-xprop-check`) |
 | `make clock-check`, `vt-check`, `layer-check`, `utilization-check` | Insertion delay and skew, SLVT share, signal layers and utilization of the routed design, each with its `test-` bad case |
 | `signoff run signoff/pfu.toml` | The whole sign-off run on `build/pfu/6_final.*` |
-| `make flow-checks` | Floorplan and scan check, spare coverage, and the check's bad case |
+| `make views` | The hand-off views in `build/pfu/views/`: GDS, LEF, netlists, SPEF, Liberty at SS, TT and FF, SDC by mode |
+| `make signoff` | Every stage from a clean checkout to the views, the whole sign-off run, then every one of the project's own checks on the routed design; fails if any part fails |
+| `make flow-checks` | Floorplan, supply and scan check, spare coverage, and the check's bad cases |
 | `make layout-picture` | `build/pfu/reports/layout.png` |
 | `make model` | The Murphi models (outside CI, about seven minutes) |
 
