@@ -76,7 +76,7 @@ signoff-ci:
 # project's own scripts on the routed design. Every part runs, and the
 # target fails if any part failed.
 SIGNOFF_SCRIPTS := check-floorplan spare-coverage scan-check xprop-check \
-                   clock-check vt-check layer-check utilization-check
+                   clock-check vt-check layer-check utilization-check victim-paths
 
 signoff: views
 	@failed=""; \

@@ -182,17 +182,17 @@ held for the plan, and each fix is now in the specification.
        which has about 80 ps of estimated margin and nothing reserved. Spares up to
        25 um away add wire both ways, so A1 could miss 850 MHz with no cell allowed
        to move.
-     - Still open. The victim choice reaches only the chip enables of the table
-       macros, through the write mask, because a record's write data and the
-       write enable do not depend on which way is written. In the placed design
-       of run place-04 at SS, the paths from the count-order registers through the
-       victim choice to the chip enables have at least +544 ps of setup slack. The
-       write data has +56 ps and the chip enable +70 ps, both on paths that A1
-       does not change. No reserve is fixed yet, and spares are not yet placed
-       beside the lanes on purpose.
-     - Placed timing of the L3 write pins (run place-04). Later the routed timing
-       and a trial A1 ECO on the routed A0 database, which must meet timing
-       before A0 is frozen.
+     - Partly fixed. The victim choice reaches only the chip enables of the
+       table macros, through the write mask, because a record's write data and
+       the write enable do not depend on which way is written. A0 reserves
+       200 ps of setup slack on the paths from the order registers through the
+       victim choice to the chip enables (three gate levels and 25 um of wire
+       each way to a spare). The routed design of run eco-03 has +369.4 ps
+       there at SS. The write data has +26.9 ps and the chip enable +191.6 ps on
+       paths that A1 does not change. No trial A1 ECO has been run.
+     - ``make victim-paths`` on the routed design (run eco-03), which fails
+       below the reserve. Later a trial A1 ECO on the routed A0 database, which
+       must meet timing before A0 is handed over.
 
 -----------------------------
 3 Faults found in later work

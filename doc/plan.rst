@@ -687,10 +687,11 @@ A0 leaves STATUS bit 1 reserved and places spare clusters in both lanes and besi
 the configuration registers (section 7.6). The mask of staged ways can't be formed
 wholly in L2, because a walker visit one operation ahead may stage all four ways,
 which is known only after the L3 fix-up. The change therefore adds gates to the L3
-victim and write-enable paths, which have about 80 ps of estimated margin. The setup
-margin that A0 must reserve there is not yet set. The placed timing report of the
-L3 victim paths is the check now, and a trial A1 ECO on the routed A0 database must
-meet timing before A0 is frozen.
+victim and write-enable paths. A0 reserves 200 ps of setup slack at SS from the order
+registers through the victim choice to the table macros' chip enables, for about three
+gate levels and up to 25 um of wire each way to a spare. ``make victim-paths`` reports
+that slack on the routed design and fails below the reserve. A trial A1 ECO on the
+routed A0 database must meet timing before A0 is handed over.
 
 -----------------
 12 Verification

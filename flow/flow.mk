@@ -362,3 +362,22 @@ $(VIEW_DIR)/pfu_%.sdc: $(FLOW_DIR)/6_final.odb $(FINAL_SPEF) $(FLOW_SCRIPTS)/vie
 	  $(call run_openroad,$(FLOW_SCRIPTS)/view_sdc.tcl,$(VIEW_DIR)/view_sdc_$*.log)
 
 views: $(VIEW_FILES)
+
+# --------------------------------------------------------------------------
+# A1 victim path slack
+# --------------------------------------------------------------------------
+
+# A1 adds about three gate levels to the victim choice (up to 50 ps each at
+# SS on this design's paths) and up to 25 um of wire each way to a spare
+# (about 15 ps each): 180 ps, rounded up.
+VICTIM_RESERVE_PS ?= 200
+export VICTIM_RESERVE_PS
+
+.PHONY: victim-paths
+
+victim-paths:
+	@test -f $(CLOCK_DB) || { echo "$(CLOCK_DB) is missing"; exit 1; }
+	mkdir -p $(FLOW_DIR)/reports
+	INPUT_DB=$(CLOCK_DB) INPUT_SPEF=$(CLOCK_SPEF) OUTPUT_REPORT=$(FLOW_DIR)/reports/victim_paths.txt \
+	  $(call run_openroad,$(FLOW_SCRIPTS)/victim_paths.tcl,$(FLOW_DIR)/victim_paths.log)
+	@cat $(FLOW_DIR)/reports/victim_paths.txt

@@ -47,6 +47,7 @@ at commit ef68335. The runs are listed in `runs/runs.rst`.
 | Bench runs | all pass | 12 of 12 | signoff-08 |
 | Mutants | 85% and 70% caught | 28 of 30 caught and 3 proved equivalent (93.3%), 19 of 20 (95%) | signoff-08 |
 | Coverage | 90% lines and branches | 98.0% lines, 98.4% branches | signoff-08 |
+| A1 victim path reserve at SS | 200 ps (project's, review row S6) | +369.4 ps | make victim-paths on eco-03 |
 | Scan chains flushed | every chain | 9 of 9 (876, 869 and 1,009 flops) | make scan-check on eco-03 |
 | Control outputs known after reset | no X | none X in Icarus from unknown flops | make xprop-check on eco-03 |
 
@@ -62,9 +63,9 @@ reason from a report, a review row or a failing test.
 
 What is open:
 - The cell count stays about 9% above 50,000 at the lowest accepted depth.
-- The A1 victim path has no reserved setup margin yet (review row S6), and A1
-  itself is not built, so its views, its sign-off configuration and the XOR
-  against A0 do not exist.
+- A1 is not built: no trial A1 ECO has been run on the routed A0 database
+  (review row S6), so A1's views, its sign-off configuration and the XOR
+  against A0 do not exist. A0 keeps a 200 ps reserve on the victim path for it.
 - Two mutants survive that the bench cannot show: `want_next` stuck at 0
   changes only the order and length of a walk, which the specification leaves
   free, and `config_apply` inverted needs a record held in a port register
@@ -103,6 +104,7 @@ is needed for `make model` only.
 | `make views` | The hand-off views in `build/pfu/views/`: GDS, LEF, netlists, SPEF, Liberty at SS, TT and FF, SDC by mode |
 | `make signoff` | Every stage from a clean checkout to the views, the whole sign-off run, then every one of the project's own checks on the routed design; fails if any part fails |
 | `make flow-checks` | Floorplan, supply and scan check, spare coverage, and the check's bad cases |
+| `make victim-paths` | Setup slack of the paths that the A1 victim change edits, against the 200 ps reserve |
 | `make layout-picture` | `build/pfu/reports/layout.png` |
 | `make model` | The Murphi models (outside CI, about seven minutes) |
 
