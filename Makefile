@@ -52,6 +52,12 @@ proof:
 	cd $(PROOF_DIR) && patch -s -o rtl/pfu_table_nopause.v rtl/pfu_table.v <nopause.patch && sby -j 4 front_empty.sby nopause
 
 # --------------------------------------------------------------------------
+# Revision A1 (patches applied to copies)
+# --------------------------------------------------------------------------
+
+-include $(sort $(wildcard eco/a1/*.mk))
+
+# --------------------------------------------------------------------------
 # Protocol models (outside CI)
 # --------------------------------------------------------------------------
 
