@@ -185,10 +185,10 @@ held for the plan, and each fix is now in the specification.
      - Partly fixed. The victim choice reaches only the chip enables of the
        table macros, through the write mask, because a record's write data and
        the write enable do not depend on which way is written. A0 reserves
-       200 ps of setup slack on the paths from the order registers through the
-       victim choice to the chip enables (three gate levels and 25 um of wire
-       each way to a spare). The routed design of run eco-03 has +369.4 ps
-       there at SS. The write data has +26.9 ps and the chip enable +191.6 ps on
+       200 ps of setup slack on the paths from the lanes' order and staged
+       registers through the victim choice to the chip enables (three gate
+       levels and 25 um of wire each way to a spare). The routed design of run
+       eco-03 has +213.4 ps there at SS, from the forwarding select. The write data has +26.9 ps and the chip enable +191.6 ps on
        paths that A1 does not change. No trial A1 ECO has been run.
      - ``make victim-paths`` on the routed design (run eco-03), which fails
        below the reserve. Later a trial A1 ECO on the routed A0 database, which

@@ -439,13 +439,15 @@ M2       horizontal    0.018 um    0.54 um     Rails doubled over M1
 M5       vertical      0.12 um     5.4 um      Straps over the whole core, reaching
                                                the macros' M4 supply pins
 M6       horizontal    0.288 um    5.4 um      Straps over the whole core
-M8       horizontal    0.48 um     10.8 um     Mesh
-M9       vertical      0.48 um     10.8 um     Mesh and the block's VDD and VSS pins
+M7       vertical      0.544 um    10.8 um     Straps joining M6 to M8
+M8       horizontal    1.6 um      20.0 um     Mesh
+M9       vertical      1.6 um      20.0 um     Mesh and the block's VDD and VSS pins
 =======  ============  ==========  ==========  ======================================
 
-M7 carries no straps, and the M6 to M8 connection is a via stack through it. Each
-table macro is 16.72 um wide, so at least three M5 straps of each net cross its M4
-supply stripes.
+The vias from M6 to M7 are set 0.078 um apart and those from M8 to M9 0.114 um apart,
+since the grid generator's default arrays break the deck's cut spacing. Each table
+macro is 16.72 um wide, so at least three M5 straps of each net cross its M4 supply
+stripes.
 
 Static drop is held within 3% per rail, which is 21 mV at 0.70 V. The macro power
 taken for the analysis is 3 mW per table macro and 2 mW per queue macro, 28 mW in
@@ -459,42 +461,24 @@ same limit with its own grid (the integration notes, section 7).
 Tap cells are placed every 25 um in every row, with end caps at the row ends and the
 macro halos.
 
-Spares are placed in clusters. Each cluster contains 10 NAND2, 10 NOR2, 8 AOI22,
-8 OAI22, 12 AO22 (which serves as a mux), 10 INV, 6 BUF and one SDFH scan flop on
-``clk_core``, clocked and chained, with every input tied. The cluster area is derived
-below from the kit's cell sizes.
+Spares are placed in clusters. Each cluster contains the same number of NAND2x1,
+NOR2x1, AOI22x1, OAI22x1, AO22x1 (which serves as a mux), INVx1 and BUFx2 cells, one
+SDFHx1 scan flop on ``clk_core``, clocked and chained, and a tie cell that holds every
+spare input. The script sets the number of each gate so that the spares take about 2%
+of the cell area. For the frozen netlist that is five of each, 37 cells a cluster.
 
-==========================  =====  ==============  ==============
-Cell                        Count  Area each, um2  Area, um2
-==========================  =====  ==============  ==============
-NAND2xp5                    10     0.0583          0.583
-NOR2xp33                    10     0.0583          0.583
-AOI22xp5                    8      0.0875          0.700
-OAI22xp5                    8      0.0875          0.700
-AO22x1                      12     0.1312          1.575
-INVx1                       10     0.0437          0.437
-BUFx2                       6      0.0729          0.437
-SDFHx1                      1      0.3645          0.365
-Cluster                     65                     5.38
-==========================  =====  ==============  ==============
+The clusters are placed as follows.
 
-The clusters are placed as follows, 32 in all.
+* Macro channels: one at mid-height in each of the four pin channels between the
+  members of a table pair (4 clusters).
+* Grid: the core is divided into 7 columns and 5 rows of at most 30 um, and a
+  cluster goes at the centre of each cell of the grid. A centre that falls under a
+  macro or its halo moves to the nearest free place, so that the cells along the
+  macro edges keep a spare within reach (35 clusters).
 
-* West region: columns at x 13.75 and 41.25, rows at y 13.3, 39.9, 66.5, 93.1 and
-  119.7 (10 clusters). The farthest point is sqrt(13.75^2 + 13.3^2) = 19.1 um away.
-* Centre band: columns at x 67.6, 92.9, 118.1 and 143.4, rows at y 54.25 and 78.75
-  (8 clusters, 4 in each lane). The farthest point is sqrt(12.6^2 + 12.25^2) =
-  17.6 um away.
-* East region: columns at x 167 and 191, the same five rows (10 clusters). The
-  farthest point is sqrt(12^2 + 13.3^2) = 17.9 um away. The clusters at x 191 sit
-  beside the configuration registers.
-* Macro channels: one at mid-height in each of the four channels, at y 21 and 112
-  (4 clusters). The farthest channel cell, at a closed end corner, is
-  sqrt(6^2 + 21^2) = 21.8 um away.
-
-Every cell is therefore within 25 um of a spare, and a project script measures the
-distance from every placed cell to its nearest spare. The spares take
-32 x 5.38 = 172 um2, or 2.1% of the 8,300 um2 of cells, inside the 54%.
+The 39 clusters hold 1,443 cells. The farthest cell of the routed design is 21.3 um
+from a spare flop and 18.3 um from a spare gate, and the spares take 1.89% of the cell
+area, inside the 54% (``make spare-coverage``).
 
 -------------------
 8 Timing budgets
@@ -688,7 +672,7 @@ the configuration registers (section 7.6). The mask of staged ways can't be form
 wholly in L2, because a walker visit one operation ahead may stage all four ways,
 which is known only after the L3 fix-up. The change therefore adds gates to the L3
 victim and write-enable paths. A0 reserves 200 ps of setup slack at SS from the order
-registers through the victim choice to the table macros' chip enables, for about three
+and staged registers through the victim choice to the table macros' chip enables, for about three
 gate levels and up to 25 um of wire each way to a spare. ``make victim-paths`` reports
 that slack on the routed design and fails below the reserve. A trial A1 ECO on the
 routed A0 database must meet timing before A0 is handed over.

@@ -10,9 +10,13 @@ read_slvt_views
 read_built_constraints constraints/pfu_func.sdc
 read_spef $::env(INPUT_SPEF)
 
-# The victim choice starts at the way order and forwarding order registers
-# of each lane and reaches the table macros only at their chip enables.
-set order_registers [get_cells {table_unit.lane*.way_order[*]_reg table_unit.lane*.forward_below[*]_reg table_unit.lane*.forward_not_above[*]_reg}]
+# The victim choice starts at each lane's order and staged registers, read
+# and forwarded, and reaches the table macros only at their chip enables.
+set order_registers [get_cells {
+  table_unit.lane*.way_order[*]_reg table_unit.lane*.way_staged[*]_reg
+  table_unit.lane*.forward_below[*]_reg table_unit.lane*.forward_not_above[*]_reg
+  table_unit.lane*.forward_same_reg table_unit.lane*.written_mask[*]_reg
+  table_unit.lane*.written_staged[*]_reg}]
 set enables     [get_pins {table_unit.lane*.way[*].ram.macro/ce_in}]
 set write_data  [get_pins {table_unit.lane*.way[*].ram.macro/wd_in[*]}]
 

@@ -47,7 +47,7 @@ at commit ef68335. The runs are listed in `runs/runs.rst`.
 | Bench runs | all pass | 12 of 12 | signoff-08 |
 | Mutants | 85% and 70% caught | 28 of 30 caught and 3 proved equivalent (93.3%), 19 of 20 (95%) | signoff-08 |
 | Coverage | 90% lines and branches | 98.0% lines, 98.4% branches | signoff-08 |
-| A1 victim path reserve at SS | 200 ps (project's, review row S6) | +369.4 ps | make victim-paths on eco-03 |
+| A1 victim path reserve at SS | 200 ps (project's, review row S6) | +213.4 ps | make victim-paths on eco-03 |
 | Scan chains flushed | every chain | 9 of 9 (876, 869 and 1,009 flops) | make scan-check on eco-03 |
 | Control outputs known after reset | no X | none X in Icarus from unknown flops | make xprop-check on eco-03 |
 
