@@ -160,9 +160,9 @@ A1 miss    The victim choice skips staged ways. With all four ways valid and sta
 =========  ==============================================================================
 
 A staged way whose count is 0 has the lowest possible count, so in A0 it is the
-first victim after the invalid ways. Apart from saturation, eviction, sweeps and
-resets, every accepted record's multiplicity appears in the count of exactly one
-descriptor.
+first victim after the invalid ways. Apart from saturation, eviction, sweeps,
+resets and, in A1, dropped records, every accepted record's multiplicity appears
+in the count of exactly one descriptor.
 
 --------------------------------
 5 Walker, passes and ranking
@@ -662,3 +662,18 @@ A1 differs from A0 only in these points. A miss skips staged ways in the victim
 choice. A miss that finds four valid staged ways drops the record and sets
 STATUS.RECORD_DROPPED, which reads back and clears by W1C like bit 0. Ports,
 timing and every other rule are unchanged.
+
+The A1 rules are applied as follows.
+
+* The victim of a miss with all four ways valid is the unstaged way with the
+  lowest count, the lowest way number on a tie. A hit on a staged way is a hit as
+  in A0, so only a miss can be dropped.
+* A dropped record is an exception to count conservation (section 4.3), like
+  saturation and eviction. Its multiplicity appears in no descriptor.
+* The eviction of a way just staged (cases C6 and C8) cannot happen in A1. A
+  record behind such a visit either takes an unstaged way or is dropped.
+* After a hub reset, the ways of the descriptors that were discarded stay staged
+  until the walker's next visit of their set. Until then a miss on such a set can
+  be dropped.
+* When a drop and a W1C clear of RECORD_DROPPED fall in the same cycle, the bit
+  ends set. That cycle is not visible at the ports.

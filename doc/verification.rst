@@ -245,8 +245,8 @@ that any conforming design passes. These are the choices made.
 
 The bench does not check the exact cycle of any transfer, the order of equal
 priorities from different sets or lanes, which ways a visit leaves for a later
-pass, the A1 victim rule and ``RECORD_DROPPED``, scan, or any figure that needs
-the netlist. The specification sets no bound on how long a walk of the idle
+pass, scan, or any figure that needs the netlist. The A1 rules are checked only
+by the A1 runs of section 10, on the patched RTL. The specification sets no bound on how long a walk of the idle
 table takes, so whether both lanes can issue a visit in the same cycle is not
 checked. A walk slower than one visit every four core cycles would fail the
 wait for quiet.
@@ -349,3 +349,47 @@ hash           none         PASS         none         PASS
 Every run also passes at 2.0 ns. The longest run, config, takes 62,503 core
 cycles. The twelve runs together take 6.0 s in the sign-off bench check,
 against 5.2 s for the eleven runs before.
+
+10 Revision A1
+==============
+
+The A1 RTL and bench changes are patches in ``eco/a1`` that make applies to
+copies under ``build/a1``. ``make a1-rtl`` lints the patched RTL, and
+``make a1-bench`` builds the patched bench with ``PFU_A1`` defined on the
+patched RTL and runs the three A1 runs below and the twelve A0 runs. Without
+the define the patched bench is the A0 bench. The A1 runs are listed below.
+
+==========================  ====================================================================
+Run                         What it shows
+==========================  ====================================================================
+``a1_skip``                 With the walker held, sets whose staged ways have the lowest counts
+                            take misses. Each miss replaces the lowest-count unstaged way (lower
+                            way on a tie), a second miss on the next edge replaces the entry
+                            the first wrote, staged tiles are reported in full and STATUS
+                            reads 0.
+``a1_drop``                 A set of four staged ways in each half drops single and merged
+                            records, which are never reported. RECORD_DROPPED reads 1, stays
+                            set, ignores a written 0 and a 1 in bit 0, and clears only by a 1
+                            in bit 1. Drops after a clear set it again, and each STATUS bit
+                            clears by its own 1.
+``a1_forward``              With the walker running, a record of one set follows every visit
+                            of it. The ways reported in consecutive passes never overlap,
+                            and RECORD_DROPPED matches whether a pass staged all four ways
+                            while records were still arriving.
+==========================  ====================================================================
+
+In every A1 run a record that is known to be dropped must never be reported.
+``core_reset`` accepts STATUS of 1 or 3 in A1, since its traffic may cause a
+drop. On the A0 RTL all three A1 runs fail (a staged tile reported 88 of 175
+times, STATUS read 0 where 2 was expected, and the same ways reported in two
+passes), and all fifteen runs pass on the patched RTL at core periods of 1.176,
+1.5 and 2.0 ns with seeds 1 to 5.
+
+Four scratch mutants of the patched RTL were tried by hand. Victim choice from
+staged bits before the forwarding fix-up was caught by ``a1_forward``, a drop
+flag also set by hits by ``a1_drop`` and ``a1_skip``, and a tie between
+unstaged ways given to the higher way by ``a1_skip``. A clear that wins over a
+drop in the same cycle passed every run, since that cycle is not visible at
+the ports. It is listed as a miss. No trial A1 ECO has been built, so the A1
+runs have not been run on an A1 netlist.
+

@@ -63,9 +63,12 @@ reason from a report, a review row or a failing test.
 
 What is open:
 - The cell count stays about 9% above 50,000 at the lowest accepted depth.
-- A1 is not built: no trial A1 ECO has been run on the routed A0 database
-  (review row S6), so A1's views, its sign-off configuration and the XOR
-  against A0 do not exist. A0 keeps a 200 ps reserve on the victim path for it.
+- A1 exists only as RTL and bench patches (`eco/a1`, `make a1-rtl`,
+  `make a1-bench`, 15 of 15 runs passing on the patched RTL). No trial A1 ECO
+  has been run on the routed A0 database (review row S6), so A1's netlist,
+  views, sign-off configuration and the XOR against A0 do not exist. A0 keeps a
+  200 ps reserve on the victim path for it. The A1 rule that a drop wins over a
+  clear in the same cycle is not visible at the ports and is not checked.
 - Two mutants survive that the bench cannot show: `want_next` stuck at 0
   changes only the order and length of a walk, which the specification leaves
   free, and `config_apply` inverted needs a record held in a port register
@@ -107,6 +110,7 @@ is needed for `make model` only.
 | `make views` | The hand-off views in `build/pfu/views/`: GDS, LEF, netlists, SPEF, Liberty at SS, TT and FF, SDC by mode |
 | `make signoff` | Every stage from a clean checkout to the views, the whole sign-off run, then every one of the project's own checks on the routed design; fails if any part fails |
 | `make flow-checks` | Floorplan, supply and scan check, spare coverage, and the check's bad cases |
+| `make a1-rtl`, `make a1-bench` | The A1 RTL patch applied to a copy and linted; the A1 and A0 bench runs on it |
 | `make victim-paths` | Setup slack of the paths that the A1 victim change edits, against the 200 ps reserve |
 | `make layout-picture` | `build/pfu/reports/layout.png` |
 | `make model` | The Murphi models (outside CI, about seven minutes) |
