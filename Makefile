@@ -102,7 +102,7 @@ early: $(BUILD)/pfu/3_place.odb
 # Continuous integration
 # --------------------------------------------------------------------------
 
-CI_STEPS := signoff-ci proof place early flow-checks
+CI_STEPS := signoff-ci proof a1-bench place early flow-checks
 
 test:
 	@passed=0; failed=0; \

@@ -100,7 +100,7 @@ is needed for `make model` only.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | The CI test: `signoff` lock, design, bench, coverage and mutants; the front_empty proof; the flow through placement; `signoff --early` on the placed database; the floorplan checks |
+| `make test` | The CI test: `signoff` lock, design, bench, coverage and mutants; the front_empty proof; the A1 bench on the patched RTL; the flow through placement; `signoff --early` on the placed database; the floorplan checks |
 | `make bench` | The twelve bench runs with Verilator |
 | `make proof` | The k-induction proof that the front_empty mutant is equivalent, and its case that must fail (SymbiYosys) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | The flow stages, each with its checkpoint under `build/pfu/`; `eco` repairs the routed database and reroutes only what changed |
