@@ -147,3 +147,17 @@ The project's own checks on eco-03: clock-check (clk_core 314.3 ps and
 vt-check (1.8%), layer-check, scan-check, xprop-check and the floorplan
 checks passed. ``make views`` wrote the hand-off views in 4 minutes with
 2 threads.
+
+6 make signoff from a clean checkout (signoff-09)
+=================================================
+
+``make signoff THREADS=8 NUM_CORES=8`` was run in a fresh clone of commit
+9452551 with an empty build folder. It rebuilt every stage from synthesis to
+the GDS and the hand-off views, ran the sign-off command whole, then the
+project's scripts (floorplan, spare coverage, scan, four-state, clock,
+threshold, layer and utilization checks), and ended with ``make signoff: every
+part passed`` after 62 minutes 50 seconds. The final DEF was identical to that
+of eco-03, and the sign-off figures lay within 2% of runs/signoff.csv
+(``record``, 18 of 18). The ``lock`` check had nothing to compare in the clone,
+which lies outside the project's usual place, and reported N/A. The victim path
+check was added to ``make signoff`` after this commit and ran separately.

@@ -35,6 +35,7 @@ eco-02      65e7275  routed     24     +16.6     0.0        +14.9    +10.1  0 / 
 signoff-07  65e7275  sign-off   24     +16.6     0.0        +14.9    +10.1  0 / 0           9,059.1, 61,232
 eco-03      0386fe8  routed     24     +16.6     0.0        +14.9    +7.2   0 / 0           9,059.3, 61,233
 signoff-08  0386fe8  sign-off   24     +16.6     0.0        +14.9    +7.2   0 / 0           9,059.3, 61,233
+signoff-09  9452551  sign-off   24     +16.6     0.0        +14.9    +7.2   0 / 0           9,059.3, 61,233
 ==========  =======  =========  =====  ========  =========  =======  =====  ==============  ======================
 
 Run route-03 used the frozen outline of commit 65e7275 with the tree settings
@@ -59,5 +60,6 @@ of eco-01 and SLVT clock buffers, a combination that no commit holds.
   with SLVT clock buffers.
 * route-03-04-frozen-outline.rst: RTL freeze and the frozen outline, the tree
   settings tried at the tree stage, the routed runs route-03 and route-04,
-  the ECO stages eco-02 and eco-03, and the sign-off runs signoff-07 and
-  signoff-08 (signoff-08 wrote runs/signoff.csv).
+  the ECO stages eco-02 and eco-03, the sign-off runs signoff-07 and
+  signoff-08 (signoff-08 wrote runs/signoff.csv), and ``make signoff`` from a
+  clean checkout (signoff-09).

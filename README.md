@@ -19,7 +19,9 @@ The RTL is frozen and the outline is fixed: a die of 209.142 x 140.130 um
 (29,307 um2) around a core of 206.982 x 137.970 um (28,557 um2). A whole
 `signoff run` on the routed and repaired design, both modes at every corner
 (run signoff-08), gives SIGNOFF PASS: 28 checks pass and none is pending. Every one of the
-project's own checks passes on the same design.
+project's own checks passes on the same design. `make signoff` in a clean
+checkout of commit 9452551 rebuilt the same layout (an identical DEF) and passed
+every part in 63 minutes at 8 threads (run signoff-09).
 
 The figures below come from the routed design of run eco-03 and sign-off run
 signoff-08 (commit 0386fe8; `runs/signoff.csv` is written by `signoff run
@@ -77,8 +79,6 @@ What is open:
 - The sign-off equivalence with the RTL rests on 20,000 random cycles for 28 of
   its 25,214 compare points (`config_unit.core_data_held`), as the check notes;
   the rest is proved.
-- `make signoff` has not yet been run from a clean checkout in one go; its
-  parts were run one by one on the same commit.
 
 ## Documents
 
