@@ -39,7 +39,7 @@ $(FLOW_DIR)/$(5): $(FLOW_DIR)/stamps/$(1).sha
 	  $(call run_openroad,$(FLOW_SCRIPTS)/$(3),$(FLOW_DIR)/$(1).log)
 endef
 
-.PHONY: FORCE synth floorplan place flow-timing check-floorplan test-floorplan-check \
+.PHONY: FORCE synth floorplan place flow-timing check-floorplan test-floorplan-check test-spare-coverage \
         spare-coverage layout-picture flow-checks scan-check test-scan-check xprop-check \
         test-xprop-check cts route eco final
 
@@ -160,7 +160,23 @@ test-floorplan-check: $(FLOW_DIR)/3_place.odb
 	  echo "$$name: rejected as expected"; grep FAIL $$log; \
 	done
 
-flow-checks: check-floorplan spare-coverage test-floorplan-check
+SPARE_CASES := $(wildcard tests/cases/spares_*)
+
+test-spare-coverage: $(FLOW_DIR)/3_place.odb
+	@mkdir -p $(FLOW_DIR)/cases
+	@for case in $(SPARE_CASES); do \
+	  name=$$(basename $$case); bad=$(FLOW_DIR)/cases/$$name.odb; log=$(FLOW_DIR)/cases/$$name.log; \
+	  INPUT_DB=$< OUTPUT_DB=$$bad $(OPENROAD) $$case/mutate.tcl >$$log.mutate 2>&1 || exit 1; \
+	  if INPUT_DB=$$bad $(OPENROAD) $(FLOW_SCRIPTS)/spare_coverage.tcl >$$log 2>&1; then \
+	    echo "$$name: check passed a bad placement"; exit 1; \
+	  fi; \
+	  if ! grep -q -F -f $$case/expected.txt $$log; then \
+	    echo "$$name: check failed for another reason"; grep FAIL $$log; exit 1; \
+	  fi; \
+	  echo "$$name: rejected as expected"; grep FAIL $$log; \
+	done
+
+flow-checks: check-floorplan spare-coverage test-floorplan-check test-spare-coverage
 
 # --------------------------------------------------------------------------
 # Gate-level simulation checks
