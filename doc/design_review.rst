@@ -189,7 +189,10 @@ held for the plan, and each fix is now in the specification.
        registers through the victim choice to the chip enables (three gate
        levels and 25 um of wire each way to a spare). The routed design of run
        eco-03 has +213.4 ps there at SS, from the forwarding select. The write data has +26.9 ps and the chip enable +191.6 ps on
-       paths that A1 does not change. No trial A1 ECO has been run.
+       paths that A1 does not change. The trial A1 ECO's logic step (run
+       a1-eco-01) uses 40 spare cells and is proved equivalent to the A1 RTL.
+       Its estimate before routing is +127 ps on the victim path. It is not
+       yet routed.
      - ``make victim-paths`` on the routed design (run eco-03), which fails
        below the reserve. Later a trial A1 ECO on the routed A0 database, which
        must meet timing before A0 is handed over.

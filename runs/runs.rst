@@ -63,3 +63,6 @@ of eco-01 and SLVT clock buffers, a combination that no commit holds.
   the ECO stages eco-02 and eco-03, the sign-off runs signoff-07 and
   signoff-08 (signoff-08 wrote runs/signoff.csv), and ``make signoff`` from a
   clean checkout (signoff-09).
+* a1-eco-01-logic.rst: the first trial of the A1 logic change on spare cells of
+  the routed A0 database, its equivalence and gate-level bench, and what is
+  left before it can be routed.

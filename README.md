@@ -65,11 +65,14 @@ reason from a report, a review row or a failing test.
 
 What is open:
 - The cell count stays about 9% above 50,000 at the lowest accepted depth.
-- A1 exists only as RTL and bench patches (`eco/a1`, `make a1-rtl`,
-  `make a1-bench`, 15 of 15 runs passing on the patched RTL). No trial A1 ECO
-  has been run on the routed A0 database (review row S6), so A1's netlist,
-  views, sign-off configuration and the XOR against A0 do not exist. A0 keeps a
-  200 ps reserve on the victim path for it. The A1 rule that a drop wins over a
+- A1 is built only to its logic step. The RTL and bench patches (`eco/a1`,
+  `make a1-rtl`, `make a1-bench`) pass 15 of 15 runs on the patched RTL, and the
+  trial ECO on the routed A0 database (`make a1-eco-logic`, run a1-eco-01)
+  rewires 40 spare cells with no cell added, moved or resized. It is proved
+  equivalent to the patched RTL by the sign-off equivalence check and passes
+  the A1 bench as a gate netlist. It is not yet routed, so its timing rests on a
+  placement estimate (+127 ps on the victim path at SS), and A1's sign-off
+  configuration, views and the XOR against A0 do not exist. The A1 rule that a drop wins over a
   clear in the same cycle is not visible at the ports and is not checked.
 - Two mutants survive that the bench cannot show: `want_next` stuck at 0
   changes only the order and length of a walk, which the specification leaves
@@ -111,6 +114,7 @@ is needed for `make model` only.
 | `make signoff` | Every stage from a clean checkout to the views, the whole sign-off run, then every one of the project's own checks on the routed design; fails if any part fails |
 | `make flow-checks` | Floorplan, supply and scan check, spare coverage, and the check's bad cases |
 | `make a1-rtl`, `make a1-bench` | The A1 RTL patch applied to a copy and linted; the A1 and A0 bench runs on it |
+| `make a1-eco-logic`, `a1-eco-equiv`, `a1-eco-bench` | The A1 spare rewiring on the routed A0 database, its equivalence with the patched RTL, and the A1 bench on its netlist |
 | `make victim-paths` | Setup slack of the paths that the A1 victim change edits, against the 200 ps reserve |
 | `make layout-picture` | `build/pfu/reports/layout.png` |
 | `make model` | The Murphi models (outside CI, about seven minutes) |
