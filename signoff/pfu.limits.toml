@@ -89,3 +89,13 @@ min    = 800
 [[goal]]
 figure = "bench_descriptors_per_khcycle"
 min    = 1000
+
+# --------------------------------------------------------------------------
+# Outline
+# --------------------------------------------------------------------------
+
+# Die fixed at RTL freeze: 209.142 x 140.130 um, 1.5:1, 54% utilization
+# with spares over its core
+[[goal]]
+figure = "die_area_um2"
+max    = 29308
