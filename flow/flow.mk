@@ -68,7 +68,7 @@ $(eval $(call openroad_stage,floorplan,synth.v,floorplan.tcl,,2_1_floorplan.odb)
 $(eval $(call openroad_stage,scan_swap,2_1_floorplan.odb,scan_swap.tcl,,2_2_scan.odb))
 $(eval $(call openroad_stage,tap,2_2_scan.odb,tap.tcl,,2_3_tap.odb))
 $(eval $(call openroad_stage,pdn,2_3_tap.odb,pdn.tcl,,2_4_pdn.odb))
-$(eval $(call openroad_stage,spares,2_4_pdn.odb,spares.tcl,,2_5_spares.odb))
+$(eval $(call openroad_stage,spares,2_4_pdn.odb,spares.tcl,$(FLOW_SCRIPTS)/spare_cells.tcl,2_5_spares.odb))
 
 floorplan: $(FLOW_DIR)/2_5_spares.odb
 
@@ -79,7 +79,7 @@ floorplan: $(FLOW_DIR)/2_5_spares.odb
 PLACE_DENSITY  ?= 0.65
 export PLACE_DENSITY
 
-$(eval $(call openroad_stage,place,2_5_spares.odb,place.tcl,$(FLOW_SCRIPTS)/scan_stitch.tcl,3_place.odb))
+$(eval $(call openroad_stage,place,2_5_spares.odb,place.tcl,$(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/spares_targeted.tcl $(FLOW_SCRIPTS)/spare_cells.tcl,3_place.odb))
 
 place: $(FLOW_DIR)/3_place.odb flow-timing
 
@@ -389,7 +389,7 @@ views: $(VIEW_FILES)
 VICTIM_RESERVE_PS ?= 200
 export VICTIM_RESERVE_PS
 
-.PHONY: victim-paths
+.PHONY: victim-paths test-victim-paths
 
 victim-paths:
 	@test -f $(CLOCK_DB) || { echo "$(CLOCK_DB) is missing"; exit 1; }
@@ -397,3 +397,24 @@ victim-paths:
 	INPUT_DB=$(CLOCK_DB) INPUT_SPEF=$(CLOCK_SPEF) OUTPUT_REPORT=$(FLOW_DIR)/reports/victim_paths.txt \
 	  $(call run_openroad,$(FLOW_SCRIPTS)/victim_paths.tcl,$(FLOW_DIR)/victim_paths.log)
 	@cat $(FLOW_DIR)/reports/victim_paths.txt
+
+# Each case slows one path of a copy of the checkpoint, which keeps the
+# routed SPEF, so the new buffers count with their cell delays alone.
+test-victim-paths: NUM_CORES = $(CHECK_THREADS)
+test-victim-paths:
+	@test -f $(CLOCK_DB) || { echo "$(CLOCK_DB) is missing"; exit 1; }
+	@mkdir -p $(FLOW_DIR)/cases
+	@for case in $(wildcard tests/cases/victim_*); do \
+	  name=$$(basename $$case); bad=$(FLOW_DIR)/cases/$$name.odb; log=$(FLOW_DIR)/cases/$$name.log; \
+	  INPUT_DB=$(CLOCK_DB) OUTPUT_DB=$$bad $(OPENROAD) $$case/mutate.tcl >$$log.mutate 2>&1 \
+	    || { grep -v STA-1212 $$log.mutate | tail -8; exit 1; }; \
+	  if INPUT_DB=$$bad INPUT_SPEF=$(CLOCK_SPEF) OUTPUT_REPORT=$$log.txt \
+	     $(OPENROAD) $(FLOW_SCRIPTS)/victim_paths.tcl >$$log 2>&1; then \
+	    echo "$$name: check passed a bad checkpoint"; exit 1; \
+	  fi; \
+	  if ! grep -q -F -f $$case/expected.txt $$log; then \
+	    echo "$$name: check failed for another reason"; grep -v STA-1212 $$log | tail -8; exit 1; \
+	  fi; \
+	  echo "$$name: rejected as expected"; grep "^victim_paths: FAILED" $$log; \
+	done
+

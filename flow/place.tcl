@@ -33,6 +33,8 @@ set density [expr {max($::env(PLACE_DENSITY), $cell_area / $row_area + 0.10)}]
 global_placement -density $density -pad_left 1 -pad_right 1 -timing_driven
 write_db $::env(STAGE_DIR)/3_1_global.odb
 
+source flow/spares_targeted.tcl
+
 # --------------------------------------------------------------------------
 # Scan chains and electrical repair
 # --------------------------------------------------------------------------

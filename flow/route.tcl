@@ -59,6 +59,11 @@ if {$setup_slack < 0 || $hold_slack < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin
   set_case_analysis 0 [get_ports scan_en]
 
+  # A delay cell that the hold pass puts on a shared net can load the
+  # setup-critical branch (an HB4 driving 40 um to a table address pin
+  # left -28 ps), so setup is repaired once more after hold.
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+
   # Cells moved by legalisation are routed again
   global_route -start_incremental
   detailed_placement

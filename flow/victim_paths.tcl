@@ -37,15 +37,80 @@ foreach {label arguments} [list \
   lappend slacks [get_property $path slack]
 }
 
-# A1 adds gates from spares up to 25 um away to the victim choice, so A0
-# keeps a reserve of setup slack there.
-set reserve $::env(VICTIM_RESERVE_PS)
-set victim_slack [lindex $slacks 0]
-if {$victim_slack < $reserve} {
-  set verdict [format "FAILED (victim choice %.1f ps, reserve %s ps)" $victim_slack $reserve]
-} else {
-  set verdict [format "PASSED (victim choice %.1f ps, reserve %s ps)" $victim_slack $reserve]
+# --------------------------------------------------------------------------
+# Drop paths
+# --------------------------------------------------------------------------
+
+# A1 taps each lane's staged bits, update and hit nets and runs the drop
+# term to the flop of spare_status, whose D is tied in A0. The budget is the
+# time from the latest tap to that flop's setup requirement, which is taken
+# from a path to cfg_read_data[1]_reg (same cell, same cluster) and moved by
+# the difference of their clock arrivals.
+proc tap_arrival {net driver} {
+  set db_net [[ord::get_db_block] findNet $net]
+  if {$db_net eq "NULL" || $db_net eq ""} {
+    error "tap net $net is missing"
+  }
+  foreach iterm [$db_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      if {[[$iterm getInst] getName] ne $driver} {
+        error "tap net $net is driven by [[$iterm getInst] getName], expected $driver"
+      }
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      return [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+    }
+  }
+  error "tap net $net has no driver"
 }
+
+set sticky    [get_cells spare_status_flop]
+set reference [get_cells {cfg_read_data[1]_reg}]
+if {[llength $sticky] != 1 || [llength $reference] != 1} {
+  error "spare_status_flop or cfg_read_data\[1\]_reg is missing"
+}
+if {[get_property $sticky ref_name] ne [get_property $reference ref_name]} {
+  error "spare_status_flop and cfg_read_data\[1\]_reg differ in cell"
+}
+set path [lindex [find_timing_paths -to [get_pins {cfg_read_data[1]_reg/D}] -path_delay max] 0]
+set points [get_property $path points]
+set required [expr {[get_property $path slack] + [get_property [lindex $points end] arrival]}]
+set required [expr {$required - [get_property [get_pins {cfg_read_data[1]_reg/CLK}] arrival_min_rise] \
+                              + [get_property [get_pins spare_status_flop/CLK] arrival_min_rise]}]
+
+set drop_slacks {}
+foreach {lane taps} {
+  0 {_15472_ _22233_ _15481_ _22242_ _15460_ _22221_ _15512_ _22277_ _15547_ _22317_ _15543_ _22313_}
+  1 {_16499_ _23709_ _16508_ _23718_ _16526_ _23736_ _16546_ _23760_ _16583_ _23802_ _16579_ _23798_}
+} {
+  set latest -1e9
+  foreach {net driver} $taps {
+    set latest [expr {max($latest, [tap_arrival $net $driver])}]
+  }
+  set budget [expr {$required - $latest}]
+  set line [format "%-32s %8.1f ps  lane %d taps to spare_status_flop/D" "lane $lane drop budget" $budget $lane]
+  puts $report $line
+  puts "victim_paths: $line"
+  lappend drop_slacks $budget
+}
+
+# --------------------------------------------------------------------------
+# Reserve
+# --------------------------------------------------------------------------
+
+# A1 adds gates from spares beside the lanes to the victim choice and a
+# chain of about five gates and 140 um of wire to the drop paths, so A0
+# keeps a reserve of setup slack on both.
+set reserve $::env(VICTIM_RESERVE_PS)
+set figures [list "victim choice" [lindex $slacks 0] "lane 0 drop" [lindex $drop_slacks 0] "lane 1 drop" [lindex $drop_slacks 1]]
+set verdict PASSED
+set detail {}
+foreach {label slack} $figures {
+  if {$slack < $reserve} {
+    set verdict FAILED
+  }
+  lappend detail [format "%s %.1f ps" $label $slack]
+}
+set verdict [format "%s (%s, reserve %s ps)" $verdict [join $detail ", "] $reserve]
 puts $report "victim_paths: $verdict"
 puts "victim_paths: $verdict"
 close $report
