@@ -51,6 +51,8 @@ proof:
 	cd $(PROOF_DIR) && patch -s -p0 <proof.patch && sby -j 4 front_empty.sby hold
 	cd $(PROOF_DIR) && patch -s -o rtl/pfu_table_nopause.v rtl/pfu_table.v <nopause.patch && sby -j 4 front_empty.sby nopause
 
+include tests/formal/formal.mk
+
 # --------------------------------------------------------------------------
 # Revision A1 (patches applied to copies)
 # --------------------------------------------------------------------------
@@ -102,7 +104,7 @@ early: $(BUILD)/pfu/3_place.odb
 # Continuous integration
 # --------------------------------------------------------------------------
 
-CI_STEPS := signoff-ci proof a1-bench place early flow-checks
+CI_STEPS := signoff-ci proof proof-config-apply a1-bench place early flow-checks
 
 test:
 	@passed=0; failed=0; \
