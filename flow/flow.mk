@@ -343,6 +343,8 @@ test-utilization-check:
 # Hand-off views
 # --------------------------------------------------------------------------
 
+include $(FLOW_SCRIPTS)/handoff.mk
+
 VIEW_DIR   := $(FLOW_DIR)/views
 VIEW_FILES := $(addprefix $(VIEW_DIR)/,pfu.gds pfu.lef pfu.v pfu_pg.v pfu.spef \
                 pfu_ss.lib pfu_tt.lib pfu_ff.lib pfu_func.sdc pfu_shift.sdc)
