@@ -150,7 +150,8 @@ Run                         What it shows
 ``handoff``                 Ranker a few places short of full with the buffer empty when both lanes
                             reach full sets (section 4). Every way of the table filled, ports idle, every
                             tile reported exactly once. Repeated with unequal counts while both lanes
-                            visit.
+                            visit. Last, half 1 walked while lane 0 is full of records, within a
+                            bound (section 4).
 ``link``                    Full ring of 5 with wrap and phase, refused ring writes, consumer advance.
                             Held credits: the block sends exactly the credits it holds, and a
                             response waits for a credit. ``LINK_CREDITS`` matches the bench.
@@ -207,6 +208,45 @@ Round  Single ways        Purpose
 2      depth minus 4      Only when the depth is not 24
 =====  =================  ==========================================
 
+The last step starts a new epoch in the same way. Half 1 takes one single way
+in each of D sets from set 128 up, where D is the depth, and then every record
+goes to four tiles of set 240 of half 0, which pass 0 does not reach in time.
+Lane 0 then gives its walker one slot in five (block plan, sections 3.3 and
+9.2). Half 1 has no record waiting, so its walker takes every slot that the
+free places allow, and pass 0 closes when the single ways fill the ranker.
+Its first descriptor must leave within the bound derived below, counted in
+core cycles from the edge at which ready rises. The bound rests on the claim
+hold of section 2 and on the lane schedule of the block plan, since the
+specification gives no walk time of its own.
+
+====================  ========================  ==================================================
+Item                  Cycles                    Derivation
+====================  ========================  ==================================================
+Pipeline              6 core                    Port register to write-back
+Records of half 1     2D core                   One lane operation per two core cycles
+Visits of half 1      (128 + D - 4) x 4 core    One claim hold each while more than four places
+                                                are free, since a claim of half 0 takes at most
+                                                four
+Last four places      4 x 10 core               The lead half claims first, and lane 0 gives its
+                                                walker one operation in five, two cycles each
+Pass close and pop    D + 8 core                As for the ranker in section 2
+Link                  32 hub                    As in section 2
+====================  ========================  ==================================================
+
+With D = 24 the bound is 746 core cycles at a core period of 1.176 ns, of which
+the link takes 28. The results are listed below, with the walker mutant of
+section 8 applied by hand to a copy of the RTL.
+
+===========  =============  ==========  ==========================
+Core period  Bound          Design      ``want_next`` stuck at 0
+===========  =============  ==========  ==========================
+1.176 ns     746            659         1,536 (fails)
+1.5 ns       740            659         1,536 (fails)
+2.0 ns       734            658         1,535 (fails)
+===========  =============  ==========  ==========================
+
+The step adds 6,262 core cycles to ``handoff``, which now takes 46,173.
+
 5 Holding the walker
 ====================
 
@@ -246,26 +286,27 @@ that any conforming design passes. These are the choices made.
 The bench does not check the exact cycle of any transfer, the order of equal
 priorities from different sets or lanes, which ways a visit leaves for a later
 pass, scan, or any figure that needs the netlist. The A1 rules are checked only
-by the A1 runs of section 10, on the patched RTL. The specification sets no bound on how long a walk of the idle
-table takes, so whether both lanes can issue a visit in the same cycle is not
-checked. A walk slower than one visit every four core cycles would fail the
-wait for quiet.
+by the A1 runs of section 10, on the patched RTL. Whether both lanes issue a
+visit in the same cycle is not checked. The specification sets no bound on how
+long a walk of the idle table takes, and a walk slower than one visit every four
+core cycles would fail the wait for quiet. Only the pace of one half beside a
+lane full of records is bounded (section 4).
 
 8 Mutants and known weaknesses
 ==============================
 
 The sign-off mutation check draws 30 mutants over all modules and 20 in
-control logic, the same 50 in both runs below. The results of
+control logic, the same 50 in every run below. The results of
 ``signoff run signoff/pfu.toml --only bench,mutants`` on the unchanged RTL,
-before and after the ``hash`` run and the quiet interval of section 2, are
-listed below.
+before and after the ``hash`` run and the quiet interval of section 2, and
+with the last ``handoff`` step of section 4 added, are listed below.
 
-==============  ==========  ==========  =========
-Draw            Before      After       Required
-==============  ==========  ==========  =========
-All modules     26 of 30    28 of 30    26
-Control logic   19 of 20    19 of 20    14
-==============  ==========  ==========  =========
+==============  ==========  ==========  ==========  =========
+Draw            Before      After       Last step   Required
+==============  ==========  ==========  ==========  =========
+All modules     26 of 30    28 of 30    29 of 30    26
+Control logic   19 of 20    19 of 20    19 of 20    14
+==============  ==========  ==========  ==========  =========
 
 Three other mutants of the first draw were proved equivalent by the check
 itself. The ``hash`` run catches the two hash mutants that survived before
@@ -288,32 +329,45 @@ Survivor                                 Finding
                                          after the reset sweep. ``make proof`` repeats both runs and
                                          fails unless the proof passes and the run without the pause
                                          fails.
-``want_next`` stuck at 0                 Only the lead half requests a visit, so the halves never issue
-                                         on one edge. This changes the order in which the halves are
-                                         visited, hence the order of equal priorities from the two lanes
-                                         and the length of a walk, all of which the specification leaves
-                                         free (section 7). With one tile faulting throughout, passes
-                                         took 906 to 1,012 core cycles in the design and 908 to 1,033
-                                         with the mutant. No check taken from the specification can
-                                         show it.
-``config_apply`` inverted in the         The new multiplier reaches the hash three core cycles after
-HASH_MULT update                         the write is taken instead of after the front has drained. Only
-                                         a record still in a port register then is hashed with it, and
-                                         the sweep that follows erases that record, so a saturating hit
-                                         (``STATUS`` bit 0) is the only trace it could leave. Packets are
-                                         handled one at a time, so the write was taken 10 to 13 core
-                                         cycles after the disable that must precede it, while the ports
-                                         take records for at most 2 cycles after the disable. A record
-                                         would have to stay in a port register for 10 cycles, and no run
-                                         held one there for more than 7. Within these figures it is not
-                                         observable at the specified clocks.
+``want_next`` stuck at 0                 Caught by ``handoff`` (section 4). Only the lead half requests
+                                         a visit, so the halves never issue on one edge and a half whose
+                                         lane is free waits for each visit of the other half. On an idle
+                                         table this changes only the order and length of a walk, which
+                                         the specification leaves free. With one tile faulting
+                                         throughout, passes took 906 to 1,012 core cycles in the design
+                                         and 908 to 1,033 with the mutant. With lane 0 full of records,
+                                         pass 0 of the last ``handoff`` step left 1,536 core cycles
+                                         after ready against a bound of 746, and 659 in the design.
+``config_apply`` inverted in the         Equivalent at the specified clocks. The new multiplier reaches
+HASH_MULT update                         the hash three core cycles after the write is taken, instead of
+                                         after the front has drained. The hub crossing answers the
+                                         disable that must precede the write in the next core cycle and
+                                         brings the write 9 core cycles after that answer at the
+                                         earliest, so the new multiplier is used from 13 cycles after the
+                                         disable. The ports take their last records 2 cycles after the
+                                         disable, and such a record leaves its port register by cycle 12.
+                                         This was proved by k-induction (SymbiYosys, depth 12) on the
+                                         ingress, the half queues, both lanes, the walker and the core
+                                         registers, with the mutant's registers beside the design's and
+                                         hash data, visit hand-over, saturation and merges left free.
+                                         Lemmas tie the walker, the access protocol and the time a record
+                                         spends in a port register together. The 9-cycle round trip holds
+                                         while five core periods are shorter than six hub periods. It is
+                                         derived from the crossing, not proved. At 1.5 ns the write can
+                                         be taken 9 cycles after the disable, and BMC finds a record
+                                         hashed with the new multiplier at step 274, after the reset
+                                         sweep. ``make proof-config-apply`` runs both in about 3 minutes
+                                         and fails unless the proof passes and the 1.5 ns run fails.
 =======================================  =================================================================
 
 The disable-to-write round trip shortens at slower core clocks. It was 9, 8,
-7 and 6 core cycles at core periods of 1.5, 2, 3 and 5 ns, so at about 3 ns
-and beyond the ``config_apply`` mutant might be reached by a run that holds a
-tile at a count of 4,091 or more in the port registers across the change. No
-such run was written.
+7 and 6 core cycles at core periods of 1.5, 2, 3 and 5 ns, so below the
+specified core clock the ``config_apply`` mutant is observable (the 1.5 ns
+trace above). A bench run that catches it would need a core period of 1.5 ns
+or more, the CTRL disable and the HASH_MULT write sent back to back, queue 0
+full at the disable and a tile at a count of 4,094 or more caught in a port
+register. No such run was written, since the specification's clocks rule it
+out.
 
 9 Core period of 1.5 ns
 =======================
@@ -356,7 +410,7 @@ against 5.2 s for the eleven runs before.
 The A1 RTL and bench changes are patches in ``eco/a1`` that make applies to
 copies under ``build/a1``. ``make a1-rtl`` lints the patched RTL, and
 ``make a1-bench`` builds the patched bench with ``PFU_A1`` defined on the
-patched RTL and runs the three A1 runs below and the twelve A0 runs. Without
+patched RTL and runs the four A1 runs below and the twelve A0 runs. Without
 the define the patched bench is the A0 bench. The A1 runs are listed below.
 
 ==========================  ====================================================================
@@ -376,20 +430,43 @@ Run                         What it shows
                             of it. The ways reported in consecutive passes never overlap,
                             and RECORD_DROPPED matches whether a pass staged all four ways
                             while records were still arriving.
+``a1_drop_clear``           A set of four staged ways in each half, the walker held. Each trial
+                            drops one record and writes 2 to STATUS, with the record sent from
+                            4 core cycles before the write to 11 after it. RECORD_DROPPED must
+                            read 0 only when the drop came before the clear, and the sweeps
+                            repeat until four trials have put both in one cycle.
 ==========================  ====================================================================
+
+The rule that a drop wins over a clear in the same cycle can't be checked at
+the ports alone. The latency from a port to the drop and that from a packet to
+the core registers are both free, so a design in which the clear wins looks at
+the ports like a correct design whose drop comes one cycle earlier.
+``a1_drop_clear`` therefore takes the core cycle of the drop and of the clear
+from a probe that the bench binds into ``pfu_core_regs``. The probe only sorts
+the trials, and the bit itself is read through the hub. A flat netlist has no
+such module, so the run fails there with the probe reported missing, and
+``make a1-eco-bench`` leaves it out. Over the 80 trials at 1.176 ns the drop
+came before the clear in 29, in its cycle in 5 and after it in 46. The run
+takes 15,385 core cycles.
 
 In every A1 run a record that is known to be dropped must never be reported.
 ``core_reset`` accepts STATUS of 1 or 3 in A1, since its traffic may cause a
-drop. On the A0 RTL all three A1 runs fail (a staged tile reported 88 of 175
-times, STATUS read 0 where 2 was expected, and the same ways reported in two
-passes), and all fifteen runs pass on the patched RTL at core periods of 1.176,
-1.5 and 2.0 ns with seeds 1 to 5.
+drop. On the A0 RTL all four A1 runs fail (a staged tile reported 88 of 175
+times, STATUS read 0 where 2 was expected, the same ways reported in two
+passes, and no drop reaching the core registers), and all sixteen runs pass on
+the patched RTL at core periods of 1.176, 1.5 and 2.0 ns with seeds 1 to 5.
 
 Four scratch mutants of the patched RTL were tried by hand. Victim choice from
 staged bits before the forwarding fix-up was caught by ``a1_forward``, a drop
 flag also set by hits by ``a1_drop`` and ``a1_skip``, and a tie between
 unstaged ways given to the higher way by ``a1_skip``. A clear that wins over a
-drop in the same cycle passed every run, since that cycle is not visible at
-the ports. It is listed as a miss. No trial A1 ECO has been built, so the A1
-runs have not been run on an A1 netlist.
+drop in the same cycle passes the other three A1 runs and fails
+``a1_drop_clear`` at the first trial that puts both in one cycle. It is kept as
+a patch on the A1 RTL in ``tests/cases/a1_clear_wins``, and
+``make test-a1-bench`` fails unless ``a1_drop_clear`` passes on the A1 RTL and
+fails on that case with the message the case names. It builds the bench twice
+and took about four minutes. On the trial A1 netlist
+that ``make a1-eco-bench`` had built, the patched bench compiles without the
+probe, ``a1_drop_clear`` fails with the probe reported missing and ``a1_drop``
+passes.
 

@@ -1418,6 +1418,70 @@ module pfu_tb;
     wait_ready();
   endtask
 
+  // Pass 0 starts at set 0 as ready rises. Half 1 takes one way in each of
+  // the depth sets from LONE_SET up, then every record goes to one set of
+  // half 0, which is never visited in time. Lane 0 then gives its walker one
+  // slot in five, and half 1, with no record waiting, must walk at its own
+  // pace until its ways fill the ranker.
+  localparam int LONE_SET      = 128;
+  localparam int RECORD_CORE   = 2;
+  localparam int WALKER_SHARE  = 5;
+  localparam int PIPELINE_CORE = 6;
+
+  // Each record of half 1 holds lane 1 for two cycles. While more than four
+  // places are free a visit of half 1 issues within one claim hold of the
+  // last. The lead half claims first, so each of the last four places may
+  // wait for a slot of lane 0. Then the pass closes, pops and crosses.
+  function automatic int lone_walk_bound(input int depth);
+    return PIPELINE_CORE + RECORD_CORE * depth + (LONE_SET + depth - 4) * VISIT_CORE +
+           4 * WALKER_SHARE * RECORD_CORE + depth + 8 + int'($ceil(QUIET_HUB * hub_period / core_period));
+  endfunction
+
+  task automatic lone_walk(input int depth);
+    logic [49:0] singles [$];
+    logic [49:0] busy [4];
+    longint      start;
+    longint      seen;
+    int          taken;
+    int          bound;
+    start = core_cycle;
+    for (int index = 0; index < depth; index++)
+      singles.push_back(tile_for(1'b1, 8'(LONE_SET + index), 64'(40000 + index), MULT_INV_RESET));
+    for (int way = 0; way < 4; way++)
+      busy[way] = tile_for(1'b0, 8'hF0, 64'(41000 + way), MULT_INV_RESET);
+    for (int index = 0; index < depth; index += 4) begin
+      logic [63:0] r [4];
+      logic [3:0]  valid;
+      for (int port = 0; port < 4; port++) begin
+        valid[port] = index + port < depth;
+        r[port] = valid[port] ? with_reserved(singles[index + port]) : 64'd0;
+      end
+      push_group(valid, r[0], r[1], r[2], r[3]);
+    end
+
+    // half 0 kept busy until pass 0 reaches the link
+    seen = descriptors_total;
+    while (descriptors_total == seen) begin
+      if (groups_q.size() < 4)
+        push_group(4'hF, with_reserved(busy[0]), with_reserved(busy[1]), with_reserved(busy[2]),
+                   with_reserved(busy[3]));
+      @(posedge clk_core);
+    end
+    taken = int'(last_descriptor_core - start);
+    bound = lone_walk_bound(depth);
+    $display("lone walk: pass 0 sent %0d core cycles after ready, bound %0d", taken, bound);
+    if (taken > bound)
+      fail($sformatf("half 1 walked behind the records of half 0: pass 0 sent after %0d core cycles, bound %0d",
+                     taken, bound));
+
+    wait_quiet();
+    foreach (singles[index])
+      if (!reports.exists(singles[index]) || reports[singles[index]] != 1)
+        fail($sformatf("lone walk: tile %0h reported %0d times", singles[index],
+                       reports.exists(singles[index]) ? reports[singles[index]] : 0));
+    check_accounts("handoff lone walk");
+  endtask
+
   task automatic test_handoff();
     logic [49:0] tiles [$];
     int          depth;
@@ -1460,6 +1524,10 @@ module pfu_tb;
     end
     wait_quiet();
     check_accounts("handoff counted table");
+
+    // one half walked beside a lane full of records
+    restart_core();
+    lone_walk(depth);
   endtask
 
   task automatic test_link();

@@ -1,6 +1,6 @@
 --- a/tb/pfu_tb.sv
 +++ b/tb/pfu_tb.sv
-@@ -204,6 +204,20 @@
+@@ -204,6 +204,45 @@
    int          sweep_faults [logic [49:0]];
    int          sweep_reported [logic [49:0]];
  
@@ -16,12 +16,37 @@
 +  } report_t;
 +
 +  report_t     report_log [$];
++
++  // The cycle in which a drop meets a write that clears RECORD_DROPPED can't
++  // be seen at the ports. A probe bound into the core registers gives the
++  // core cycle of each event, and a1_drop_clear uses it only to sort its
++  // trials. A flat netlist has no core registers module, so the probe is
++  // absent and that run fails. The A0 RTL has no drop input, so the probe
++  // sees no drop and that run fails as well.
++  bit          probe_bound = 1'b0;
++  longint      probe_drop;
++  longint      probe_clear;
++  int          probe_drops;
++
++  // The probe reaches inside the design, so only the project's own A1
++  // bench defines PFU_A1_PROBE. The sign-off bench leaves a1_drop_clear out.
++`ifdef PFU_A1_PROBE
++  bind pfu_core_regs pfu_tb_status_probe status_probe (
++    .clk            (clk),
++    .core_rst       (core_rst),
++    .cfg_valid      (cfg_valid),
++    .cfg_write      (cfg_write),
++    .cfg_address    (cfg_address),
++    .cfg_write_data (cfg_write_data),
++    .record_dropped (record_dropped)
++  );
++`endif
 +`endif
 +
    logic [49:0] cur_mult;
    logic [49:0] old_mult;
    bit          old_mult_allowed;
-@@ -718,6 +732,16 @@
+@@ -718,6 +757,16 @@
          fail($sformatf("pass %0d mixes old and new multipliers", pass));
      end
      pass_tiles.push_back(tile);
@@ -38,7 +63,7 @@
      if (pass_size > largest_pass)
        largest_pass = pass_size;
      pass_priority = rank_key;
-@@ -958,6 +982,17 @@
+@@ -958,6 +1007,17 @@
          continue;
        if (reported[tile] > faults[tile])
          fail($sformatf("%s: tile %0h reported %0d of %0d faults", where, tile, reported[tile], faults[tile]));
@@ -56,7 +81,7 @@
        if (tile_home.exists(tile) && home_lossy.exists(tile_home[tile])) begin
          bounded++;
        end else if (reported[tile] < faults[tile] - lower_base[tile]) begin
-@@ -1582,7 +1617,18 @@
+@@ -1650,7 +1710,18 @@
  
      // Credits flow only for the read, then the ranker fills again behind them.
      credit_hold = 1'b0;
@@ -75,7 +100,7 @@
      credit_hold = 1'b1;
      while (groups_q.size() > 100)
        @(posedge clk_core);
-@@ -1920,6 +1966,421 @@
+@@ -1988,6 +2059,540 @@
      check_accounts("merge");
    endtask
  
@@ -409,6 +434,125 @@
 +    check_accounts("a1_drop");
 +  endtask
 +
++  // One record dropped per trial. With an offset of zero the record and the
++  // clear of RECORD_DROPPED leave the bench together, and each step moves
++  // the record one core cycle later. The bit must end set unless the drop
++  // came before the clear.
++  task automatic drop_clear_trial(input int offset, input bit half, input logic [7:0] set_index,
++                                  input int port, output int order);
++    logic [49:0] tile;
++    logic [63:0] value;
++    logic [63:0] expected;
++    logic [1:0]  status;
++    int          id;
++    string       when;
++    wait_cfg_idle();
++    @(posedge clk_core);
++    probe_drop = -1;
++    probe_clear = -1;
++    probe_drops = 0;
++    if (offset < 0) begin
++      push_drop(half, set_index, 4'h1 << port, tile);
++      wait_core(-offset);
++      cfg_post(OP_WRITE, A_STATUS, STATUS_DROPPED, 4'b0001, 1'b0, 64'd0, id);
++    end else begin
++      cfg_post(OP_WRITE, A_STATUS, STATUS_DROPPED, 4'b0001, 1'b0, 64'd0, id);
++      push_idle(offset);
++      push_drop(half, set_index, 4'h1 << port, tile);
++    end
++    wait_groups();
++    cfg_wait(id, status, value);
++    wait_core(20);
++    if (probe_clear < 0)
++      fail($sformatf("offset %0d: the clear never reached the core registers", offset));
++    if (probe_drops != 1)
++      fail($sformatf("offset %0d: %0d drops reached the core registers, expected 1", offset, probe_drops));
++    order = probe_drop < probe_clear ? -1 : (probe_drop == probe_clear ? 0 : 1);
++    when = order < 0 ? "before" : (order == 0 ? "in the cycle of" : "after");
++    expected = order < 0 ? 64'd0 : STATUS_DROPPED;
++    cfg_read(A_STATUS, value);
++    if (value != expected)
++      fail($sformatf("drop %s the clear (offset %0d, half %0d): STATUS reads %0h, expected %0h", when, offset,
++                     half, value, expected));
++  endtask
++
++  // Staged sets in both halves with the walker held. Each round moves the
++  // record across the clear one core cycle at a time, until enough trials
++  // have put the drop and the clear in one cycle.
++  task automatic test_a1_drop_clear();
++    localparam int FIRST  = -4;
++    localparam int LAST   = 11;
++    localparam int ROUNDS = 8;
++    localparam int WANTED = 4;
++    logic [7:0]  sets [2];
++    logic [49:0] hot  [2][4];
++    logic [49:0] group_tiles [$];
++    int          order;
++    int          early;
++    int          coincident;
++    int          late;
++    int          trials;
++    credit_delay_min = 2;
++    credit_delay_max = 4;
++    sets = '{8'h36, 8'h37};
++    bring_up();
++    set_ring_size(16);
++    if (!probe_bound)
++      fail("no probe in the core registers, so a drop in the cycle of a clear can't be found");
++
++    // four staged ways in a set of each half
++    hot_tiles.delete();
++    for (int half = 0; half < 2; half++) begin
++      group_tiles.delete();
++      for (int way = 0; way < 4; way++) begin
++        new_tile(half[0], sets[half], hot[half][way]);
++        group_tiles.push_back(hot[half][way]);
++        hot_tiles.push_back(hot[half][way]);
++      end
++      push_tiles(group_tiles);
++    end
++    keep_hot = 1'b1;
++    wait_reported(hot_tiles, "tiles of the full sets");
++    freeze_walker();
++    keep_hot = 1'b0;
++    settle();
++    cfg_read_expect(A_STATUS, 64'd0);
++
++    // sweeps across the clear, alternating halves
++    early = 0;
++    coincident = 0;
++    late = 0;
++    trials = 0;
++    for (int round = 0; round < ROUNDS && coincident < WANTED; round++) begin
++      for (int offset = FIRST; offset <= LAST; offset++) begin
++        drop_clear_trial(offset, round[0], sets[round % 2], trials % 4, order);
++        trials++;
++        if (order < 0)
++          early++;
++        else if (order == 0)
++          coincident++;
++        else
++          late++;
++      end
++    end
++    $display("a1_drop_clear: %0d trials, drop before the clear in %0d, in its cycle in %0d, after it in %0d",
++             trials, early, coincident, late);
++    if (coincident < WANTED)
++      fail($sformatf("a drop met the clear in its cycle in %0d of %0d trials, %0d needed", coincident, trials, WANTED));
++    if (early == 0 || late == 0)
++      fail("the trials did not cross the clear");
++
++    // nothing dropped is reported, the staged tiles lose nothing
++    release_walker();
++    wait_quiet();
++    for (int half = 0; half < 2; half++)
++      for (int way = 0; way < 4; way++)
++        expect_report(hot[half][way], faults[hot[half][way]], {half[0], sets[half], 2'(way)}, "staged way");
++    foreach (dropped[tile_dropped])
++      expect_report(tile_dropped, 0, 11'd0, "dropped record");
++    check_accounts("a1_drop_clear");
++  endtask
++
 +  // New tiles stream into one set while the walker runs, so a record of the
 +  // set follows each of its visits. A visit stages the ways it hands over,
 +  // no later record may take them, and the next visit invalidates them, so
@@ -497,15 +641,51 @@
    // ------------------------------------------------------------------------
    // Run selection
    // ------------------------------------------------------------------------
-@@ -2027,6 +2488,11 @@
+@@ -2095,6 +2700,12 @@
        "evict":       test_evict();
        "merge":       test_merge();
        "hash":        test_hash();
 +`ifdef PFU_A1
 +      "a1_skip":     test_a1_skip();
 +      "a1_drop":     test_a1_drop();
++      "a1_drop_clear": test_a1_drop_clear();
 +      "a1_forward":  test_a1_forward();
 +`endif
        default:       fail($sformatf("unknown test %s", test_name));
      endcase
      wait_hub(10);
+@@ -2107,3 +2718,34 @@
+   end
+ 
+ endmodule
++
++`ifdef PFU_A1_PROBE
++// ==========================================================================
++// Core register probe of the A1 bench
++// ==========================================================================
++
++module pfu_tb_status_probe (
++  input logic        clk,
++  input logic        core_rst,
++  input logic        cfg_valid,
++  input logic        cfg_write,
++  input logic [7:0]  cfg_address,
++  input logic [63:0] cfg_write_data,
++  input logic [1:0]  record_dropped
++);
++
++  initial pfu_tb.probe_bound = 1'b1;
++
++  always @(posedge clk) begin
++    if (!core_rst) begin
++      if (record_dropped != 2'd0) begin
++        pfu_tb.probe_drop = pfu_tb.core_cycle;
++        pfu_tb.probe_drops++;
++      end
++      if (cfg_valid && cfg_write && cfg_address == 8'h01 && cfg_write_data[1])
++        pfu_tb.probe_clear = pfu_tb.core_cycle;
++    end
++  end
++
++endmodule
++`endif
