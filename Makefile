@@ -54,12 +54,6 @@ proof:
 include tests/formal/formal.mk
 
 # --------------------------------------------------------------------------
-# Revision A1 (patches applied to copies)
-# --------------------------------------------------------------------------
-
--include $(sort $(wildcard eco/a1/*.mk))
-
-# --------------------------------------------------------------------------
 # Protocol models (outside CI)
 # --------------------------------------------------------------------------
 
@@ -73,22 +67,37 @@ model:
 -include flow/flow.mk
 
 # --------------------------------------------------------------------------
+# Revision A1 (patches applied to copies)
+# --------------------------------------------------------------------------
+
+-include $(sort $(wildcard eco/a1/*.mk))
+
+# --------------------------------------------------------------------------
 # Sign-off
 # --------------------------------------------------------------------------
 
 signoff-ci:
 	signoff run signoff/pfu.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
 
-# The whole sign-off from a clean checkout: every stage to GDS and the
-# hand-off views, the command in both modes at every corner, then the
-# project's own scripts on the routed design. Every part runs, and the
-# target fails if any part failed.
+# The whole sign-off from a clean checkout: every stage of A0 to GDS, the
+# A1 ECO on its routed database, the hand-off views and files of both, the
+# command on both revisions in both modes at every corner, then the
+# project's own scripts. Every part runs, and the target fails if any part
+# failed.
+A1_DIR          := $(BUILD)/a1/pfu
 SIGNOFF_SCRIPTS := check-floorplan spare-coverage scan-check xprop-check \
-                   clock-check vt-check layer-check utilization-check victim-paths
+                   clock-check vt-check layer-check utilization-check victim-paths \
+                   test-victim-paths test-a1-eco-cells test-gds-xor test-a1-bench proof proof-config-apply
 
-signoff: views
+signoff: views a1-eco a1-views a1-synth a1-tb
 	@failed=""; \
-	signoff run signoff/pfu.toml -j $(THREADS) --out $(BUILD)/signoff/full || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory pin-order spare-map || failed="$$failed handoff-a0"; \
+	$(MAKE) --no-print-directory pin-order spare-map FLOW_DIR=$(A1_DIR) HANDOFF_DB=$(A1_DIR)/6_final.odb \
+	  || failed="$$failed handoff-a1"; \
+	signoff run signoff/pfu.toml -j $(THREADS) --out $(BUILD)/signoff/full || failed="$$failed signoff-pfu"; \
+	signoff run signoff/pfu-a1.toml -j $(THREADS) --out $(BUILD)/signoff/pfu-a1 || failed="$$failed signoff-pfu-a1"; \
+	echo "=== gds-xor"; \
+	$(MAKE) --no-print-directory gds-xor FLOW_DIR=$(A1_DIR) || failed="$$failed gds-xor"; \
 	for check in $(SIGNOFF_SCRIPTS); do \
 	  echo "=== $$check"; \
 	  $(MAKE) --no-print-directory $$check SCAN_DB=$(BUILD)/pfu/6_final.odb XPROP_DB=$(BUILD)/pfu/6_final.odb \
@@ -104,7 +113,7 @@ early: $(BUILD)/pfu/3_place.odb
 # Continuous integration
 # --------------------------------------------------------------------------
 
-CI_STEPS := signoff-ci proof proof-config-apply a1-bench place early flow-checks
+CI_STEPS := signoff-ci proof a1-bench place early a1-early flow-checks
 
 test:
 	@passed=0; failed=0; \

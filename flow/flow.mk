@@ -345,9 +345,9 @@ test-utilization-check:
 
 include $(FLOW_SCRIPTS)/handoff.mk
 
+VIEW_NAMES := pfu.gds pfu.lef pfu.v pfu_pg.v pfu.spef pfu_ss.lib pfu_tt.lib pfu_ff.lib pfu_func.sdc pfu_shift.sdc
 VIEW_DIR   := $(FLOW_DIR)/views
-VIEW_FILES := $(addprefix $(VIEW_DIR)/,pfu.gds pfu.lef pfu.v pfu_pg.v pfu.spef \
-                pfu_ss.lib pfu_tt.lib pfu_ff.lib pfu_func.sdc pfu_shift.sdc)
+VIEW_FILES := $(addprefix $(VIEW_DIR)/,$(VIEW_NAMES))
 FINAL_SPEF := $(FLOW_DIR)/5_eco.spef
 view_corner = $(if $(filter ss,$(1)),slow,$(if $(filter tt,$(1)),typical,fast))
 
@@ -356,28 +356,34 @@ view_corner = $(if $(filter ss,$(1)),slow,$(if $(filter tt,$(1)),typical,fast))
 # The extraction is written with the repaired checkpoint
 $(FINAL_SPEF): $(FLOW_DIR)/5_eco.odb
 
-$(VIEW_DIR)/pfu.gds: $(FLOW_DIR)/6_final.gds
-	mkdir -p $(@D)
-	cp $< $@
+# The views of one revision, from its final checkpoint, GDS and SPEF
+# (folder of the final files, view folder)
+define view_rules
+$(2)/pfu.gds: $(1)/6_final.gds
+	mkdir -p $$(@D)
+	cp $$< $$@
 
-$(VIEW_DIR)/pfu.spef: $(FINAL_SPEF)
-	mkdir -p $(@D)
-	cp $< $@
+$(2)/pfu.spef: $(1)/5_eco.spef
+	mkdir -p $$(@D)
+	cp $$< $$@
 
-$(VIEW_DIR)/pfu.lef $(VIEW_DIR)/pfu.v $(VIEW_DIR)/pfu_pg.v &: $(FLOW_DIR)/6_final.odb $(FLOW_SCRIPTS)/view_physical.tcl
-	mkdir -p $(VIEW_DIR)
-	INPUT_DB=$< VIEW_DIR=$(VIEW_DIR) \
-	  $(call run_openroad,$(FLOW_SCRIPTS)/view_physical.tcl,$(VIEW_DIR)/view_physical.log)
+$(2)/pfu.lef $(2)/pfu.v $(2)/pfu_pg.v &: $(1)/6_final.odb $(FLOW_SCRIPTS)/view_physical.tcl
+	mkdir -p $(2)
+	INPUT_DB=$$< VIEW_DIR=$(2) \
+	  $$(call run_openroad,$(FLOW_SCRIPTS)/view_physical.tcl,$(2)/view_physical.log)
 
-$(VIEW_DIR)/pfu_%.lib: $(FLOW_DIR)/6_final.odb $(FINAL_SPEF) $(FLOW_SCRIPTS)/view_timing.tcl $(CORNER_SCRIPTS) $(SDC_FILES)
-	mkdir -p $(@D)
-	CORNER=$(call view_corner,$*) INPUT_DB=$< INPUT_SPEF=$(FINAL_SPEF) OUTPUT_LIB=$@ \
-	  $(call run_openroad,$(FLOW_SCRIPTS)/view_timing.tcl,$(VIEW_DIR)/view_timing_$*.log)
+$(2)/pfu_%.lib: $(1)/6_final.odb $(1)/5_eco.spef $(FLOW_SCRIPTS)/view_timing.tcl $(CORNER_SCRIPTS) $(SDC_FILES)
+	mkdir -p $$(@D)
+	CORNER=$$(call view_corner,$$*) INPUT_DB=$$< INPUT_SPEF=$(1)/5_eco.spef OUTPUT_LIB=$$@ \
+	  $$(call run_openroad,$(FLOW_SCRIPTS)/view_timing.tcl,$(2)/view_timing_$$*.log)
 
-$(VIEW_DIR)/pfu_%.sdc: $(FLOW_DIR)/6_final.odb $(FINAL_SPEF) $(FLOW_SCRIPTS)/view_sdc.tcl $(CORNER_SCRIPTS) $(SDC_FILES)
-	mkdir -p $(@D)
-	MODE=$* INPUT_DB=$< INPUT_SPEF=$(FINAL_SPEF) OUTPUT_SDC=$@ \
-	  $(call run_openroad,$(FLOW_SCRIPTS)/view_sdc.tcl,$(VIEW_DIR)/view_sdc_$*.log)
+$(2)/pfu_%.sdc: $(1)/6_final.odb $(1)/5_eco.spef $(FLOW_SCRIPTS)/view_sdc.tcl $(CORNER_SCRIPTS) $(SDC_FILES)
+	mkdir -p $$(@D)
+	MODE=$$* INPUT_DB=$$< INPUT_SPEF=$(1)/5_eco.spef OUTPUT_SDC=$$@ \
+	  $$(call run_openroad,$(FLOW_SCRIPTS)/view_sdc.tcl,$(2)/view_sdc_$$*.log)
+endef
+
+$(eval $(call view_rules,$(FLOW_DIR),$(VIEW_DIR)))
 
 views: $(VIEW_FILES)
 

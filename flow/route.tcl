@@ -59,16 +59,23 @@ if {$setup_slack < 0 || $hold_slack < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin
   set_case_analysis 0 [get_ports scan_en]
 
-  # A delay cell that the hold pass puts on a shared net can load the
-  # setup-critical branch (an HB4 driving 40 um to a table address pin
-  # left -28 ps), so setup is repaired once more after hold.
-  repair_timing -setup -setup_margin 0 -repair_tns 100
-
   # Cells moved by legalisation are routed again
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/5_1_congestion_incremental.rpt
   estimate_parasitics -global_routing
+
+  # A delay cell of the hold pass is timed with its routed wire only here.
+  # One that drives a shared net far from its driver can make the other
+  # branch late (an HB4 driving 40 um to a table address pin left -28 ps),
+  # so setup is repaired once more on the new routes.
+  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
+    repair_timing -setup -setup_margin 0 -repair_tns 100
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports/5_1_congestion_incremental.rpt
+    estimate_parasitics -global_routing
+  }
   check_placement -verbose
   report_stage 5_2_global_route_repaired {slow fast}
 }

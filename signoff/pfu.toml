@@ -12,3 +12,15 @@ flow_dir = "build/pfu"
 synth = "$flow_dir/synth.v"
 odb   = "$flow_dir/6_final.odb"
 gds   = "$flow_dir/6_final.gds"
+
+# --------------------------------------------------------------------------
+# Committed hand-off files
+# --------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "doc/handoff/pfu_a0_pins.tsv"
+built     = "$flow_dir/reports/pin_order.tsv"
+
+[[rebuilt]]
+committed = "doc/handoff/pfu_a0_spares.tsv"
+built     = "$flow_dir/reports/spare_map.tsv"
