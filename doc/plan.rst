@@ -12,10 +12,11 @@ the driver as 128-bit descriptors on the hub write link. A GPU carries eight
 instances, one in each memory partition.
 
 The block is one flat level, ``pfu``, in ASAP7. It contains eight ``fakeram_256x64``
-table macros, two ``fakeregfile_64x64`` queue macros and about 50,000 placed cells.
-The core clock runs at 850 MHz and the hub clock at 1.0 GHz, asynchronous to it.
-Revision A0 is taped out as specified here. Revision A1 changes the victim choice
-with a metal-only ECO on the routed A0 database (section 11).
+table macros, two ``fakeregfile_64x64`` queue macros and 54,702 placed standard cells,
+about 9% more than the 50,000 planned (section 9.7). The core clock runs at 850 MHz
+and the hub clock at 1.0 GHz, asynchronous to it. Revision A0 is taped out as
+specified here. Revision A1 changes the victim choice with a metal-only ECO on the
+routed A0 database (section 11).
 
 The port and register contract, with every field format and interaction rule, is
 the interface specification. This plan covers the structure, clocking, floorplan,
@@ -35,7 +36,7 @@ Record throughput                  4 records per 5 core cycles (section 9.2)
 Descriptor rate within a pass      1 per hub cycle
 Ranker depth (``RANKER_DEPTH``)    24 (set at first synthesis within 24 to 48)
 Descriptor queue                   64 entries of 128 bits
-Cells                              about 50,000 (estimate)
+Standard cells                     54,702 placed, 61,233 routed (section 9.7)
 Core outline                       206.982 x 137.970 um core, fixed at RTL freeze
 =================================  ==============================================
 
@@ -402,8 +403,8 @@ tighter side of the queue.
 7.4 Pins
 ~~~~~~~~
 
-Pins are on M4 along the west and east edges. Each group is spread evenly over its
-range at a pitch of at least 0.384 um (eight M4 tracks). The 560 pins are assigned
+Pins are on M4 along the west and east edges. Each group is placed within its range
+at a pitch of at least 0.144 um (three M4 tracks). The 560 pins are assigned
 as below.
 
 =========================================  =====  ======  ====================
@@ -476,9 +477,35 @@ The clusters are placed as follows.
   macro or its halo moves to the nearest free place, so that the cells along the
   macro edges keep a spare within reach (35 clusters).
 
-The 39 clusters hold 1,443 cells. The farthest cell of the routed design is 21.3 um
-from a spare flop and 18.3 um from a spare gate, and the spares take 1.89% of the cell
-area, inside the 54% (``make spare-coverage``).
+Three more clusters are placed for A1 (section 11) once global placement has placed the
+logic, each beside what the change edits. They are created before the scan chains are
+stitched, so that their flops join a chain. Their sites are found by query.
+
+* ``spare_lane0`` and ``spare_lane1``: at the centre of the cells that drive the lane's
+  four table chip enables, which hold its victim choice and write enables.
+* ``spare_status``: at the centre of ``cfg_read_data[1]``, ``cfg_status`` and the
+  configuration valid, write and write-data bit 1 registers, which the STATUS read and
+  its W1C clear use.
+
+Their kinds and counts come from the trial A1 change (run a1-eco-01), which needed per
+lane up to four INVx1, eight AO22x1 (seven for the victim order and one for the staged
+mask) and three NOR2x1, and beside STATUS five AO22x1, five NOR2x1 and the flop. The
+drop term of each lane runs 90 to 140 um to the STATUS cluster, which an AO22x1 can't
+drive within the slew limit, so each lane cluster also holds two BUFx4f. Each kind is
+stocked at about one and a half times the trial's need, so that a second fix of the
+same size still fits. The contents are listed below.
+
+=================  =====  =====  =====  =====  =====  =====  ======  ======  =====
+Cluster            INV    AO22   NOR2   NAND2  AOI22  OAI22  BUFx4f  SDFHx1  Cells
+=================  =====  =====  =====  =====  =====  =====  ======  ======  =====
+spare_lane0        6      12     6      3      2      2      2       1       35
+spare_lane1        6      12     6      3      2      2      2       1       35
+spare_status       3      8      8      3      2      2      2       1       30
+=================  =====  =====  =====  =====  =====  =====  ======  ======  =====
+
+The cell count includes the cluster's tie cell. The 42 clusters hold 1,543 cells, 2.02% of
+the cell area at placement, and every placed cell lies within 21.3 um of a spare flop
+(``make spare-coverage``).
 
 -------------------
 8 Timing budgets
@@ -621,31 +648,80 @@ moves the size most, so it was chosen after the first synthesis to come nearest
 The first synthesis at depth 32 gave 57,495 cells, about 408 cells an entry for the
 ranker against an estimate of 280, and 59,045 placed cells. Every depth in the
 accepted range therefore leaves the block above 50,000 cells, and the nearest, 24,
-was taken.
+was taken. At 24 entries the ranker takes 9,637 cells, about 400 an entry.
 
-9.7 Cell estimate
-~~~~~~~~~~~~~~~~~
+9.7 Cell count
+~~~~~~~~~~~~~~
 
-The cell estimate of the plan is below, beside the count by unit at the first
-synthesis (``RANKER_DEPTH`` 32, macros counted as one cell, no scan, taps, spares or
-trees).
+The plan set the block at about 50,000 placed cells. The placed design of run eco-03
+holds 54,702 standard cells, 9.4% more, and its routed design 61,233. Macros, tap
+cells, end caps and fill are not counted here.
 
-=========================================  ========================  ===============
-Unit                                       Cells (estimate)          First synthesis
-=========================================  ========================  ===============
-Ingress and merge                          2,500                     893
-Hash, four units                           18,000                    20,244
-Half queues and lanes                      9,000                     12,744
-Walker, sweeps and hand-off buffer         2,500                     4,744
-Ranker, 32 entries of 73 bits              9,000 (about 280 a step)  13,068
-Ring writer and link                       3,000                     2,099
-Configuration and crossings                2,000                     3,439
-Spares, trees, hold and repair buffers     4,000                     not in synthesis
-Total                                      about 50,000              57,408
-=========================================  ========================  ===============
+The count by unit is listed below beside the plan's estimate. Each unit was kept as
+a module of its own in synthesis, with the flow's settings, and each macro counts as
+one cell. The estimate was made for 32 ranker entries and the frozen RTL has 24.
 
+========================================  ===============  ===============  ===============
+Unit                                      Estimate         First synthesis  Frozen RTL
+                                                           (depth 32)       (depth 24)
+========================================  ===============  ===============  ===============
+Ingress and merge                         2,500            893              892
+Hash, four units                          18,000           20,244           18,976
+Half queues and lanes                     9,000            12,744           12,719
+Walker, sweeps and hand-off buffer        2,500            4,744            4,794
+Ranker                                    9,000 (280 an    13,068           9,637
+                                          entry)
+Ring writer and link                      3,000            2,099            2,100
+Configuration and crossings               2,000            3,439            3,925
+Top level and unit wrappers               none             177              166
+Synthesis total                           46,000           57,408           53,209
+Spares, trees, hold and repair buffers    4,000            not in           not in
+                                                           synthesis        synthesis
+Total                                     about 50,000
+========================================  ===============  ===============  ===============
+
+The lanes include the eight table macros and the ring writer the two queue macros.
 Configuration and crossings include the core registers and the reset control. The
-total also holds 177 cells of the unit wrappers and the top level.
+flow keeps only the hash, half queue, ring writer and configuration modules, and its
+netlist holds 53,675 cells, 466 more than the sum by unit.
+
+At 280 cells an entry the ranker estimate for 24 entries is 6,720, so the estimate
+for the frozen RTL is 43,720 cells before the back end, and synthesis is 9,489 above
+it. The ranker takes 2,917 of these. It spends 5.5 cells on each of its 1,752 entry
+bits (a flop, the three-way select, a share of the compare and 1,008 buffers in
+all), where the estimate allowed 3.8. The half queues and lanes take 3,719, the
+walker and the hand-off buffer 2,294 (each of the eight 73-bit slots takes any of
+eight ways), the configuration 1,925, the hash units 976 and the top level 166. The
+ingress is 1,608 and the ring writer 900 below their estimates.
+
+The flow carries the netlist to the routed design as listed below. Each row gives
+the change in standard cells and the count after it.
+
+==================================================  ========  ==============
+Step                                                Change    Standard cells
+==================================================  ========  ==============
+Synthesised netlist, without the ten macros                   53,665
+Scan swap, 7,971 flops to their scan twins          0         53,665
+Spares, 39 clusters of 37 cells                     +1,443    55,108
+Synthesis buffers removed by placement              -4,581    50,527
+Tie cells, 286 in place of the netlist's 6          +280      50,807
+Port buffers, 298 inputs and 156 outputs            +454      51,261
+Repair buffers at placement                         +3,441    54,702
+Clock trees, 1,014 buffers and 480 dummy loads      +1,494    56,196
+Hold buffers at the tree stage                      +3,571    59,767
+Hold buffers at global routing                      +1,470    61,237
+Repair buffers removed after placement              -5        61,232
+Clock pin buffer of the repair stage                +1        61,233
+==================================================  ========  ==============
+
+The block is therefore about 9% above 50,000 placed cells, because its logic is.
+Placement takes 406 cells net out of the netlist, and the spares add 1,443. The
+clock trees and hold buffers then add 6,536, so the routed design is 22.5% above
+50,000, which is how the estimate counted. Hold buffers alone are 5,041 against the
+4,000 planned for every back-end cell. Of these, 3,343 sit only on scan links from
+one flop's output to the next flop's scan input, 1,469 only on functional paths, 213
+on both and 16 before macro inputs. The tap cells (1,027) and end caps (3,452) come
+on top. No function was removed and no logic was added to reach a size.
 
 ------------
 10 Test

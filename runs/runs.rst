@@ -36,6 +36,9 @@ signoff-07  65e7275  sign-off   24     +16.6     0.0        +14.9    +10.1  0 / 
 eco-03      0386fe8  routed     24     +16.6     0.0        +14.9    +7.2   0 / 0           9,059.3, 61,233
 signoff-08  0386fe8  sign-off   24     +16.6     0.0        +14.9    +7.2   0 / 0           9,059.3, 61,233
 signoff-09  9452551  sign-off   24     +16.6     0.0        +14.9    +7.2   0 / 0           9,059.3, 61,233
+route-05    568a33c  routed     24     +15.4     0.0        +11.0    +9.6   0 / 0           9,096.4, 61,588
+eco-04      568a33c  routed     24     +15.4     0.0        +11.0    +6.4   0 / 0           9,096.5, 61,589
+signoff-10  568a33c  sign-off   24     +15.4     0.0        +11.0    +6.4   0 / 0           9,096.5, 61,589
 ==========  =======  =========  =====  ========  =========  =======  =====  ==============  ======================
 
 Run route-03 used the frozen outline of commit 65e7275 with the tree settings
@@ -63,6 +66,10 @@ of eco-01 and SLVT clock buffers, a combination that no commit holds.
   the ECO stages eco-02 and eco-03, the sign-off runs signoff-07 and
   signoff-08 (signoff-08 wrote runs/signoff.csv), and ``make signoff`` from a
   clean checkout (signoff-09).
+* route-05-a1-spares.rst: A0 rebuilt with the spare clusters placed for A1,
+  the setup pass on the routes of the hold buffers, the repair stage eco-04,
+  the worst paths of each clock, and the sign-off run signoff-10 (SIGNOFF PASS,
+  written to runs/signoff.csv).
 * a1-eco-01-logic.rst: the first trial of the A1 logic change on spare cells of
   the routed A0 database, its equivalence and gate-level bench, and what is
   left before it can be routed.
