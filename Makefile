@@ -92,12 +92,13 @@ SIGNOFF_SCRIPTS := check-floorplan spare-coverage scan-check xprop-check \
 signoff: views a1-eco a1-views a1-synth a1-tb
 	@failed=""; \
 	$(MAKE) --no-print-directory pin-order spare-map || failed="$$failed handoff-a0"; \
-	$(MAKE) --no-print-directory pin-order spare-map FLOW_DIR=$(A1_DIR) HANDOFF_DB=$(A1_DIR)/6_final.odb \
+	$(MAKE) --no-print-directory pin-order spare-map HANDOFF_DB=$(A1_DIR)/6_final.odb HANDOFF_DIR=$(A1_DIR)/reports \
 	  || failed="$$failed handoff-a1"; \
 	signoff run signoff/pfu.toml -j $(THREADS) --out $(BUILD)/signoff/full || failed="$$failed signoff-pfu"; \
 	signoff run signoff/pfu-a1.toml -j $(THREADS) --out $(BUILD)/signoff/pfu-a1 || failed="$$failed signoff-pfu-a1"; \
 	echo "=== gds-xor"; \
-	$(MAKE) --no-print-directory gds-xor FLOW_DIR=$(A1_DIR) || failed="$$failed gds-xor"; \
+	$(MAKE) --no-print-directory gds-xor XOR_REVISED=$(A1_DIR)/6_final.gds HANDOFF_DIR=$(A1_DIR)/reports \
+	  || failed="$$failed gds-xor"; \
 	for check in $(SIGNOFF_SCRIPTS); do \
 	  echo "=== $$check"; \
 	  $(MAKE) --no-print-directory $$check SCAN_DB=$(BUILD)/pfu/6_final.odb XPROP_DB=$(BUILD)/pfu/6_final.odb \

@@ -20,11 +20,12 @@ gds   = "$flow_dir/6_final.gds"
 # --------------------------------------------------------------------------
 
 # A1 rewires spare cells of the routed A0 database. Signal wires and their
-# vias may change on M1 to M7, and nothing else.
+# vias may change on M1 to M7. The power mesh on M8 and M9 and every cell,
+# fill and tap stay as they are.
 [frozen]
 start  = "$start_db"
 keep   = ["placement", "base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
+layers = ["V7", "M8", "V8", "M9"]
 reason = "revision A1 is a metal-only change on the spare cells of A0"
 
 # --------------------------------------------------------------------------

@@ -7,22 +7,33 @@
 # each one is checked against its driver before it is used, so a database
 # rebuilt with other net names stops the script.
 
+source eco/a1/compare.tcl
+
 read_db $::env(INPUT_DB)
 set block [ord::get_db_block]
+set reference [read_reference $::env(INPUT_DB)]
 
 # --------------------------------------------------------------------------
-# Cells before the change
+# Spare clusters
 # --------------------------------------------------------------------------
 
-proc cell_states {block} {
-  set states {}
-  foreach inst [$block getInsts] {
-    dict set states [$inst getName] \
-      [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
-  }
-  return $states
+# Each group of the change takes its gates from its clusters in order. The
+# targeted clusters were placed beside the A1 logic for this change. The
+# grid clusters of earlier A0 databases serve for trials only.
+set plans {
+  targeted {lane0 spare_lane0          lane1 spare_lane1          status spare_status}
+  grid     {lane0 {spare_28 spare_1}   lane1 {spare_24 spare_3}   status spare_32}
 }
-set before [cell_states $block]
+if {![dict exists $plans $::env(SPARE_PLAN)]} {
+  error "eco: no spare plan $::env(SPARE_PLAN)"
+}
+set clusters [dict get $plans $::env(SPARE_PLAN)]
+foreach cluster [concat {*}[dict values $clusters]] {
+  if {[$block findInst ${cluster}_tie] eq "NULL" || [$block findNet ${cluster}_low] eq "NULL"} {
+    error "eco: spare cluster $cluster is missing"
+  }
+}
+puts "eco: spare plan $::env(SPARE_PLAN), clusters [concat {*}[dict values $clusters]]"
 
 # --------------------------------------------------------------------------
 # Connection helpers
@@ -33,7 +44,7 @@ set used_spares {}
 # An A0 net, checked against the instance that drives it
 proc a0_net {name driver} {
   set net [[ord::get_db_block] findNet $name]
-  if {$net eq "NULL" || $net eq ""} {
+  if {$net eq "NULL"} {
     error "eco: net $name is missing"
   }
   set drivers {}
@@ -48,47 +59,81 @@ proc a0_net {name driver} {
   return $net
 }
 
-proc spare_pin {cell pin} {
-  set inst [[ord::get_db_block] findInst $cell]
-  if {$inst eq "NULL" || $inst eq "" || ![string match spare_* $cell]} {
-    error "eco: spare cell $cell is missing"
-  }
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL" || $iterm eq ""} {
-    error "eco: $cell has no pin $pin"
-  }
-  return $iterm
-}
-
 proc rewire {iterm net} {
-  if {[$iterm getNet] ne "NULL" && [$iterm getNet] ne ""} {
+  if {[$iterm getNet] ne "NULL"} {
     $iterm disconnect
   }
   $iterm connect $net
 }
 
-# A spare gate whose output gets a new net. An input left out of the list
-# stays on the cluster's tie-low net, so AO22 with B1 and B2 left low is an
-# AND2. The gate's A0 hold against repair is lifted while it is rewired.
-proc spare_gate {cell inputs output} {
+# The first unused gate of a kind in the group's clusters, with its cluster.
+# A gate whose output already drives a net is not free.
+proc free_spare {group kind} {
+  global clusters used_spares
+  set block [ord::get_db_block]
+  foreach cluster [dict get $clusters $group] {
+    for {set index 0} {[set inst [$block findInst ${cluster}_${kind}_$index]] ne "NULL"} {incr index} {
+      if {[$inst getName] in $used_spares || [[$inst findITerm Y] getNet] ne "NULL"} continue
+      return [list $inst $cluster]
+    }
+  }
+  error "eco: no $kind spare left in [dict get $clusters $group]"
+}
+
+# The spare cluster nearest to a net's driver that has a free gate of a kind
+proc nearest_cluster {net kind} {
+  global used_spares
+  set block [ord::get_db_block]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+  }
+  set best ""
+  foreach inst [$block getInsts] {
+    if {![regexp {^(spare_[a-z0-9]+)_tie$} [$inst getName] -> cluster]} continue
+    for {set index 0} {[set gate [$block findInst ${cluster}_${kind}_$index]] ne "NULL"} {incr index} {
+      if {[$gate getName] in $used_spares || [[$gate findITerm Y] getNet] ne "NULL"} continue
+      lassign [$gate getLocation] gate_x gate_y
+      set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $cluster]
+      }
+      break
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no free $kind spare for [$net getName]"
+  }
+  puts [format "eco: %s tapped at %s, %.1f um from its driver" [$net getName] [lindex $best 1] \
+    [expr {[lindex $best 0] / double([$block getDbUnitsPerMicron])}]]
+  return [lindex $best 1]
+}
+
+# A spare gate of the group whose output gets a new net. An input left out
+# of the list stays on the cluster's tie-low net, so AO22 with B1 and B2
+# left low is an AND2. The gate's A0 hold against repair is lifted while
+# it is rewired.
+proc spare_gate {group kind inputs output} {
   global used_spares nets
-  set output_pin [spare_pin $cell Y]
-  if {[lsearch $used_spares $cell] >= 0} {
-    error "eco: spare cell $cell is used twice"
-  }
-  if {[$output_pin getNet] ne "NULL" && [$output_pin getNet] ne ""} {
-    error "eco: spare cell $cell already drives [[$output_pin getNet] getName]"
-  }
-  [$output_pin getInst] setDoNotTouch 0
-  lappend used_spares $cell
-  foreach {pin net} $inputs {
-    rewire [spare_pin $cell $pin] [dict get $nets $net]
+  lassign [free_spare $group $kind] inst cluster
+  $inst setDoNotTouch 0
+  lappend used_spares [$inst getName]
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+    set pin [$mterm getName]
+    if {[dict exists $inputs $pin]} {
+      rewire $iterm [dict get $nets [dict get $inputs $pin]]
+    } elseif {[[$iterm getNet] getName] ne "${cluster}_low"} {
+      error "eco: [$inst getName]/$pin is not on ${cluster}_low"
+    }
   }
   set new [odb::dbNet_create [ord::get_db_block] $output]
-  if {$new eq "NULL" || $new eq ""} {
+  if {$new eq "NULL"} {
     error "eco: net $output exists already"
   }
-  rewire $output_pin $new
+  rewire [$inst findITerm Y] $new
   dict set nets $output $new
   return $new
 }
@@ -100,7 +145,7 @@ proc move_loads {old new} {
   set moved 0
   foreach iterm [[dict get $nets $old] getITerms] {
     if {[$iterm isOutputSignal]} continue
-    if {[lsearch $used_spares [[$iterm getInst] getName]] >= 0} continue
+    if {[[$iterm getInst] getName] in $used_spares} continue
     rewire $iterm [dict get $nets $new]
     incr moved
   }
@@ -155,10 +200,6 @@ foreach {name net driver} {
   dict set nets $name [a0_net $net $driver]
 }
 
-foreach cluster {1 3 24 28 32} {
-  dict set nets low_$cluster [a0_net spare_${cluster}_low spare_${cluster}_tie]
-}
-
 # --------------------------------------------------------------------------
 # Victim order
 # --------------------------------------------------------------------------
@@ -168,45 +209,45 @@ foreach cluster {1 3 24 28 32} {
 # | fix_order[2]). An inverse A0 net is replaced by the inverse, which is
 # also one AO22: ~fix_staged[hi] & (fix_staged[lo] | ~fix_order[k]).
 
-# Lane 0, near its L3 logic
-spare_gate spare_28_inv_0 {A lane0.n_fix_staged_0} lane0.fix_staged_0
-spare_gate spare_28_inv_1 {A lane0.n_fix_staged_2} lane0.fix_staged_2
-spare_gate spare_28_inv_2 {A lane0.n_fix_staged_3} lane0.fix_staged_3
+# Lane 0
+spare_gate lane0 inv {A lane0.n_fix_staged_0} lane0.fix_staged_0
+spare_gate lane0 inv {A lane0.n_fix_staged_2} lane0.fix_staged_2
+spare_gate lane0 inv {A lane0.n_fix_staged_3} lane0.fix_staged_3
 
-spare_gate spare_28_ao22_0 {A1 lane0.n_fix_staged_1 A2 lane0.fix_staged_0 B1 lane0.n_fix_staged_1 B2 lane0.n_fix_order_0} \
+spare_gate lane0 ao22 {A1 lane0.n_fix_staged_1 A2 lane0.fix_staged_0 B1 lane0.n_fix_staged_1 B2 lane0.n_fix_order_0} \
   lane0.n_victim_order_0
-spare_gate spare_28_ao22_1 {A1 lane0.n_fix_staged_0 A2 lane0.fix_order_1 B1 lane0.fix_staged_2 B2 lane0.fix_staged_2} \
+spare_gate lane0 ao22 {A1 lane0.n_fix_staged_0 A2 lane0.fix_order_1 B1 lane0.fix_staged_2 B2 lane0.fix_staged_2} \
   lane0.victim_order_1
-spare_gate spare_28_ao22_2 {A1 lane0.n_fix_staged_2 A2 lane0.fix_staged_0 B1 lane0.n_fix_staged_2 B2 lane0.n_fix_order_1} \
+spare_gate lane0 ao22 {A1 lane0.n_fix_staged_2 A2 lane0.fix_staged_0 B1 lane0.n_fix_staged_2 B2 lane0.n_fix_order_1} \
   lane0.n_victim_order_1
-spare_gate spare_28_ao22_3 {A1 lane0.fix_staged_0 A2 lane0.fix_staged_0 B1 lane0.n_fix_staged_3 B2 lane0.n_fix_order_2} \
+spare_gate lane0 ao22 {A1 lane0.fix_staged_0 A2 lane0.fix_staged_0 B1 lane0.n_fix_staged_3 B2 lane0.n_fix_order_2} \
   lane0.n_victim_order_2
-spare_gate spare_28_ao22_4 {A1 lane0.n_fix_staged_1 A2 lane0.fix_order_3 B1 lane0.fix_staged_2 B2 lane0.fix_staged_2} \
+spare_gate lane0 ao22 {A1 lane0.n_fix_staged_1 A2 lane0.fix_order_3 B1 lane0.fix_staged_2 B2 lane0.fix_staged_2} \
   lane0.victim_order_3
-spare_gate spare_1_ao22_0  {A1 lane0.n_fix_staged_1 A2 lane0.fix_order_4 B1 lane0.fix_staged_3 B2 lane0.fix_staged_3} \
+spare_gate lane0 ao22 {A1 lane0.n_fix_staged_1 A2 lane0.fix_order_4 B1 lane0.fix_staged_3 B2 lane0.fix_staged_3} \
   lane0.victim_order_4
-spare_gate spare_1_ao22_1  {A1 lane0.n_fix_staged_2 A2 lane0.fix_order_5 B1 lane0.fix_staged_3 B2 lane0.fix_staged_3} \
+spare_gate lane0 ao22 {A1 lane0.n_fix_staged_2 A2 lane0.fix_order_5 B1 lane0.fix_staged_3 B2 lane0.fix_staged_3} \
   lane0.victim_order_5
 
-# Lane 1, near its L3 logic
-spare_gate spare_24_inv_0 {A lane1.n_fix_staged_0} lane1.fix_staged_0
-spare_gate spare_24_inv_1 {A lane1.n_fix_staged_1} lane1.fix_staged_1
-spare_gate spare_24_inv_2 {A lane1.n_fix_staged_2} lane1.fix_staged_2
-spare_gate spare_24_inv_3 {A lane1.n_fix_staged_3} lane1.fix_staged_3
+# Lane 1
+spare_gate lane1 inv {A lane1.n_fix_staged_0} lane1.fix_staged_0
+spare_gate lane1 inv {A lane1.n_fix_staged_1} lane1.fix_staged_1
+spare_gate lane1 inv {A lane1.n_fix_staged_2} lane1.fix_staged_2
+spare_gate lane1 inv {A lane1.n_fix_staged_3} lane1.fix_staged_3
 
-spare_gate spare_24_ao22_0 {A1 lane1.n_fix_staged_1 A2 lane1.fix_staged_0 B1 lane1.n_fix_staged_1 B2 lane1.n_fix_order_0} \
+spare_gate lane1 ao22 {A1 lane1.n_fix_staged_1 A2 lane1.fix_staged_0 B1 lane1.n_fix_staged_1 B2 lane1.n_fix_order_0} \
   lane1.n_victim_order_0
-spare_gate spare_24_ao22_1 {A1 lane1.n_fix_staged_0 A2 lane1.fix_order_0 B1 lane1.fix_staged_1 B2 lane1.fix_staged_1} \
+spare_gate lane1 ao22 {A1 lane1.n_fix_staged_0 A2 lane1.fix_order_0 B1 lane1.fix_staged_1 B2 lane1.fix_staged_1} \
   lane1.victim_order_0
-spare_gate spare_24_ao22_2 {A1 lane1.n_fix_staged_0 A2 lane1.fix_order_1 B1 lane1.fix_staged_2 B2 lane1.fix_staged_2} \
+spare_gate lane1 ao22 {A1 lane1.n_fix_staged_0 A2 lane1.fix_order_1 B1 lane1.fix_staged_2 B2 lane1.fix_staged_2} \
   lane1.victim_order_1
-spare_gate spare_24_ao22_3 {A1 lane1.n_fix_staged_0 A2 lane1.fix_staged_3 B1 lane1.n_fix_staged_0 B2 lane1.fix_order_2} \
+spare_gate lane1 ao22 {A1 lane1.n_fix_staged_0 A2 lane1.fix_staged_3 B1 lane1.n_fix_staged_0 B2 lane1.fix_order_2} \
   lane1.victim_order_2
-spare_gate spare_24_ao22_4 {A1 lane1.n_fix_staged_1 A2 lane1.fix_order_3 B1 lane1.fix_staged_2 B2 lane1.fix_staged_2} \
+spare_gate lane1 ao22 {A1 lane1.n_fix_staged_1 A2 lane1.fix_order_3 B1 lane1.fix_staged_2 B2 lane1.fix_staged_2} \
   lane1.victim_order_3
-spare_gate spare_3_ao22_0  {A1 lane1.n_fix_staged_1 A2 lane1.fix_order_4 B1 lane1.fix_staged_3 B2 lane1.fix_staged_3} \
+spare_gate lane1 ao22 {A1 lane1.n_fix_staged_1 A2 lane1.fix_order_4 B1 lane1.fix_staged_3 B2 lane1.fix_staged_3} \
   lane1.victim_order_4
-spare_gate spare_3_ao22_1  {A1 lane1.n_fix_staged_2 A2 lane1.fix_order_5 B1 lane1.fix_staged_3 B2 lane1.fix_staged_3} \
+spare_gate lane1 ao22 {A1 lane1.n_fix_staged_2 A2 lane1.fix_order_5 B1 lane1.fix_staged_3 B2 lane1.fix_staged_3} \
   lane1.victim_order_5
 
 # The order nets are a complete cut between the order registers and the
@@ -235,19 +276,28 @@ foreach {old new} {
 # Dropped record
 # --------------------------------------------------------------------------
 
-# record_dropped = update_record & ~any_hit & (&fix_staged), in three
-# NOR2 and an AND2 a lane, merged into one AO22 beside the registers
-spare_gate spare_1_nor2_0 {A lane0.n_fix_staged_0 B lane0.n_fix_staged_1} lane0.staged_01
-spare_gate spare_1_nor2_1 {A lane0.n_fix_staged_2 B lane0.n_fix_staged_3} lane0.staged_23
-spare_gate spare_1_nor2_2 {A lane0.n_update_record B lane0.any_hit} lane0.record_miss
-spare_gate spare_1_ao22_2 {A1 lane0.staged_01 A2 lane0.staged_23 B1 low_1 B2 low_1} lane0.all_staged
+# update_record lies on A0 paths to the table write data with little slack
+# (lane 0 kept 47.8 ps at SS), and a lane cluster 30 um away cost it 62 ps.
+# Each lane therefore taps it with a buffer of the spare cluster nearest to
+# its driver, which then carries it to the lane cluster.
+foreach lane {lane0 lane1} {
+  dict set clusters ${lane}_tap [nearest_cluster [dict get $nets $lane.n_update_record] buf]
+  spare_gate ${lane}_tap buf [list A $lane.n_update_record] $lane.n_update_record_tap
+}
 
-spare_gate spare_3_nor2_0 {A lane1.n_fix_staged_0 B lane1.n_fix_staged_1} lane1.staged_01
-spare_gate spare_3_nor2_1 {A lane1.n_fix_staged_2 B lane1.n_fix_staged_3} lane1.staged_23
-spare_gate spare_3_nor2_2 {A lane1.n_update_record B lane1.any_hit} lane1.record_miss
-spare_gate spare_3_ao22_2 {A1 lane1.staged_01 A2 lane1.staged_23 B1 low_3 B2 low_3} lane1.all_staged
+# record_dropped = update_record & ~any_hit & (&fix_staged), in three NOR2
+# and two AND2 a lane. The lane's BUFx4f drives the term over the 90 to
+# 140 um to the STATUS cluster, where one AO22 merges the lanes.
+foreach lane {lane0 lane1} {
+  spare_gate $lane nor2 [list A $lane.n_fix_staged_0 B $lane.n_fix_staged_1] $lane.staged_01
+  spare_gate $lane nor2 [list A $lane.n_fix_staged_2 B $lane.n_fix_staged_3] $lane.staged_23
+  spare_gate $lane nor2 [list A $lane.n_update_record_tap B $lane.any_hit] $lane.record_miss
+  spare_gate $lane ao22 [list A1 $lane.staged_01 A2 $lane.staged_23] $lane.all_staged
+  spare_gate $lane ao22 [list A1 $lane.all_staged A2 $lane.record_miss] $lane.drop_term
+  spare_gate $lane buf  [list A $lane.drop_term] $lane.record_dropped
+}
 
-spare_gate spare_32_ao22_0 {A1 lane0.all_staged A2 lane0.record_miss B1 lane1.all_staged B2 lane1.record_miss} \
+spare_gate status ao22 {A1 lane0.record_dropped A2 lane0.record_dropped B1 lane1.record_dropped B2 lane1.record_dropped} \
   record_dropped
 
 # --------------------------------------------------------------------------
@@ -256,29 +306,34 @@ spare_gate spare_32_ao22_0 {A1 lane0.all_staged A2 lane0.record_miss B1 lane1.al
 
 # The spare flop holds dropped_q and its QN, which also feeds the scan
 # chain, gives the inverse. Only D moves, SE and SI stay as they are.
-set flop [[ord::get_db_block] findInst spare_32_flop]
-lappend used_spares spare_32_flop
-dict set nets n_dropped [a0_net spare_32_flop_scan spare_32_flop]
+set flop_name [lindex [dict get $clusters status] 0]_flop
+set flop [$block findInst $flop_name]
+set scan_net [[$flop findITerm QN] getNet]
+if {$scan_net eq "NULL"} {
+  error "eco: $flop_name has no scan net on QN"
+}
+dict set nets n_dropped [a0_net [$scan_net getName] $flop_name]
+lappend used_spares $flop_name
 
 # W1C clear: cfg_valid & cfg_write & is_status & cfg_write_data[1]
-spare_gate spare_32_nor2_0 {A n_cfg_valid B n_cfg_write} config_write
-spare_gate spare_32_nor2_1 {A n_is_status B n_cfg_write_data_1} status_write_1
-spare_gate spare_32_ao22_1 {A1 config_write A2 status_write_1 B1 low_32 B2 low_32} dropped_clear
+spare_gate status nor2 {A n_cfg_valid B n_cfg_write} config_write
+spare_gate status nor2 {A n_is_status B n_cfg_write_data_1} status_write_1
+spare_gate status ao22 {A1 config_write A2 status_write_1} dropped_clear
 
 # Next state: ~core_rst & (record_dropped | (dropped_q & ~clear))
-spare_gate spare_32_nor2_2 {A n_dropped B dropped_clear} dropped_hold
-spare_gate spare_32_ao22_2 {A1 n_core_rst A2 record_dropped B1 n_core_rst B2 dropped_hold} dropped_next
+spare_gate status nor2 {A n_dropped B dropped_clear} dropped_hold
+spare_gate status ao22 {A1 n_core_rst A2 record_dropped B1 n_core_rst B2 dropped_hold} dropped_next
 rewire [$flop findITerm D] [dict get $nets dropped_next]
 
 # Read: A0 leaves read_data_q[1] at 0 on a STATUS read, so bit 1 is the
 # old next state or ~core_rst & cfg_valid & ~cfg_write & is_status &
 # dropped_q.
-spare_gate spare_32_nor2_3 {A n_is_status B n_dropped} status_dropped
-spare_gate spare_32_nor2_4 {A n_cfg_valid B cfg_write} config_read
-spare_gate spare_32_ao22_3 {A1 status_dropped A2 config_read B1 low_32 B2 low_32} dropped_read
-spare_gate spare_32_ao22_4 {A1 read_data_1_next A2 read_data_1_next B1 n_core_rst B2 dropped_read} \
+spare_gate status nor2 {A n_is_status B n_dropped} status_dropped
+spare_gate status nor2 {A n_cfg_valid B cfg_write} config_read
+spare_gate status ao22 {A1 status_dropped A2 config_read} dropped_read
+spare_gate status ao22 {A1 read_data_1_next A2 read_data_1_next B1 n_core_rst B2 dropped_read} \
   read_data_1_a1
-set read_flop [[ord::get_db_block] findInst {cfg_read_data\[1\]_reg}]
+set read_flop [$block findInst {cfg_read_data\[1\]_reg}]
 if {[[$read_flop findITerm D] getNet] ne [dict get $nets read_data_1_next]} {
   error "eco: cfg_read_data\[1\]_reg D is not on the A0 read net"
 }
@@ -289,35 +344,21 @@ rewire [$read_flop findITerm D] [dict get $nets read_data_1_a1]
 # --------------------------------------------------------------------------
 
 foreach cell $used_spares {
-  set inst [[ord::get_db_block] findInst $cell]
   if {![string match *_flop $cell]} {
-    $inst setDoNotTouch 1
+    [$block findInst $cell] setDoNotTouch 1
   }
 }
 
-set after [cell_states $block]
-if {[dict size $before] != [dict size $after]} {
-  error "eco: [dict size $before] cells before, [dict size $after] after"
-}
-set changed 0
-dict for {name state} $before {
-  if {![dict exists $after $name] || [dict get $after $name] ne $state} {
-    puts "eco: $name changed from {$state}"
-    incr changed
-  }
-}
-if {$changed} {
-  error "eco: $changed cells added, removed, moved or resized"
-}
+compare_cells $reference $block eco
 
 set counts {}
 foreach cell $used_spares {
-  dict incr counts [[[[ord::get_db_block] findInst $cell] getMaster] getName]
+  regexp {^(spare_[a-z0-9]+)_} $cell -> cluster
+  dict incr counts [format "%-13s %s" $cluster [[[$block findInst $cell] getMaster] getName]]
 }
-puts "eco: [dict size $after] cells, none added, removed, moved or resized"
-dict for {master count} $counts {
-  puts [format "eco: %-22s %2d spare cells used" $master $count]
+dict for {kind count} [lsort -stride 2 -index 0 $counts] {
+  puts [format "eco: %-36s %2d spare cells used" $kind $count]
 }
+puts "eco: [llength $used_spares] spare cells used, [dict size [changed_nets $reference $block]] nets changed"
 
 write_db $::env(OUTPUT_DB)
-write_verilog $::env(OUTPUT_VERILOG)
