@@ -159,6 +159,70 @@ checks.
 The kit has no antenna rules, so the antenna check finds nothing by
 construction. A violation would stop the route stage, and the stage has no
 repair of its own. The A1 sign-off configuration with its ``[frozen]``
-table and the GDS XOR against A0 were not run here. Shift mode was not
-timed by the stage, and hold was judged with ``scan_en`` held at 0 as in the
+table and the GDS XOR against A0 ran afterwards (section 6). Shift mode was
+not timed by the stage, and hold was judged with ``scan_en`` held at 0 as in the
 A0 stage reports.
+
+6 Sign-off and XOR
+==================
+
+The whole run ``signoff run signoff/pfu-a1.toml --record`` (a1-sign-01,
+about 15 minutes at 8 threads, commit 99ffa5c) gave SIGNOFF PASS: 30 checks
+passed, and antenna (no rules in the kit), levels, faults and record were
+not applicable. An earlier start listed M1 to M7 under ``layers`` of the
+``[frozen]`` table, which names the layers that must stay unchanged, so it
+failed on every rewired net and was ended. The table now freezes V7, M8, V8
+and M9.
+
+::
+
+   PASS  frozen       10 of 10 items passed
+   PASS  goals        7 of 7 items passed
+   SIGNOFF PASS pfu-a1: 30 passed; not applicable: antenna, levels, faults, record
+
+The frozen items (placement, base layers, ports, pins, pin order, outline,
+V7, M8, V8, M9) each found 0 changes, and the goals found no cell added,
+removed, resized or moved. The worst slacks by mode and corner, in ps, are
+listed below. They are those of A0 (signoff-10) within 0.6 ps.
+
+=====  ======  ==============  ===============  ============  =============
+Mode   Corner  Setup           Output setup     Hold          Output hold
+=====  ======  ==============  ===============  ============  =============
+func   SS      +11.0           +102.8           +25.3         +125.2
+func   TT      +246.4          +199.5           +14.8         +78.9
+func   FF      +321.8          +257.8           +6.9          +52.0
+shift  SS      +616.7          +4,602.8         +25.3         +125.2
+shift  TT      +746.9          +4,699.5         +14.8         +78.9
+shift  FF      +818.6          +4,757.8         +6.9          +52.0
+=====  ======  ==============  ===============  ============  =============
+
+Other figures of the run: static drop VDD 2.165% and VSS 2.119%, coverage
+98.19% lines and 98.77% branches of the patched RTL, mutants 29 of 30 (3
+proved equivalent) and 19 of 20, bench 836 records per 1,000 core cycles,
+equivalence with the patched RTL proved, LVS, DRC and gate simulation
+passed.
+
+``make gds-xor`` compared the A1 GDS with that of A0 in 88 s. Every base
+layer is equal, and the differences, in um2, fall on these layers:
+
+=======  ======  ===========
+Layer    Name    XOR (um2)
+=======  ======  ===========
+19/0     M1      0.033
+21/0     V1      0.201
+20/0     M2      4.875
+25/0     V2      0.266
+30/0     M3      8.073
+35/0     V3      0.103
+40/0     M4      4.916
+45/0     V4      0.026
+50/0     M5      3.166
+55/0     V5      0.003
+60/0     M6      1.435
+65/0     V6      0.004
+70/0     M7      0.014
+=======  ======  ===========
+
+::
+
+   gds_xor: PASSED, differences on metal and via layers only: 19/0 20/0 21/0 25/0 30/0 35/0 40/0 45/0 50/0 55/0 60/0 65/0 70/0 (88 s)
