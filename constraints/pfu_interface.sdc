@@ -98,8 +98,9 @@ set_output_delay {*}$hub_outside  -min 0                 $hub_scan_outputs
 set_input_delay -clock clk_core 0 [get_ports rst_core_n]
 set_input_delay -clock clk_hub  0 [get_ports rst_hub_n]
 
-# Each reset pin clears its own synchroniser, the peer synchroniser in the
-# other domain and the port handshake flops asynchronously. The assertion is
+# Each reset pin asynchronously clears or sets flops of its own domain only:
+# its synchroniser, its reset request to the other domain and its port
+# handshake flops. The assertion is
 # timed against neither clock, only bounded to one hub period so that both
 # domains see it within a cycle of each other.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_hub_n}]
