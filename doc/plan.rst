@@ -750,8 +750,18 @@ which is known only after the L3 fix-up. The change therefore adds gates to the 
 victim and write-enable paths. A0 reserves 200 ps of setup slack at SS from the order
 and staged registers through the victim choice to the table macros' chip enables, for about three
 gate levels and up to 25 um of wire each way to a spare. ``make victim-paths`` reports
-that slack on the routed design and fails below the reserve. A trial A1 ECO on the
-routed A0 database must meet timing before A0 is handed over.
+that slack on the routed design and fails below the reserve. It also reports each
+lane's drop budget, from the A0 nets that A1 taps to the setup requirement of the
+``spare_status`` flop, against the same reserve.
+
+The change as built (run a1-eco-02) uses 46 spare cells: in each lane cluster three
+or four INVx1, nine AO22x1, three NOR2x1 and one BUFx4f that drives the lane's drop
+term to ``spare_status``, and there five AO22x1, five NOR2x1 and the flop, which
+holds RECORD_DROPPED. Each lane's update net is taken through a BUFx2 of the grid
+cluster beside its driver (``spare_27``, ``spare_15``), because a direct tap added
+32 um of wire to a net that also drives the table write data and cost 30 ps there.
+With extracted parasitics at SS the victim paths keep +145.0 and +166.1 ps, the drop
+paths +187.2 and +307.2 ps, and the whole design the slack of A0.
 
 -----------------
 12 Verification
