@@ -182,20 +182,20 @@ held for the plan, and each fix is now in the specification.
        which has about 80 ps of estimated margin and nothing reserved. Spares up to
        25 um away add wire both ways, so A1 could miss 850 MHz with no cell allowed
        to move.
-     - Partly fixed. The victim choice reaches only the chip enables of the
-       table macros, through the write mask, because a record's write data and
-       the write enable do not depend on which way is written. A0 reserves
-       200 ps of setup slack on the paths from the lanes' order and staged
-       registers through the victim choice to the chip enables (three gate
-       levels and 25 um of wire each way to a spare). The routed design of run
-       eco-03 has +213.4 ps there at SS, from the forwarding select. The write data has +26.9 ps and the chip enable +191.6 ps on
-       paths that A1 does not change. The trial A1 ECO's logic step (run
-       a1-eco-01) uses 40 spare cells and is proved equivalent to the A1 RTL.
-       Its estimate before routing is +127 ps on the victim path. It is not
-       yet routed.
-     - ``make victim-paths`` on the routed design (run eco-03), which fails
-       below the reserve. Later a trial A1 ECO on the routed A0 database, which
-       must meet timing before A0 is handed over.
+     - Fixed. The victim choice reaches only the chip enables of the table
+       macros, through the write mask, because a record's write data and the
+       write enable do not depend on which way is written. A0 reserves 200 ps
+       of setup slack at SS on the paths from the lanes' order and staged
+       registers to the chip enables, and on each lane's drop budget to the
+       sticky flop, and places spare clusters beside each lane's chip-enable
+       logic and beside STATUS. The routed A0 design (run eco-04) has
+       +203.5 ps on the victim choice and +521.3 and +598.7 ps of drop budget.
+       The A1 change routed on it as a metal-only ECO (run a1-eco-02) keeps
+       +145.0 and +166.1 ps on the victim paths and the whole design's slack
+       of A0, and its sign-off run passed.
+     - ``make victim-paths`` on the routed A0 design (run eco-04), which fails
+       below the reserve, and the routed A1 ECO with its sign-off run
+       (a1-eco-02, a1-sign-01).
 
 -----------------------------
 3 Faults found in later work
