@@ -6,78 +6,257 @@ Zydeco-PFU page-fault unit: integration notes
 1 Block
 ----------
 
-``pfu`` is a flat hard block in ASAP7 with an outline of 209.142 x 140.130 um,
-fixed at RTL freeze. It has sampler ports on the west edge, the hub link
-on the east edge and no pins on the north or south edges. Revision A1 has the same
-outline, pins and timing views, and differs from A0 only on metal and via layers.
-The ports and registers are specified in the interface specification.
+``pfu`` is a flat hard block in ASAP7 with a die of 209.142 x 140.130 um, fixed at
+RTL freeze. The sampler ports lie on the west edge, the hub link on the east edge,
+and the north and south edges carry no pins. The ports, registers and every
+interaction rule are specified in the interface specification.
 
----------------------------
-2 Ports, edges and budgets
----------------------------
+Two revisions share one outline, one set of pins and one supply grid. They are
+listed below.
+
+========  ==============================================  ==================================
+Revision  Difference                                      State
+========  ==============================================  ==================================
+A0        As specified in the interface specification     Routed (run route-05), repaired
+                                                          (run eco-04) and signed off (run
+                                                          signoff-10), views built by
+                                                          ``make views``, sign-off
+                                                          configuration ``signoff/pfu.toml``
+A1        A miss skips staged ways, and a miss that       Routed metal-only change (run
+          finds all four ways staged is dropped and       a1-eco-02), views built by
+          sets STATUS.RECORD_DROPPED (interface           ``make a1-views``, sign-off
+          specification, section 10)                      configuration
+                                                          ``signoff/pfu-a1.toml``
+========  ==============================================  ==================================
+
+A1 is a metal-only change. It rewires spare cells of the routed A0 database and
+adds, moves or resizes no cell, so it differs from A0 only on metal and via
+layers.
+
+The A0 figures in these notes were measured on the database of run eco-04 and its
+extraction, or come from its sign-off run signoff-10 where that is named. Timing
+was read with one corner loaded per session, as sign-off reads it. The A1 figures
+are given in the A1 run record.
+
+-----------
+2 Clocks
+-----------
+
+The two functional clocks are asynchronous, and every path between them is a
+synchronised crossing inside the block. Both clocks must run while either reset is
+asserted. The clocks are listed below, with their arrival at the block's registers
+at SS unless a corner is named, as measured on the database of run eco-04.
+
+==================================  ========================  ========================
+Figure                              ``clk_core``              ``clk_hub``
+==================================  ========================  ========================
+Functional frequency                850 MHz (1,176 ps)        1.0 GHz (1,000 ps)
+Shift frequency                     100 MHz                   100 MHz
+Pin                                 West edge, y 69.852 um    East edge, y 70.140 um
+Mean arrival at SS, TT, FF          265.6, 201.3, 168.8 ps    99.4, 76.3, 65.0 ps
+Latest arrival (limit 350 ps)       326.4 ps                  120.4 ps
+Skew (limit 80 ps)                  71.6 ps                   23.2 ps
+Sinks                               7,024                     1,052
+==================================  ========================  ========================
+
+The mean arrival is the insertion delay against which every port budget of
+section 3 stands. A neighbour closes its paths to and from the block as if the
+block's registers were clocked that long after its clock pin. The chip's clock tree
+must therefore reach the block's clock pin earlier than the neighbour's registers by
+the mean arrival, or the difference must come out of the neighbour's own budget.
+The port registers lie within 22.0 ps (``clk_core``) and 10.4 ps (``clk_hub``) of
+the mean at SS. The latest arrival and the skew count every sink, macros included,
+while the mean counts the registers only.
+
+-----------------
+3 Port timing
+-----------------
 
 Every input is registered at its pin and every output comes straight from a flop.
-Budgets count from the mean clock arrival at the block's port registers, so a
-neighbour budgets its own path against that latency (at most 350 ps). The port
-groups are listed below.
+The budgets below count from the mean arrival of section 2 at every corner. The
+minimum delay is 0 ps for every port, so an input may change at the edge itself,
+and an output is held until the edge and no longer.
 
-=====================================  ======  =========  ================  =================
-Group                                  Edge    Clock      Input arrives     Output required
-=====================================  ======  =========  ================  =================
-smp0 to smp3 (valid, ready, record)    west    clk_core   640 ps after      600 ps before
-                                                          the edge          the edge
-hub_tx (valid, kind, index, data),     east    clk_hub    400 ps after      450 ps before
-hub_tx_credit, hub_rx (valid, data),                      the edge          the edge
-hub_rx_credit
-clk_core, rst_core_n                   west    none       none              none
-clk_hub, rst_hub_n                     east    none       none              none
-scan_en, scan_in, scan_out             west    none       shift mode only   shift mode only
-=====================================  ======  =========  ================  =================
+==========================================  ======  =========  ===============  ===============
+Ports                                       Edge    Clock      Input arrives    Output required
+                                                               after the edge   before the edge
+==========================================  ======  =========  ===============  ===============
+smpN_valid, smpN_record (N = 0 to 3)        west    clk_core   640 ps
+smpN_ready                                  west    clk_core                    600 ps
+hub_rx_valid, hub_rx_data, hub_tx_credit    east    clk_hub    400 ps
+hub_tx_valid, kind, index, data             east    clk_hub                     450 ps
+hub_rx_credit                               east    clk_hub                     450 ps
+scan_en, scan_in and scan_out 0 to 7        west    clk_core   half a period    half a period
+scan_in and scan_out 8                      west    clk_hub    half a period    half a period
+==========================================  ======  =========  ===============  ===============
 
-The sampler groups are ordered smp0 at the north to smp3 at the south, and the clock
-and reset pins sit at the middle of their edge. Pin positions are listed in the block
-plan, section 7.4.
+The budgets were closed with a ``BUFx2_ASAP7_75t_R`` driving each input, a
+``BUFx4_ASAP7_75t_R`` driving each clock pin and a load of 4 fF on each output. The
+slack of each group in functional mode, measured on the database of run eco-04, is
+listed below.
 
-----------------------
-3 Clocks
-----------------------
+=========================================  ================  ===============
+Ports                                      Setup at SS       Hold at FF
+=========================================  ================  ===============
+Sampler inputs                             +110.9 ps         +29.2 ps
+Sampler ready outputs                      +147.2 ps         +115.9 ps
+Hub inputs                                 +201.8 ps         +26.6 ps
+Hub outputs                                +233.2 ps         +52.0 ps
+Scan inputs                                +224.6 ps         +29.9 ps
+Scan outputs                               +102.8 ps         +72.2 ps
+=========================================  ================  ===============
 
-The clocks are listed below. The two functional clocks are asynchronous, and every
-path between them is a synchronised crossing inside the block.
+The reset pins are asynchronous. Inside the block the assertion reaches every flop
+within 1,000 ps of the pin (785.6 ps to spare at SS), and the release is
+resynchronised in each domain, so neither edge needs timing from the chip.
 
-==========  =============  ===========  ================  ============  =========
-Clock       Functional     Shift        Insertion delay   Skew          Pin
-==========  =============  ===========  ================  ============  =========
-clk_core    850 MHz        100 MHz      at most 350 ps    at most 80    west, mid
-                                                          ps
-clk_hub     1.0 GHz        100 MHz      at most 350 ps    at most 80    east, mid
-                                                          ps
-==========  =============  ===========  ================  ============  =========
+The A1 change touches no port path. Its port slacks and clock figures are given
+in the A1 run record.
 
-Both clocks must run while either reset is asserted.
+------------
+4 Pins
+------------
 
-------------------
-4 Resets
-------------------
+Every signal pin is on M4 at the west or east die edge, 0.024 um wide and
+0.084 um deep, with at least 0.144 um between pin centres. The west edge carries 285
+pins and the east edge 275. The exact order, layer, position and width of every
+pin are given in the hand-off lists *pin order of A0* and *pin order of A1*. Each
+is written from its routed database by ``flow/pin_order.tcl``, and sign-off
+compares the committed list with one rebuilt from that database. The lists of A0
+and A1 must be identical. The groups are listed below, from north to south on each
+edge (y of the first and last pin centre from the die's south edge).
 
-4.1 Ordering
-~~~~~~~~~~~~
+================================================  =====  ======  ==================
+Group                                             Pins   Edge    y (um)
+================================================  =====  ======  ==================
+smp0_valid, smp0_ready, smp0_record               66     west    127.740 to 118.380
+smp1_valid, smp1_ready, smp1_record               66     west    94.188 to 84.828
+rst_core_n                                        1      west    69.996
+clk_core                                          1      west    69.852
+smp2_valid, smp2_ready, smp2_record               66     west    64.380 to 55.020
+smp3_valid, smp3_ready, smp3_record               66     west    33.564 to 24.204
+scan_en, scan_in, scan_out                        19     west    6.204 to 3.612
+hub_tx_valid, kind, index, data, hub_tx_credit    143    east    94.764 to 74.316
+rst_hub_n                                         1      east    70.284
+clk_hub                                           1      east    70.140
+hub_rx_valid, hub_rx_data, hub_rx_credit          130    east    50.268 to 31.692
+================================================  =====  ======  ==================
 
-``rst_core_n`` and ``rst_hub_n`` are active low and assert asynchronously. Either may
-be asserted alone, in any order, at any time. The hub's own link end must be reset by
-the same ``rst_hub_n`` as the block, so that both ends restart their credits
-together. At power-up both pins are held low with both clocks running, and they may
-be released in any order. Neither domain leaves reset before both pins are high,
-because each waits for the other's acknowledge.
+------------
+5 Power
+------------
 
-The minimum pulse on either pin is one period of its domain's clock.
+The supply pins are the block's M9 straps, which run the full core height. Below
+them an M8 mesh runs east to west at the same pitch, and M5 to M7 straps feed the
+cells and the macros. The abstract obstructs M1 to M9 over the whole block, so the
+chip may route no signal and no supply wire of its own across it. The straps are
+listed below.
 
-4.2 Handshake timing
+======  =====  ======  ======  =====================================  ===================
+Net     Layer  Straps  Width   x of the left edges (um)               y (um)
+======  =====  ======  ======  =====================================  ===================
+VDD     M9     10      1.6 um  7.88, then every 20 um to 187.88       1.071 to 139.059
+VSS     M9     11      1.6 um  4.28, then every 20 um to 204.28       1.071 to 139.059
+======  =====  ======  ======  =====================================  ===================
+
+The chip's grid must reach every strap. The static drop inside the block, from
+these straps to any cell or macro, is held within 3% of the supply on each rail
+(21 mV at 0.70 V), and this is the block's share of the chip's drop. The chip's own
+drop up to the straps adds to it and must fit in the rest of the chip-level limit.
+With the sign-off command's default of 5%, that rest is 2% (14 mV). The figures
+of sign-off run signoff-10 are listed below.
+
+==========================================  ==========================================
+Figure                                      Value
+==========================================  ==========================================
+Block power, workload run at TT             68.6 mW (about 98 mA at 0.70 V)
+of which macros                             57.7 mW, each table macro 5.43 mW and
+                                            each queue macro 7.11 mW (the typical
+                                            view's power plus 3 mW and 2 mW added
+                                            for the analysis)
+Static drop, VDD                            15.2 mV (2.167%), at the queue macros
+Static drop, VSS                            14.9 mV (2.122%), at the queue macros
+==========================================  ==========================================
+
+The macro power rests on models of the kit's fake macros, so the power and the
+drop are estimates. Both revisions draw the same current to within the few spare
+cells that A1 connects.
+
+-----------------------------------------
+6 SRAM timing on typical-only views
+-----------------------------------------
+
+The table and queue macros have timing views at the typical corner only. At SS and
+FF their arcs are taken from the typical view with a 10% derate, early and late, in
+place of the 5% of the standard cells. Every figure below rests on that estimate,
+and so do the macro arcs inside the block's SS and FF timing models. No port path
+passes through a macro. The paths that touch the macros are listed below with their
+worst slack on the database of run eco-04.
+
+===========================================================  =============  =============
+Path                                                         Setup at SS    Hold at FF
+===========================================================  =============  =============
+Lane write data into a table macro (``wd_in``)               +29.7 ps       +19.6 ps
+Table macro read into the lane registers (``rd_out``)        +36.5 ps       +142.8 ps
+Victim choice into the table chip enables (``ce_in``)        +203.5 ps
+Descriptor data into a queue macro (``wdata_in``)            +589.4 ps      +7.9 ps
+Queue macro read into the read-ahead buffer (``rdata_out``)  +626.3 ps      +189.8 ps
+===========================================================  =============  =============
+
+The worst table read ends at the count sum of lane 0 (``way_sum``). The victim
+choice is the path that A1 changes, and its A1 slack is given in the A1 run record.
+
+When slow and fast views of the macros exist, the block must be timed again with
+them before these margins are relied on.
+
+---------------
+7 Resets
+---------------
+
+7.1 Each reset alone
 ~~~~~~~~~~~~~~~~~~~~
 
-Each domain stays in reset after its pin rises until the other domain acknowledges.
-The sequence for one pin is listed below, with both clocks at speed and the peer
-running.
+``rst_core_n`` and ``rst_hub_n`` are active low and assert asynchronously. Either
+may be asserted alone, in any order, at any time. What each does alone is listed
+below, and the full lists are in the interface specification, section 8.
+
+================================  =================================  =================================
+Item                              ``rst_core_n`` alone               ``rst_hub_n`` alone
+================================  =================================  =================================
+Ports at once                     ``smpN_ready`` to 0                ``hub_tx_valid`` and
+                                                                     ``hub_rx_credit`` to 0, and
+                                                                     ``hub_rx_valid`` and
+                                                                     ``hub_tx_credit`` are ignored
+Registers                         CTRL, STATUS and HASH_MULT to      RING_SIZE to 4096, and
+                                  their reset values                 RING_PRODUCER, RING_CONSUMER,
+                                                                     LINK_CREDITS to 0
+Lost                              Fault table (cleared by the        Inbound packets, unsent
+                                  256-cycle sweep), records in       responses, queued descriptors
+                                  flight, hand-off buffer, ranker,   and the timestamp
+                                  queued descriptors
+Kept                              Hub registers, credits,            Fault table, ranker, buffer,
+                                  timestamp                          pass number, core registers,
+                                                                     sampler traffic
+Configuration meanwhile           Core register accesses answered    A core access in progress
+                                  RESET                              completes, its response is
+                                                                     discarded
+After release                     Ports ready once the sweep has     Four cycles of
+                                  ended and ENABLE is written to 1   ``hub_rx_credit``, then the hub
+                                                                     grants its credits (section 8)
+================================  =================================  =================================
+
+Both pins together give the union of the two columns.
+
+7.2 Handshake timing
+~~~~~~~~~~~~~~~~~~~~
+
+Each domain tells the other of its reset and stays in reset after its pin rises
+until the other domain acknowledges. Neither domain leaves reset before both pins
+are high. At power-up both pins are held low with both clocks running, and they may
+be released in any order. The hub's own link end must be reset by the same
+``rst_hub_n``, so that both ends restart their credits together. The minimum pulse
+on either pin is one period of its domain's clock. The sequence for one pin is
+listed below, with both clocks at speed.
 
 ======================================  ==================================================
 Event                                   Time
@@ -88,18 +267,17 @@ Acknowledge returns                     Within about 5 peer cycles and 3 own cyc
                                         pin falling
 Domain leaves reset                     At the later of 3 own cycles after the pin rises
                                         and the acknowledge
-Core: reset sweep                       256 core cycles (301 ns) after the core leaves
+Core reset sweep                        256 core cycles (301 ns) after the core leaves
                                         reset
-Hub: inbound credits                    ``hub_rx_credit`` high for four consecutive cycles
+Hub inbound credits                     ``hub_rx_credit`` high for four consecutive cycles
                                         after the hub leaves reset
 ======================================  ==================================================
 
-A one-cycle pulse on either pin therefore keeps that domain in reset for about 10 ns.
-While the core domain is in reset, core register accesses are answered with status
-RESET and never hang the inbound channel.
+A one-cycle pulse on either pin therefore keeps that domain in reset for about
+10 ns.
 
 --------------------------
-5 Link bring-up
+8 Link bring-up
 --------------------------
 
 After power-up, or after any ``rst_hub_n`` pulse, the link is brought up in this
@@ -124,19 +302,64 @@ After a reset of the core domain alone, only steps 5 and 6 are needed. After a r
 of the hub domain alone, steps 2 to 4 are repeated, and the core keeps its enable
 and multiplier.
 
+-------------------------------------
+9 Revision A1 as the driver sees it
+-------------------------------------
+
+The register map is the same in both revisions, and the A1 rules are in the
+interface specification, section 10. In A0, STATUS bit 1 (RECORD_DROPPED) reads 0
+and a write to it does nothing. In A1 a record is dropped when its miss finds all
+four ways of its set valid and staged. Its multiplicity then appears in no
+descriptor, and the bit is set. A hit on a staged way is counted as in A0, so only
+misses are dropped. The block has no revision register, so the driver
+must learn the revision from the chip.
+
+The bit behaves as listed below.
+
+===============================  ================================================
+Case                             RECORD_DROPPED
+===============================  ================================================
+Reset of the core domain         Cleared
+A record dropped                 Set, and held until cleared
+Write with bit 1 = 1             Cleared (W1C), COUNT_SATURATED untouched unless
+                                 bit 0 is also 1
+Write with bit 1 = 0             Unchanged
+Drop and clear in one cycle      Ends set
+===============================  ================================================
+
+Because a drop wins over a clear in the same cycle, a drop is never lost between
+the clear and the next read. A driver that reads the bit as 1 after the response to
+its clear knows that at least one record was dropped in or after the cycle of the
+clear. The bit does not count drops, and a drop that falls between the driver's
+read and its clear is cleared unseen.
+
+A set can drop records only while all four of its ways are staged. The walker's
+next visit of the set frees every staged way whose tile has not faulted again since
+it was staged. After a reset of the hub domain alone, the ways of the discarded
+descriptors stay staged until that visit, so drops are more likely then. A later
+fault of a dropped tile is counted as usual once its set has a way that is not
+staged.
+
+The same-cycle rule can't be seen at the ports. It is written in the A1 RTL, and
+the spare-cell change is proved equivalent to that RTL. The bench run that makes a
+drop and a clear meet in one cycle needs a probe inside the core registers
+(verification plan, section 10), so it runs on the A1 RTL only and not on the
+netlist.
+
 --------------
-6 Scan
+10 Scan
 --------------
 
 The block has nine scan chains, listed below. Scan flops are swapped in after the
 floorplan and stitched after placement, so the chains exist only in the netlist and
-layout views.
+layout views. A1 uses one spare flop as its sticky bit and leaves it on its chain,
+so the chains are the same in both revisions.
 
 ========  ==========  ================================================
 Chain     Clock       Contents
 ========  ==========  ================================================
-0 to 7    clk_core    Core flops, spare flops included, balanced
-8         clk_hub     Hub flops
+0 to 7    clk_core    Core flops, spare flops included, 872 to 876 each
+8         clk_hub     Hub flops, 1,009
 ========  ==========  ================================================
 
 ``scan_en`` high selects shift. It is also the test enable of every clock gate, so
@@ -146,45 +369,36 @@ mix domains. The reset synchronisers, the asynchronously cleared port flops and 
 crossing synchronisers are not scanned, and both reset pins must be held high during
 shift.
 
---------------
-7 Power
---------------
-
-The supply pins ``VDD`` and ``VSS`` are the block's M9 straps. M8 and M9 are
-reserved for power over the whole block, and signals stay on M1 to M7. The chip's
-grid must reach every M9 strap.
-
-Static drop inside the block is held within 3% per rail (21 mV at 0.70 V) from the
-M9 pins, with 3 mW taken for each of the eight table macros and 2 mW for each of the
-two queue macros, 28 mW in all. The chip's own drop to those pins adds to it, so the
-chip-level limit must be shared between the levels.
-
 ------------------
-8 Hand-off views
+11 Hand-off views
 ------------------
 
-The views below are built by ``make views`` from the routed and repaired database
-into ``build/pfu/views/``. Each Liberty model is written in an OpenROAD session of
+The views below are built from the final database of each revision, by ``make
+views`` for A0 into ``build/pfu/views/`` and by ``make a1-views`` for A1 into
+``build/a1/pfu/views/``. Each Liberty model is written in an OpenROAD session of
 its own with one corner loaded, and without the interface's driving cells and
 loads, which would otherwise be counted into every arc. The SDC files are written
 from the block's constraints once the trees stand, so each port budget carries the
-reference pin and figure that the block was closed against.
+reference register and figure that the block was closed against.
 
-===============================  ==========================================  ====================
-File                             Content                                     Status
-===============================  ==========================================  ====================
-``pfu.gds``                      Layout of A0                                built
-``pfu.lef``                      Abstract with pins, obstructions on M1      built
-                                 to M7 and the M9 supply straps
-``pfu_ss.lib``, ``pfu_tt.lib``,  Timing model at SS, TT and FF               built
-``pfu_ff.lib``
-``pfu.v``, ``pfu_pg.v``          Netlist with scan chains stitched, without  built
-                                 and with supply pins
-``pfu.spef``                     Extracted parasitics of the routed design   built
-``pfu_func.sdc``,                Constraints for ``func`` and ``shift``      built
-``pfu_shift.sdc``
-A1 views                         The same set for ``pfu-a1``                 not yet built
-===============================  ==========================================  ====================
+===================================  ==========================================
+File                                 Content
+===================================  ==========================================
+``pfu.gds``                          Layout
+``pfu.lef``                          Abstract with the signal pins, the M9
+                                     supply straps and obstructions on M1 to M9
+``pfu_ss.lib``, ``tt``, ``ff``       Timing model at SS, TT and FF
+``pfu.v``, ``pfu_pg.v``              Netlist with scan chains stitched, without
+                                     and with supply pins
+``pfu.spef``                         Extracted parasitics of the routed design
+``pfu_func.sdc``, ``pfu_shift.sdc``  Constraints for ``func`` and ``shift``
+===================================  ==========================================
 
-The SRAM views exist at the typical corner only, so the timing models' macro arcs
-are estimates at SS and FF under the wider derate that the constraints give them.
+The A1 abstract must match that of A0, since A1 changes no pin, strap or
+obstruction.
+
+Two lists go with the views of each revision. They are the pin order of
+section 4 and the spare map (*spare map of A0*, *spare map of A1*), which gives
+every spare cell with its place, its cluster and its use in A1. Both are written
+from the routed database, and sign-off compares each committed list with one
+rebuilt from that database.
