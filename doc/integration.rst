@@ -110,8 +110,10 @@ The reset pins are asynchronous. Inside the block the assertion reaches every fl
 within 1,000 ps of the pin (785.6 ps to spare at SS), and the release is
 resynchronised in each domain, so neither edge needs timing from the chip.
 
-The A1 change touches no port path. Its port slacks and clock figures are given
-in the A1 run record.
+The A1 change touches no port path. In the A1 sign-off run a1-sign-01 the worst
+output setup and hold slacks at every corner equal those of signoff-10, and the
+clock trees are unchanged, so the figures above stand for A1. The run record of
+a1-eco-02 gives its figures in full.
 
 ------------
 4 Pins
@@ -204,7 +206,8 @@ Queue macro read into the read-ahead buffer (``rdata_out``)  +626.3 ps      +189
 ===========================================================  =============  =============
 
 The worst table read ends at the count sum of lane 0 (``way_sum``). The victim
-choice is the path that A1 changes, and its A1 slack is given in the A1 run record.
+choice is the path that A1 changes. In A1 (run a1-eco-02) it keeps +145.0 ps
+(lane 0) and +166.1 ps (lane 1) at SS.
 
 When slow and fast views of the macros exist, the block must be timed again with
 them before these margins are relied on.
