@@ -41,6 +41,7 @@ eco-04      568a33c  routed     24     +15.4     0.0        +11.0    +6.4   0 / 
 signoff-10  568a33c  sign-off   24     +15.4     0.0        +11.0    +6.4   0 / 0           9,096.5, 61,589
 a1-eco-02   99ffa5c  A1 ECO     24     +15.4     0.0        +11.0    +6.9   0 / 0           9,096.5, 61,589
 a1-sign-01  99ffa5c  sign-off   24     +15.4     0.0        +11.0    +6.9   0 / 0           9,096.5, 61,589
+signoff-11  2377427  release    24     +15.4     0.0        +11.0    +6.4   0 / 0           9,096.5, 61,589
 ==========  =======  =========  =====  ========  =========  =======  =====  ==============  ======================
 
 Run route-03 used the frozen outline of commit 65e7275 with the tree settings
@@ -75,6 +76,8 @@ of eco-01 and SLVT clock buffers, a combination that no commit holds.
 * a1-eco-02-routed.rst: the A1 change routed as a metal-only ECO on the A0
   database of eco-04, its extracted timing, the A1 sign-off run a1-sign-01
   (SIGNOFF PASS, written to runs/signoff.csv) and the GDS XOR against A0.
+* release-1.0.rst: release 1.0, with make signoff from a clean clone
+  (signoff-11, A0 and A1), the release runs of both configurations and CI.
 * a1-eco-01-logic.rst: the first trial of the A1 logic change on spare cells of
   the routed A0 database, its equivalence and gate-level bench, and what is
   left before it can be routed.

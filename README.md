@@ -16,6 +16,13 @@ over the standard cells.
 
 ## Status
 
+This is release 1.0 of both revisions. Its build inputs are those of commit
+2377427, from which `make signoff` in a clean clone rebuilt A0 and A1 to
+their views, ran both whole sign-off configurations and every project
+check, and passed every part (run signoff-11, `runs/release-1.0.rst`). Later
+commits change documents and run records only. `signoff run --release` gives
+SIGNOFF PASS for `pfu` and for `pfu-a1`.
+
 Two revisions share one outline, one set of pins and one power grid. A0 is the
 block as specified. A1 changes the victim choice to skip staged ways, drops a
 record whose miss finds all four ways staged and sets the sticky STATUS bit
@@ -105,6 +112,17 @@ What is open:
   is observable.
 - The Liberty views take the SRAMs' typical-only timing under wider derates,
   so their macro arcs at SS and FF are estimates.
+- At `--release` the extra bench of `pfu-a1` (handoff, core_reset, hash) is
+  not counted, and two hash mutants of its draw survive there (27 of 30 pass
+  the bar); the whole run catches them with the `hash` run.
+- The A1 route stage moves each changed net's pins to a new net and renames it
+  back, because incremental global routing routes only the nets connected in
+  its own session.
+- The project's timing reports (`worst-paths`, `victim-paths`, `clock-check`,
+  the A1 timing stage) read the SDC before the SPEF, so port slacks there may
+  lie a few ps from sign-off's; register paths are unaffected.
+- The margins left are small: clk_core skew 71.6 ps against 80 ps, and the
+  victim choice +203.5 ps against the 200 ps reserve.
 
 ## Documents
 
