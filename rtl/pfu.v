@@ -246,6 +246,7 @@ module pfu #(
     .hub_rst          (hub_rst),
     .rst_hub_n        (rst_hub_n),
     .hub_core_down    (hub_core_down),
+    .scan_en          (scan_en),
     .hub_rx_valid     (hub_rx_valid),
     .hub_rx_data      (hub_rx_data),
     .hub_rx_credit    (hub_rx_credit),

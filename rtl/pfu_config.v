@@ -7,6 +7,7 @@ module pfu_config (
   input          hub_rst,
   input          rst_hub_n,
   input          hub_core_down,
+  input          scan_en,
   input          hub_rx_valid,
   // Packet bits outside the opcode, tag, address and data are ignored
   /* verilator lint_off UNUSEDSIGNAL */
@@ -29,7 +30,10 @@ module pfu_config (
   output [63:0]  cfg_write_data,
   input          cfg_done,
   input  [1:0]   cfg_status,
+  // Read data bits 63 to 50 are 0 in every core register, so they are not held
+  /* verilator lint_off UNUSEDSIGNAL */
   input  [63:0]  cfg_read_data
+  /* verilator lint_on UNUSEDSIGNAL */
 );
 
   localparam [1:0] STATUS_OK      = 2'd0;
@@ -61,28 +65,37 @@ module pfu_config (
     end
   end
 
-  always @(posedge clk_hub) begin
-    if (hub_rx_valid) begin
-      rx_packet <= {hub_rx_data[127:64], hub_rx_data[23:8], hub_rx_data[1:0]};
-    end
+  // The packet register loads in reset as well, which is harmless because
+  // rx_valid is cleared then and no buffer entry takes the packet.
+  wire rx_clock;
+
+  pfu_clock_gate rx_gate (
+    .clk         (clk_hub),
+    .enable      (hub_rx_valid | hub_rst),
+    .test_enable (scan_en),
+    .gated_clk   (rx_clock)
+  );
+
+  always @(posedge rx_clock) begin
+    rx_packet <= {hub_rx_data[127:64], hub_rx_data[23:8], hub_rx_data[1:0]};
   end
 
   // ------------------------------------------------------------------------
   // Inbound buffer, four packets
   // ------------------------------------------------------------------------
-  reg  [81:0] buffer [0:3];
-  reg  [2:0]  buffer_write;
-  reg  [2:0]  buffer_read;
-  wire        buffer_empty;
-  wire        buffer_full;
-  wire        pop;
-  wire [81:0] head;
-  reg  [2:0]  state;
+  wire [327:0] entries;
+  reg  [2:0]   buffer_write;
+  reg  [2:0]   buffer_read;
+  wire         buffer_empty;
+  wire         buffer_full;
+  wire         pop;
+  wire [81:0]  head;
+  reg  [2:0]   state;
 
   assign buffer_empty = buffer_write == buffer_read;
   assign buffer_full  = (buffer_write[1:0] == buffer_read[1:0]) && (buffer_write[2] != buffer_read[2]);
   assign pop          = (state == STATE_IDLE) && !buffer_empty;
-  assign head         = buffer[buffer_read[1:0]];
+  assign head         = entries[82*buffer_read[1:0] +: 82];
 
   always @(posedge clk_hub) begin
     if (hub_rst) begin
@@ -98,11 +111,27 @@ module pfu_config (
     end
   end
 
-  always @(posedge clk_hub) begin
-    if (rx_valid && !buffer_full) begin
-      buffer[buffer_write[1:0]] <= rx_packet;
+  // Entries loaded in reset are never read, since the pointers clear then.
+  genvar entry;
+  generate
+    for (entry = 0; entry < 4; entry = entry + 1) begin : buffer_entry
+      wire        entry_clock;
+      reg  [81:0] stored;
+
+      pfu_clock_gate gate (
+        .clk         (clk_hub),
+        .enable      ((rx_valid & ~buffer_full & (buffer_write[1:0] == entry)) | hub_rst),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clock)
+      );
+
+      always @(posedge entry_clock) begin
+        stored <= rx_packet;
+      end
+
+      assign entries[82*entry +: 82] = stored;
     end
-  end
+  endgenerate
 
   // ------------------------------------------------------------------------
   // Inbound credits
@@ -137,7 +166,7 @@ module pfu_config (
   reg  [7:0]  address;
   reg  [63:0] write_data;
   reg  [1:0]  status;
-  reg  [63:0] read_data;
+  reg  [49:0] read_data;
   reg  [12:0] size;
   reg  [12:0] consumer;
   reg         request_toggle;
@@ -148,7 +177,7 @@ module pfu_config (
   wire        ring_empty;
   wire [12:0] size_value;
   reg  [1:0]  core_status_held;
-  reg  [63:0] core_data_held;
+  reg  [49:0] core_data_held;
 
   assign is_read       = opcode == 2'd1;
   assign is_write      = opcode == 2'd2;
@@ -156,7 +185,17 @@ module pfu_config (
   assign ring_empty    = ring_producer == consumer;
   assign size_value    = write_data[12:0];
 
-  always @(posedge clk_hub) begin
+  // An idle machine with nothing to pop changes no register of this group.
+  wire packet_clock;
+
+  pfu_clock_gate packet_gate (
+    .clk         (clk_hub),
+    .enable      (pop | (state != STATE_IDLE) | hub_rst),
+    .test_enable (scan_en),
+    .gated_clk   (packet_clock)
+  );
+
+  always @(posedge packet_clock) begin
     if (hub_rst) begin
       state    <= STATE_IDLE;
       size     <= 13'd4096;
@@ -167,7 +206,7 @@ module pfu_config (
         STATE_IDLE: begin
           if (pop) begin
             state     <= STATE_EXECUTE;
-            read_data <= 64'd0;
+            read_data <= 50'd0;
           end
         end
 
@@ -187,7 +226,7 @@ module pfu_config (
               8'h10: begin
                 if (is_read) begin
                   status    <= STATUS_OK;
-                  read_data <= {51'd0, size};
+                  read_data <= {37'd0, size};
                 end else if (size_value == 13'd0 || size_value > 13'd4096 || !ring_empty) begin
                   status <= STATUS_REFUSED;
                 end else begin
@@ -198,7 +237,7 @@ module pfu_config (
               8'h11: begin
                 if (is_read) begin
                   status    <= STATUS_OK;
-                  read_data <= {51'd0, ring_producer};
+                  read_data <= {37'd0, ring_producer};
                 end else begin
                   status <= STATUS_DECODE;
                 end
@@ -206,7 +245,7 @@ module pfu_config (
               8'h12: begin
                 if (is_read) begin
                   status    <= STATUS_OK;
-                  read_data <= {51'd0, consumer};
+                  read_data <= {37'd0, consumer};
                 end else if ({1'b0, write_data[11:0]} >= size) begin
                   status <= STATUS_REFUSED;
                 end else begin
@@ -217,7 +256,7 @@ module pfu_config (
               8'h13: begin
                 if (is_read) begin
                   status    <= STATUS_OK;
-                  read_data <= {59'd0, link_credits};
+                  read_data <= {45'd0, link_credits};
                 end else begin
                   status <= STATUS_DECODE;
                 end
@@ -245,7 +284,7 @@ module pfu_config (
             state  <= STATE_RESPOND;
           end else if (acknowledge_toggle == request_toggle) begin
             status    <= core_status_held;
-            read_data <= is_read ? core_data_held : 64'd0;
+            read_data <= is_read ? core_data_held : 50'd0;
             state     <= STATE_RESPOND;
           end
         end
@@ -265,7 +304,7 @@ module pfu_config (
   end
 
   // Current packet
-  always @(posedge clk_hub) begin
+  always @(posedge packet_clock) begin
     if (pop) begin
       opcode     <= head[1:0];
       tag        <= head[9:2];
@@ -292,7 +331,7 @@ module pfu_config (
   assign ring_consumer    = consumer;
   assign response_valid   = state == STATE_RESPOND;
   assign response_address = address;
-  assign response_data    = {read_data, 40'd0, address, tag, 6'd0, status};
+  assign response_data    = {14'd0, read_data, 40'd0, address, tag, 6'd0, status};
 
   // ========================================================================
   // Core side
@@ -341,7 +380,19 @@ module pfu_config (
   end
 
   // Fields held in the hub while the toggle crosses
-  always @(posedge clk_core) begin
+  // Both groups below keep their load conditions behind the gate. Reset
+  // only opens the gate, so no hub field is sampled outside its window and
+  // the held response stays stable while the acknowledge crosses.
+  wire fields_clock;
+
+  pfu_clock_gate fields_gate (
+    .clk         (clk_core),
+    .enable      ((!core_busy && request_core != request_seen) | core_rst),
+    .test_enable (scan_en),
+    .gated_clk   (fields_clock)
+  );
+
+  always @(posedge fields_clock) begin
     if (!core_busy && request_core != request_seen) begin
       core_write      <= opcode == 2'd2;
       core_address    <= address;
@@ -350,10 +401,19 @@ module pfu_config (
   end
 
   // Response held in the core while the acknowledge crosses
-  always @(posedge clk_core) begin
+  wire response_clock;
+
+  pfu_clock_gate response_gate (
+    .clk         (clk_core),
+    .enable      ((core_busy & cfg_done) | core_rst),
+    .test_enable (scan_en),
+    .gated_clk   (response_clock)
+  );
+
+  always @(posedge response_clock) begin
     if (core_busy && cfg_done) begin
       core_status_held <= cfg_status;
-      core_data_held   <= cfg_read_data;
+      core_data_held   <= cfg_read_data[49:0];
     end
   end
 

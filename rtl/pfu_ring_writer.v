@@ -13,10 +13,7 @@ module pfu_ring_writer (
   input          hub_queue_rst,
   input          hub_rst,
   input          rst_hub_n,
-  // No clock gates in this unit
-  /* verilator lint_off UNUSEDSIGNAL */
   input          scan_en,
-  /* verilator lint_on UNUSEDSIGNAL */
   input          hub_tx_credit,
   output         hub_tx_valid,
   output         hub_tx_kind,
@@ -168,6 +165,7 @@ module pfu_ring_writer (
   wire [1:0]  buffer_after_pop;
   wire        send_descriptor;
   wire        send_response;
+  wire        descriptor_due;
   wire [6:0]  read_pointer_next;
 
   assign read_entry        = {high_word[31:0], low_word};
@@ -193,12 +191,34 @@ module pfu_ring_writer (
     end
   end
 
-  always @(posedge clk_hub) begin
+  // The gate enables leave out the ring-full compare, which comes too late
+  // for a gate, so they cover more cycles and the loads keep their conditions.
+  wire head_clock;
+  wire tail_clock;
+
+  pfu_clock_gate head_gate (
+    .clk         (clk_hub),
+    .enable      (read_pending | descriptor_due | hub_rst),
+    .test_enable (scan_en),
+    .gated_clk   (head_clock)
+  );
+
+  pfu_clock_gate tail_gate (
+    .clk         (clk_hub),
+    .enable      ((read_pending & (buffer_count != 2'd0)) | hub_rst),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clock)
+  );
+
+  always @(posedge head_clock) begin
     if (read_pending && buffer_after_pop == 2'd0) begin
       buffer_head <= read_entry;
     end else if (send_descriptor) begin
       buffer_head <= buffer_tail;
     end
+  end
+
+  always @(posedge tail_clock) begin
     if (read_pending && buffer_after_pop == 2'd1) begin
       buffer_tail <= read_entry;
     end
@@ -223,6 +243,7 @@ module pfu_ring_writer (
   assign send_descriptor = !hub_rst && !hub_queue_rst && !send_response && have_credit && !ring_full
                          && pass_ready && (buffer_count != 2'd0);
   assign producer_step   = {1'b0, producer[11:0]} + 13'd1;
+  assign descriptor_due  = have_credit && pass_ready && (buffer_count != 2'd0);
 
   always @(posedge clk_hub) begin
     if (hub_rst) begin
@@ -259,6 +280,7 @@ module pfu_ring_writer (
   reg         tx_kind;
   reg [11:0]  tx_index;
   reg [127:0] tx_data;
+  wire        tx_clock;
 
   always @(posedge clk_hub or negedge rst_hub_n) begin
     if (!rst_hub_n) begin
@@ -268,7 +290,14 @@ module pfu_ring_writer (
     end
   end
 
-  always @(posedge clk_hub) begin
+  pfu_clock_gate tx_gate (
+    .clk         (clk_hub),
+    .enable      ((have_credit & response_valid) | descriptor_due | hub_rst),
+    .test_enable (scan_en),
+    .gated_clk   (tx_clock)
+  );
+
+  always @(posedge tx_clock) begin
     if (send_response) begin
       tx_kind  <= 1'b1;
       tx_index <= {4'h0, response_address};

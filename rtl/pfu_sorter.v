@@ -71,9 +71,9 @@ module pfu_sorter #(
   // --------------------------------------------------------------------------
   // Pass drain
   // --------------------------------------------------------------------------
-  reg        draining;
-  reg [5:0]  rank;
-  reg [15:0] pass_number;
+  reg         draining;
+  reg  [5:0]  rank;
+  wire [15:0] pass_number;
 
   // Popping starts once every handed-over entry has reached the array.
   wire settled  = draining & ~buffer_valid & ~inserting;
@@ -101,13 +101,13 @@ module pfu_sorter #(
     end
   end
 
-  always @(posedge clk_core) begin
-    if (core_rst) begin
-      pass_number <= 16'd0;
-    end else if (push && desc_last) begin
-      pass_number <= pass_number + 16'd1;
-    end
-  end
+  pfu_gated_register #(.WIDTH(16)) pass_storage (
+    .clk         (clk_core),
+    .enable      ((push & desc_last) | core_rst),
+    .test_enable (scan_en),
+    .d           (core_rst ? 16'd0 : pass_number + 16'd1),
+    .q           (pass_number)
+  );
 
   assign drain_busy = draining;
   assign desc_data  = {rank, pass_number, head_entry};

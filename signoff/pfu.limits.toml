@@ -99,3 +99,14 @@ min    = 1000
 [[goal]]
 figure = "die_area_um2"
 max    = 29308
+
+# --------------------------------------------------------------------------
+# Power
+# --------------------------------------------------------------------------
+
+# Standard-cell power at the workload activity. The macros' share is left
+# out, since it is set by their models and the per-macro figures above.
+[[goal]]
+figure = "logic_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 8.2
