@@ -48,15 +48,18 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# A0 runs that the twelve-run bench leaves out. a1_drop_clear needs a probe
-# inside the design, which a sign-off bench may not have, so it runs in make
-# a1-bench only.
+# A0 runs that the twelve-run bench leaves out. A release counts only the
+# twelve, so hash stays among them because it alone catches two hash unit
+# mutants of the draw. link goes here instead, since A1 leaves the hub link
+# and ring writer as they are in A0. a1_drop_clear needs a probe inside the
+# design, which a sign-off bench may not have, so it runs in make a1-bench
+# only.
 [[extra_bench]]
 top      = "pfu_tb"
 files    = ["build/a1/tb/pfu_tb.sv"]
 inc      = ["build/a1/tb"]
 defines  = ["PFU_A1"]
-plusargs = ["+test=handoff", "+test=core_reset", "+test=hash"]
+plusargs = ["+test=handoff", "+test=link", "+test=core_reset"]
 
 # --------------------------------------------------------------------------
 # Committed hand-off files

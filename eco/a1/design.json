@@ -70,10 +70,10 @@
       "+test=forwarding",
       "+test=restage",
       "+test=config",
-      "+test=link",
       "+test=hub_reset",
       "+test=evict",
-      "+test=merge"
+      "+test=merge",
+      "+test=hash"
     ],
     "defines": [
       "PFU_A1"
