@@ -8,7 +8,6 @@ source flow/stage_report.tcl
 read_corners {slow}
 read_db $::env(INPUT_DB)
 read_slvt_views
-read_built_constraints constraints/pfu_func.sdc
 set_thread_count $::env(NUM_CORES)
 
 # --------------------------------------------------------------------------
@@ -33,6 +32,14 @@ if {[info exists ::env(INPUT_SPEF)] && $::env(INPUT_SPEF) ne ""} {
   file delete $spef_name
   set parasitics "extracted (checkpoint)"
 }
+
+# --------------------------------------------------------------------------
+# Constraints
+# --------------------------------------------------------------------------
+
+# Read after the parasitics, as sign-off reads them, because the port
+# budgets count from the mean clock arrival.
+read_built_constraints constraints/pfu_func.sdc
 
 # --------------------------------------------------------------------------
 # Insertion delay and skew

@@ -2,13 +2,29 @@
 # victim_paths.tcl  Setup slack of the paths that the A1 victim change edits
 # ==========================================================================
 
+# The SPEF is read before the SDC, as sign-off reads them, because the
+# port budgets count from the mean clock arrival.
+
 source flow/setup.tcl
 source flow/corners.tcl
 read_corners {slow}
 read_db $::env(INPUT_DB)
 read_slvt_views
-read_built_constraints constraints/pfu_func.sdc
 read_spef $::env(INPUT_SPEF)
+read_built_constraints constraints/pfu_func.sdc
+
+# find_timing_paths gives the worst path of each path group in turn, so its
+# first path is the worst only when every path falls in one group. The
+# crossings under set_max_delay form a group of their own.
+proc worst_path {args} {
+  set worst ""
+  foreach path [find_timing_paths {*}$args -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  return $worst
+}
 
 # The victim choice starts at each lane's order and staged registers, read
 # and forwarded, and reaches the table macros only at their chip enables.
@@ -26,7 +42,7 @@ foreach {label arguments} [list \
   "victim choice to chip enable" [list -from $order_registers -to $enables] \
   "any path to chip enable"      [list -to $enables] \
   "any path to write data"       [list -to $write_data]] {
-  set path [lindex [find_timing_paths {*}$arguments -path_delay max -group_path_count 1] 0]
+  set path [worst_path {*}$arguments]
   if {$path eq ""} {
     error "no path for $label"
   }
@@ -45,7 +61,8 @@ foreach {label arguments} [list \
 # term to the flop of spare_status, whose D is tied in A0. The budget is the
 # time from the latest tap to that flop's setup requirement, which is taken
 # from a path to cfg_read_data[1]_reg (same cell, same cluster) and moved by
-# the difference of their clock arrivals.
+# the difference of their clock arrivals. Only a path launched by clk_core
+# gives that requirement, so the reference query names the clock.
 proc tap_arrival {net driver} {
   set db_net [[ord::get_db_block] findNet $net]
   if {$db_net eq "NULL" || $db_net eq ""} {
@@ -71,7 +88,10 @@ if {[llength $sticky] != 1 || [llength $reference] != 1} {
 if {[get_property $sticky ref_name] ne [get_property $reference ref_name]} {
   error "spare_status_flop and cfg_read_data\[1\]_reg differ in cell"
 }
-set path [lindex [find_timing_paths -to [get_pins {cfg_read_data[1]_reg/D}] -path_delay max] 0]
+set path [worst_path -from [get_clocks clk_core] -to [get_pins {cfg_read_data[1]_reg/D}]]
+if {$path eq ""} {
+  error "no clk_core path to cfg_read_data\[1\]_reg/D"
+}
 set points [get_property $path points]
 set required [expr {[get_property $path slack] + [get_property [lindex $points end] arrival]}]
 set required [expr {$required - [get_property [get_pins {cfg_read_data[1]_reg/CLK}] arrival_min_rise] \

@@ -4,7 +4,9 @@
 
 # Setup is read at the slow corner and hold at the fast one, each in a
 # session of its own, because with both corners loaded the tool gives the
-# fast corner slow cell delays.
+# fast corner slow cell delays. The SPEF is read before the SDC, as
+# sign-off reads them, because the port budgets count from the mean clock
+# arrival, which moves with the extracted wires.
 
 source flow/setup.tcl
 source flow/corners.tcl
@@ -19,8 +21,8 @@ switch $check {
 read_corners [list $corner]
 read_db $::env(INPUT_DB)
 read_slvt_views
-read_built_constraints constraints/pfu_func.sdc
 read_spef $::env(INPUT_SPEF)
+read_built_constraints constraints/pfu_func.sdc
 set_thread_count $::env(NUM_CORES)
 
 set clocks     {clk_core clk_hub}

@@ -12,8 +12,11 @@ read_corners [list $corner]
 read_db $::env(INPUT_DB)
 read_slvt_views
 set_wire_parasitics
-read_built_constraints constraints/pfu_func.sdc
+
+# The SPEF is read before the SDC, as sign-off reads them, because the port
+# budgets count from the mean clock arrival.
 read_spef -corner $corner $::env(INPUT_SPEF)
+read_built_constraints constraints/pfu_func.sdc
 set ::parasitics "extracted"
 
 set block [ord::get_db_block]
@@ -27,9 +30,16 @@ proc line {text} {
   puts "timing: $text"
 }
 
-# Slack of the worst path of a query, or "none"
+# Slack of the worst path of a query, or "none". find_timing_paths gives
+# the worst path of each path group in turn, so the least slack is taken
+# over all of them.
 proc worst {side args} {
-  set path [lindex [find_timing_paths {*}$args -path_delay $side -group_path_count 1] 0]
+  set path ""
+  foreach found [find_timing_paths {*}$args -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+    if {$path eq "" || [get_property $found slack] < [get_property $path slack]} {
+      set path $found
+    }
+  }
   if {$path eq ""} {
     return [list none "" ""]
   }
