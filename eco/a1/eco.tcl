@@ -163,39 +163,38 @@ proc move_loads {old new} {
 # inverse polarity.
 set nets {}
 foreach {name net driver} {
-  lane0.n_fix_staged_0  _15472_  _22233_
-  lane0.n_fix_staged_1  _15481_  _22242_
-  lane0.n_fix_staged_2  _15460_  _22221_
-  lane0.n_fix_staged_3  _15512_  _22277_
-  lane0.n_fix_order_0   _15555_  _22326_
-  lane0.fix_order_1     _15534_  _22304_
-  lane0.n_fix_order_1   _15567_  _22339_
-  lane0.n_fix_order_2   _15570_  _22342_
-  lane0.fix_order_3     _15530_  _22300_
-  lane0.fix_order_4     _15558_  _22329_
-  lane0.fix_order_5     _15539_  _22309_
-  lane0.any_hit         _15543_  _22313_
-  lane0.n_update_record _15547_  _22317_
-  lane1.n_fix_staged_0  _16499_  _23709_
-  lane1.n_fix_staged_1  _16508_  _23718_
-  lane1.n_fix_staged_2  _16526_  _23736_
-  lane1.n_fix_staged_3  _16546_  _23760_
-  lane1.n_fix_order_0   _16597_  _23817_
-  lane1.fix_order_0     _16604_  _23825_
-  lane1.fix_order_1     _16569_  _23788_
-  lane1.fix_order_2     _16608_  _23829_
-  lane1.fix_order_3     _16565_  _23784_
-  lane1.fix_order_4     _16593_  _23813_
-  lane1.fix_order_5     _16575_  _23794_
-  lane1.any_hit         _16579_  _23798_
-  lane1.n_update_record _16583_  _23802_
-  n_cfg_valid           _17719_  _25382_
-  n_cfg_write           _19592_  _28096_
-  cfg_write             cfg_write                  config_unit/_2915_
-  n_cfg_write_data_1    config_unit/_0490_         {config_unit/cfg_write_data\[1\]_reg}
-  n_is_status           _17847_  _25560_
-  n_core_rst            _05075_  _28346_
-  read_data_1_next      _04823_  _25558_
+  lane0.n_fix_staged_0  _15894_  _21936_
+  lane0.n_fix_staged_1  _15903_  _21945_
+  lane0.n_fix_staged_2  _15882_  _21924_
+  lane0.n_fix_staged_3  _15934_  _21980_
+  lane0.n_fix_order_0   _15973_  _22025_
+  lane0.fix_order_1     _15960_  _22011_
+  lane0.fix_order_2     _15986_  _22039_
+  lane0.fix_order_3     _15957_  _22008_
+  lane0.fix_order_4     _15976_  _22028_
+  lane0.fix_order_5     _15953_  _22004_
+  lane0.any_hit         _15945_  _21996_
+  lane0.n_update_record _15943_  _21994_
+  lane1.n_fix_staged_0  _16968_  _23459_
+  lane1.n_fix_staged_1  _16976_  _23467_
+  lane1.n_fix_staged_2  _16955_  _23446_
+  lane1.n_fix_staged_3  _17012_  _23506_
+  lane1.n_fix_order_0   _17048_  _23549_
+  lane1.fix_order_0     _17059_  _23561_
+  lane1.fix_order_1     _17036_  _23536_
+  lane1.fix_order_2     _17062_  _23564_
+  lane1.fix_order_3     _17033_  _23533_
+  lane1.fix_order_4     _17051_  _23552_
+  lane1.fix_order_5     _17029_  _23529_
+  lane1.any_hit         _18635_  _25767_
+  lane1.n_update_record _17065_  _23567_
+  n_cfg_valid           _18196_  _25139_
+  n_cfg_write           _20119_  _27917_
+  cfg_write             cfg_write                  config_unit/_1888_
+  n_cfg_write_data_1    config_unit/_0183_         {config_unit/cfg_write_data\[1\]_reg}
+  n_is_status           _18326_  _25324_
+  n_core_rst            _05075_  _28171_
+  read_data_1_next      _04808_  _25322_
 } {
   dict set nets $name [a0_net $net $driver]
 }
@@ -218,10 +217,8 @@ spare_gate lane0 ao22 {A1 lane0.n_fix_staged_1 A2 lane0.fix_staged_0 B1 lane0.n_
   lane0.n_victim_order_0
 spare_gate lane0 ao22 {A1 lane0.n_fix_staged_0 A2 lane0.fix_order_1 B1 lane0.fix_staged_2 B2 lane0.fix_staged_2} \
   lane0.victim_order_1
-spare_gate lane0 ao22 {A1 lane0.n_fix_staged_2 A2 lane0.fix_staged_0 B1 lane0.n_fix_staged_2 B2 lane0.n_fix_order_1} \
-  lane0.n_victim_order_1
-spare_gate lane0 ao22 {A1 lane0.fix_staged_0 A2 lane0.fix_staged_0 B1 lane0.n_fix_staged_3 B2 lane0.n_fix_order_2} \
-  lane0.n_victim_order_2
+spare_gate lane0 ao22 {A1 lane0.n_fix_staged_0 A2 lane0.fix_staged_3 B1 lane0.n_fix_staged_0 B2 lane0.fix_order_2} \
+  lane0.victim_order_2
 spare_gate lane0 ao22 {A1 lane0.n_fix_staged_1 A2 lane0.fix_order_3 B1 lane0.fix_staged_2 B2 lane0.fix_staged_2} \
   lane0.victim_order_3
 spare_gate lane0 ao22 {A1 lane0.n_fix_staged_1 A2 lane0.fix_order_4 B1 lane0.fix_staged_3 B2 lane0.fix_staged_3} \
@@ -256,8 +253,7 @@ spare_gate lane1 ao22 {A1 lane1.n_fix_staged_2 A2 lane1.fix_order_5 B1 lane1.fix
 foreach {old new} {
   lane0.n_fix_order_0 lane0.n_victim_order_0
   lane0.fix_order_1   lane0.victim_order_1
-  lane0.n_fix_order_1 lane0.n_victim_order_1
-  lane0.n_fix_order_2 lane0.n_victim_order_2
+  lane0.fix_order_2   lane0.victim_order_2
   lane0.fix_order_3   lane0.victim_order_3
   lane0.fix_order_4   lane0.victim_order_4
   lane0.fix_order_5   lane0.victim_order_5
