@@ -87,7 +87,8 @@ signoff-ci:
 A1_DIR          := $(BUILD)/a1/pfu
 SIGNOFF_SCRIPTS := check-floorplan spare-coverage scan-check xprop-check \
                    clock-check vt-check layer-check utilization-check victim-paths \
-                   test-victim-paths test-a1-eco-cells test-gds-xor test-a1-bench proof proof-config-apply
+                   test-victim-paths test-a1-eco-cells test-gds-xor test-a1-bench proof proof-config-apply \
+                   power-breakdown test-power-breakdown test-a1-map-nets
 
 signoff: views a1-eco a1-views a1-synth a1-tb
 	@failed=""; \
@@ -102,6 +103,7 @@ signoff: views a1-eco a1-views a1-synth a1-tb
 	for check in $(SIGNOFF_SCRIPTS); do \
 	  echo "=== $$check"; \
 	  $(MAKE) --no-print-directory $$check SCAN_DB=$(BUILD)/pfu/6_final.odb XPROP_DB=$(BUILD)/pfu/6_final.odb \
+	    SIGNOFF_DIR=$(BUILD)/signoff/full A1_MAP_OLD=$(BUILD)/pfu/6_final.odb \
 	    || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

@@ -213,8 +213,12 @@ clk_hub     1,000 ps      10,000 ps      Ring writer, configuration, queue read
 Clock gates are the kit's integrated clock gate behind the ``pfu_clock_gate``
 wrapper, with ``scan_en`` as test enable. They gate the ranker entries, the hash
 pipeline registers and the lane registers, and each gate is placed beside its sinks.
-Every gate's enable is ORed with its domain's synchronous reset, so that reset
-reaches the registers behind it.
+In the hub domain they gate the configuration unit's packet buffer, packet fields
+and state machine, and the ring writer's buffer and transmit registers. In the core
+domain they also gate the configuration unit's field and response copies and the
+sorter's pass number. Each of these banks loads in less than a sixth of its cycles
+in the workload (section 9.8). Every gate's enable is ORed with its domain's
+synchronous reset, so that reset reaches the registers behind it.
 
 5.2 Resets
 ~~~~~~~~~~
@@ -293,12 +297,17 @@ clk_hub     at most 350 ps    at most 80   Short tree, east region only
                               ps
 ==========  ================  ===========  ==========================================
 
-The trees are built with ``BUFx12f`` in SLVT, the only SLVT cells placed before
-timing repair. The clock gates are sized to ``ICGx2`` ahead of the tree, since the
-builder delays the ungated registers to match the slowest gated branch, and leaf
-clusters hold at most 12 sinks within 30 um. Each macro clock pin is taken off the
-root before the tree is built and fed afterwards by a buffer of its own from the
-nearest register branch, so that the macros are clocked at the registers' level.
+The trunks are built with ``BUFx12f`` in SLVT, the only SLVT cells placed before
+timing repair, and leaf clusters hold at most 12 sinks within 30 um. Once the tree
+stands, every leaf that drives registers alone is sized by its sink count, a
+``BUFx4f`` for up to 10 sinks and a ``BUFx6f`` above, both LVT. The clock gates are
+sized to ``ICGx2``. A gate whose registers arrive more than 8 ps ahead of the
+domain's median at SS gets trunk buffers ahead of its clock pin, one at a time, so
+that the ungated registers need no delay of their own. Each macro clock pin is taken
+off the root before the tree is built and fed afterwards by a buffer of its own
+from the input of the nearest free register leaf of the deepest level, so that the
+macros are clocked at the registers' level. The repair stage gives a leaf one size
+more where a register clock pin exceeds 60 ps of slew at SS.
 
 The 350 ps cap leaves no useful skew to borrow. Every path is met by logic and
 placement, and the trees are balanced, not skewed. Hold on the SRAM input pins is
@@ -727,8 +736,10 @@ on top. No function was removed and no logic was added to reach a size.
 10 Test
 ------------
 
-Scan uses SDFH flops, swapped in by a script after the floorplan and stitched after
-global placement. There are nine chains, 0 to 7 in the core domain and 8 in the hub
+Scan uses SDFH flops, swapped in by a script after the floorplan, stitched by
+location after global placement and stitched again by clock leaf once the trees
+stand. Flops on one leaf net follow each other, so a shift hop between them needs
+no hold buffer, and the leaves follow a serpentine path through each chain's band. There are nine chains, 0 to 7 in the core domain and 8 in the hub
 domain. Chains never mix domains and never end on a synchroniser's first stage. The
 asynchronously cleared flops stay off the chains. In shift mode both clock pins carry
 100 MHz and ``scan_en`` is held high. A project simulation flushes every chain.

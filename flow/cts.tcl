@@ -1,5 +1,5 @@
 # ==========================================================================
-# cts.tcl  Clock trees of both domains and post-tree repair
+# cts.tcl  Clock trees of both domains, leaf sizes, scan order
 # ==========================================================================
 
 source flow/setup.tcl
@@ -74,17 +74,16 @@ detailed_placement
 # Both roots sit at mid edge, so one BUFx12 trunk per domain spans the
 # die. Leaf clusters hold 12 sinks within 30 um: with 20 within 40 um, leaf
 # nets up to 84 um long left the slowest registers 90 ps behind their
-# branch buffer. Each clock gate counts as a sink
-# that carries its own subtree's delay, and the builder delays the free
-# registers' tree to match it.
-# The clock buffers are SLVT, the only SLVT that the tree stage allows
-# before repair: with LVT buffers the padding of the free registers' tree
-# left clk_core at 378.0 ps of insertion and 85.0 ps of skew at SS in the
-# routed run eco-01, against 350 and 80 ps; the same tree in SLVT gave
-# 325.6 and 62.5 ps at the tree stage (run eco-01, tree experiment).
-set clock_buffer BUFx12f_ASAP7_75t_SL
-unset_dont_use $clock_buffer
-clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
+# branch buffer. Each clock gate counts as a sink that carries its own
+# subtree's delay.
+# The trunk buffers are SLVT: with LVT trunks clk_core reached 378.0 ps of
+# insertion at SS in the routed run eco-01, against 350 ps. The builder's
+# dummy loads stay: they balance the gated branches against the free ones
+# for 0.09 mW, and without them the gates' subtrees arrived 60 ps early.
+set trunk_buffer BUFx12f_ASAP7_75t_SL
+set leaf_buffer  BUFx6f_ASAP7_75t_L
+unset_dont_use [list $trunk_buffer]
+clock_tree_synthesis -root_buf $trunk_buffer -buf_list [list $trunk_buffer] \
   -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 30 \
   -apply_ndr none
 set_propagated_clock [all_clocks]
@@ -100,21 +99,48 @@ detailed_placement
 # nearest register leaf of its domain (one not behind a clock gate). The
 # macro is then clocked at the registers' level, and its 25 fF pin loads
 # no register leaf.
+# Without dummy loads the builder reaches some free clusters through
+# fewer buffers, and a macro fed beside such a leaf was clocked 80 ps
+# early. Only the leaves of the deepest level of each domain feed macros.
+proc buffer_depth {inst} {
+  set depth 0
+  set net [[$inst findITerm A] getNet]
+  while {$net ne "NULL" && ![llength [$net getBTerms]] && $depth < 32} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+    incr depth
+  }
+  return $depth
+}
+
 set leaves {}
+set deepest {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} continue
   set net [[$inst findITerm Y] getNet]
   foreach load [$net getITerms] {
     set name [[$load getInst] getName]
     if {[dict exists $root_sinks $name]} {
+      set root [dict get $root_sinks $name]
+      set depth [buffer_depth $inst]
       set box [$inst getBBox]
-      lappend leaves [list [dict get $root_sinks $name] [[$inst findITerm A] getNet] [$box xMin] [$box yMin]]
+      lappend leaves [list $root [[$inst findITerm A] getNet] [$box xMin] [$box yMin] $depth]
+      if {![dict exists $deepest $root] || $depth > [dict get $deepest $root]} {
+        dict set deepest $root $depth
+      }
       break
     }
   }
 }
+puts "cts: deepest free leaves $deepest"
 
-set buffer_master [[ord::get_db] findMaster $clock_buffer]
+set buffer_master [[ord::get_db] findMaster $trunk_buffer]
 set macro_leaf 0
 foreach entry $macro_pins {
   lassign $entry root iterm
@@ -124,9 +150,9 @@ foreach entry $macro_pins {
   set feed ""
   set feed_distance 1e30
   foreach leaf $leaves {
-    lassign $leaf leaf_root net x y
+    lassign $leaf leaf_root net x y depth
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$leaf_root eq $root && $distance < $feed_distance} {
+    if {$leaf_root eq $root && $depth == [dict get $deepest $root] && $distance < $feed_distance} {
       set feed $net
       set feed_distance $distance
     }
@@ -157,53 +183,49 @@ global_connect
 detailed_placement
 
 # --------------------------------------------------------------------------
-# Constraints on the built trees
+# Leaf buffers sized by load
 # --------------------------------------------------------------------------
 
-read_built_constraints constraints/pfu_func.sdc
-
-estimate_parasitics -placement
-report_stage 4_1_tree {slow fast}
-
-# --------------------------------------------------------------------------
-# Timing repair
-# --------------------------------------------------------------------------
-
-repair_timing -setup -setup_margin 0 -repair_tns 100
-
-# Hold is repaired at both corners. Every table macro input needs 50 ps,
-# and the HB delay cells, which the xp rule bars, take fewer cells for it.
-# Scan enable is left free here, so that shift paths get hold repair too.
-# Setup is judged with it held, since its tree is timed in shift mode.
-set hold_margin 15
-set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
-                 HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-unset_dont_use $delay_cells
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports scan_en]
-
-# SLVT only when the two flavours of placement leave setup short
-if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
-  puts "cts: setup still short, SLVT allowed"
-  unset_dont_use *_ASAP7_75t_SL
-  set_flow_dont_use
-  unset_dont_use $delay_cells
-  repair_timing -setup -setup_margin 0 -repair_tns 100
+# The builder gives the leaves under clock gates its trunk buffer, a
+# BUFx12f SLVT for about ten registers. Each leaf that drives registers
+# alone takes an LVT buffer by its sink count. The clock pins stay within
+# 60 ps of slew at TT.
+set small_leaf BUFx4f_ASAP7_75t_L
+unset_dont_use [list $small_leaf $leaf_buffer]
+set resized {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]] || [string match clkbuf_macro_* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  set sinks 0
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal] || [string match clkload* [[$load getInst] getName]]} continue
+    if {[regexp {^(BUF|INV|ICG)} [[[$load getInst] getMaster] getName]]} {
+      set sinks -1
+      break
+    }
+    incr sinks
+  }
+  if {$sinks <= 0} continue
+  set master [expr {$sinks <= 10 ? $small_leaf : $leaf_buffer}]
+  replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells $master] 0]
+  dict incr resized $master
 }
+puts "cts: leaf buffers resized, $resized"
+set_dont_use [list $small_leaf $leaf_buffer]
+detailed_placement
 
 # --------------------------------------------------------------------------
-# Legalisation
+# Scan chains by leaf
 # --------------------------------------------------------------------------
 
+source flow/scan_restitch.tcl
+global_connect
+
+# The trees and the new chain order are written here and timed in a
+# session of their own (cts_repair.tcl). Repair in this session, after the
+# chains were moved by odb, gave a netlist that failed every bench run in
+# gate-level simulation while each edit alone passed (run cts6).
 detailed_placement
 check_placement -verbose
-global_connect
-check_supply_pins
-
-estimate_parasitics -placement
-report_stage 4_cts {slow fast}
 write_db $::env(OUTPUT_DB)
-
-unset_case_analysis [get_ports scan_en]
-report_stage 4_cts_scan_free {slow fast} min

@@ -55,13 +55,50 @@ set before [cell_states $block]
 global_route -start_incremental
 
 # Clock pins over the slew limit
-# The tree builder can hang a lone sink on a branch net instead of a leaf,
-# far from its driver (spare_25_flop in route-04, 87.8 ps at SS against
-# sign-off's 60 ps at TT). Each register clock pin above 60 ps at SS gets
-# a buffer of its own beside it.
+# A register clock pin above 60 ps at SS (sign-off allows 60 ps at TT)
+# first takes a larger leaf: a small LVT leaf with long wires is one size
+# up, which keeps its registers at the leaf level. A lone sink on a branch
+# net (spare_25_flop in route-04, 87.8 ps) gets a buffer of its own beside
+# it. A buffer ahead of a leaf's registers made them 27 ps late and took
+# clk_core to 99 ps of skew in run2.
 set clock_slew_max 60
 set clock_buffer   BUFx4f_ASAP7_75t_SL
-unset_dont_use $clock_buffer
+set leaf_steps     {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+unset_dont_use [concat $clock_buffer $leaf_steps]
+set clock_fixes 0
+set leaves_upsized {}
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew <= $clock_slew_max} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  set driver ""
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  set step [expr {$driver eq "" ? -1 : [lsearch $leaf_steps [[$driver getMaster] getName]]}]
+  if {$step >= 0 && $step < [llength $leaf_steps] - 1} {
+    set name [$driver getName]
+    if {![dict exists $leaves_upsized $name]} {
+      replace_cell [get_cells $name] [lindex [get_lib_cells [lindex $leaf_steps [expr {$step + 1}]]] 0]
+      dict set leaves_upsized $name 1
+      puts [format "eco: %s at %.1f ps, leaf %s one size up" [get_full_name $pin] $slew $name]
+    }
+    continue
+  }
+  lassign [[$iterm getInst] getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $clock_buffer \
+    -load_pins [list $pin] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name clkbuf_eco_$clock_fixes -net_name clknet_eco_$clock_fixes
+  # The tool may extend the names given, so the new net is found at the pin
+  set leaf_net [$iterm getNet]
+  $leaf_net setSigType CLOCK
+  puts [format "eco: %s at %.1f ps, buffered on %s" [get_full_name $pin] $slew [$leaf_net getName]]
+  incr clock_fixes
+}
+set_dont_use [concat $clock_buffer $leaf_steps]
 set clock_fixes 0
 foreach pin [all_registers -clock_pins] {
   set slew [get_property $pin slew_max]
@@ -87,17 +124,27 @@ repair_design -slew_margin 5 -cap_margin 5
 # Setup and hold on the extracted wires, with a few picoseconds kept for
 # the difference between this extraction and the sign-off one
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 3
+
+source flow/vt_recovery.tcl
 
 # --------------------------------------------------------------------------
 # Legalisation of the changed cells alone
 # --------------------------------------------------------------------------
 
+# A threshold swap keeps the footprint and pins, so its nets stay routed
+proc same_footprint {old new} {
+  regsub {_ASAP7_75t_(R|L|SL)$} [lindex $old 0] {} old_cell
+  regsub {_ASAP7_75t_(R|L|SL)$} [lindex $new 0] {} new_cell
+  expr {$old_cell eq $new_cell && [lrange $old 1 end] eq [lrange $new 1 end]}
+}
+
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} continue
-  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![same_footprint [dict get $before $name] $state]} continue
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   $inst setPlacementStatus LOCKED
   lappend held $inst
@@ -116,11 +163,19 @@ check_supply_pins
 
 set after [cell_states $block]
 set changed {}
+set swapped_only 0
 dict for {name state} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+  if {![dict exists $before $name]} {
     lappend changed $name
+  } elseif {[dict get $before $name] ne $state} {
+    if {[same_footprint [dict get $before $name] $state]} {
+      incr swapped_only
+    } else {
+      lappend changed $name
+    }
   }
 }
+puts "eco: $swapped_only cells changed threshold only"
 set removed 0
 dict for {name state} $before {
   if {![dict exists $after $name]} {

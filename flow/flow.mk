@@ -101,7 +101,8 @@ ROUTE_SETUP_FLOOR_PS ?= -25
 ROUTE_HOLD_FLOOR_PS  ?= -5
 export ROUTE_SETUP_FLOOR_PS ROUTE_HOLD_FLOOR_PS
 
-$(eval $(call openroad_stage,cts,3_place.odb,cts.tcl,$(CORNER_SCRIPTS),4_cts.odb))
+$(eval $(call openroad_stage,cts,3_place.odb,cts.tcl,$(CORNER_SCRIPTS) $(FLOW_SCRIPTS)/scan_restitch.tcl,4_1_tree.odb))
+$(eval $(call openroad_stage,cts_repair,4_1_tree.odb,cts_repair.tcl,$(CORNER_SCRIPTS),4_cts.odb))
 $(eval $(call openroad_stage,route,4_cts.odb,route.tcl,$(CORNER_SCRIPTS),5_route.odb))
 # Nets that a sign-off routing report marked and the router's own rules
 # did not, named for the routed design that the report read. Net names
@@ -110,7 +111,7 @@ $(eval $(call openroad_stage,route,4_cts.odb,route.tcl,$(CORNER_SCRIPTS),5_route
 ECO_REROUTE_NETS ?=
 export ECO_REROUTE_NETS
 
-$(eval $(call openroad_stage,eco,5_route.odb,eco.tcl,$(CORNER_SCRIPTS) $(FLOW_DIR)/5_route.spef,5_eco.odb))
+$(eval $(call openroad_stage,eco,5_route.odb,eco.tcl,$(CORNER_SCRIPTS) $(FLOW_SCRIPTS)/vt_recovery.tcl $(FLOW_DIR)/5_route.spef,5_eco.odb))
 $(eval $(call openroad_stage,final,5_eco.odb,final.tcl,,6_final.odb))
 
 $(eval $(call content_stamp,gds,$(FLOW_DIR)/6_final.odb $(FLOW_SCRIPTS)/stream_gds.py))
@@ -426,3 +427,9 @@ test-victim-paths:
 	  echo "$$name: rejected as expected"; grep "^victim_paths: FAILED" $$log; \
 	done
 
+
+# --------------------------------------------------------------------------
+# Power breakdown of the sign-off workload
+# --------------------------------------------------------------------------
+
+include $(FLOW_SCRIPTS)/power.mk

@@ -37,8 +37,8 @@ report_stage 5_1_global_route {slow fast}
 # --------------------------------------------------------------------------
 
 # Detailed routing took about 10 ps of hold at the fast corner, so repair
-# leaves twice that.
-set hold_margin 20
+# leaves that much. The repair stage on the extracted wires takes the rest.
+set hold_margin 10
 set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
                  HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 unset_dont_use $delay_cells
