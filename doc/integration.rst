@@ -343,6 +343,20 @@ descriptors stay staged until that visit, so drops are more likely then. A later
 fault of a dropped tile is counted as usual once its set has a way that is not
 staged.
 
+A1 also costs record throughput when the lanes are saturated with misses. The
+bench's sustained workload, in which every record is a new tile, gives 836 records
+per 1,000 core cycles on A1 against 864 on A0, with the same bench and seed. A1
+never evicts a staged way, so a staged way waits for the walker's next visit of its
+set to be freed, and each visit hands the ranker 0.95 ways against 2.00 on A0. The
+walker therefore takes 16.4% of the lane slots against 13.6%, and records get the
+rest. In the same window 1,659 of 5,014 accepted records (33%) found four staged
+ways and were dropped. The bench counts a record when the port accepts it, so the
+836 includes the dropped records. The rate cannot fall below 800, since the walker
+takes at most one slot in five while records wait. The cost was not measured with
+traffic below the lane rate, where a visit can take a slot that no record wants.
+The counts are from a probe in the RTL simulation of both revisions, outside the
+sign-off bench.
+
 The same-cycle rule can't be seen at the ports. It is written in the A1 RTL, and
 the spare-cell change is proved equivalent to that RTL. The bench run that makes a
 drop and a clear meet in one cycle needs a probe inside the core registers
