@@ -42,7 +42,16 @@ signoff-10  568a33c  sign-off   24     +15.4     0.0        +11.0    +6.4   0 / 
 a1-eco-02   99ffa5c  A1 ECO     24     +15.4     0.0        +11.0    +6.9   0 / 0           9,096.5, 61,589
 a1-sign-01  99ffa5c  sign-off   24     +15.4     0.0        +11.0    +6.9   0 / 0           9,096.5, 61,589
 signoff-11  2377427  release    24     +15.4     0.0        +11.0    +6.4   0 / 0           9,096.5, 61,589
+r10         ab7b9bc  sign-off   24     +15.4     0.0        +11.0    +6.4   0 / 0           9,096.5, 61,589
+run4        94800e7  routed     24     +6.5      0.0        +6.7     +3.9   0 / 0           8,466.4, 56,861
+signoff-12  94800e7  sign-off   24     +6.5      0.0        +6.7     +3.9   0 / 0           8,466.4, 56,861
+a1-eco-03   c7304d7  A1 ECO     24     +6.5      0.0        +6.5     n/a    0 / 0           8,466.4, 56,861
 ==========  =======  =========  =====  ========  =========  =======  =====  ==============  ======================
+
+Run r10 is release 1.0 rebuilt from an empty build folder on a new machine and
+signed off for timing and power, the base of the power breakdown. Run run4 is the
+first full build of the release 1.1 flow that passed gate-level simulation; run2
+and run3, with the tree stage in one session, failed it (runs/cts-01-power-tree.rst).
 
 Run route-03 used the frozen outline of commit 65e7275 with the tree settings
 of eco-01 and SLVT clock buffers, a combination that no commit holds.
@@ -81,3 +90,9 @@ of eco-01 and SLVT clock buffers, a combination that no commit holds.
 * a1-eco-01-logic.rst: the first trial of the A1 logic change on spare cells of
   the routed A0 database, its equivalence and gate-level bench, and what is
   left before it can be routed.
+* power-01-breakdown.rst: the standard-cell power of release 1.0 by tree level, unit,
+  clock gate, hold cell and threshold, and the rows that release 1.1 answers.
+* cts-01-power-tree.rst: the tree trials, leaves sized by load, gates moved down the
+  tree, the chains by leaf, and the gate-level simulation fault of the one-session
+  tree stage.
+* a1-eco-03-power.rst: A1 on the release 1.1 A0 database.

@@ -9,19 +9,22 @@ block, `pfu`, in ASAP7 at 850 MHz (core) and 1.0 GHz (hub), with ten SRAM macros
 
 ![Routed design A0, run eco-04](runs/eco-04-layout.png)
 
-The picture is the filled and routed A0 design of run eco-04 (commit 568a33c):
-the eight table macros in two rows with their pins facing the channels, the two
-queue macros in the east, the spare clusters in red and the M8/M9 power mesh
-over the standard cells.
+The picture is the filled and routed A0 design of run eco-04 (commit 568a33c),
+the database of release 1.0: the eight table macros in two rows with their pins
+facing the channels, the two queue macros in the east, the spare clusters in red
+and the M8/M9 power mesh over the standard cells.
 
 ## Status
 
-This is release 1.0 of both revisions. Its build inputs are those of commit
-2377427, from which `make signoff` in a clean clone rebuilt A0 and A1 to
-their views, ran both whole sign-off configurations and every project
-check, and passed every part (run signoff-11, `runs/release-1.0.rst`). Later
-commits change documents and run records only. `signoff run --release` gives
-SIGNOFF PASS for `pfu` and for `pfu-a1`.
+Release 1.0 is commit ab7b9bc, and its build inputs are those of commit 2377427.
+`make signoff` in a clean clone of that commit rebuilds it (run signoff-11,
+`runs/release-1.0.rst`).
+
+Release 1.1, which lowers the standard-cell power, is built but not released.
+Its figures below come from run run4 (flow of commit 94800e7), its whole A0
+sign-off run signoff-12 and the A1 ECO a1-eco-03 on that database. The A0
+sign-off run gives every check passed with `logic_power_mw` at 7.43 mW against the
+goal of at most 8.2 mW. What is still open for the release is listed below.
 
 Two revisions share one outline, one set of pins and one power grid. A0 is the
 block as specified. A1 changes the victim choice to skip staged ways, drops a
@@ -29,100 +32,111 @@ record whose miss finds all four ways staged and sets the sticky STATUS bit
 RECORD_DROPPED. A1 is a metal-only change on the routed A0 database, made from
 spare cells by the scripts in `eco/a1`.
 
-The RTL is frozen (commit 65e7275) and the outline is fixed: a die of
-209.142 x 140.130 um (29,307 um2) around a core of 206.982 x 137.970 um
-(28,557 um2). The A0 figures below come from the routed design of run eco-04
-and its sign-off run signoff-10 (commit 568a33c; `runs/signoff.csv` is written
-by `signoff run --record`). The A1 figures come from run a1-eco-02 and its
-sign-off run a1-sign-01 (commit 99ffa5c). Both whole runs, `signoff run
-signoff/pfu.toml` and `signoff run signoff/pfu-a1.toml` in both modes at every
-corner, give SIGNOFF PASS with nothing pending, and every one of the project's
-own checks passes. The runs are listed in `runs/runs.rst`.
+Release 1.1 changes the RTL after freeze for power only: the configuration unit's
+constant read-data copies are removed, and the banks that load rarely in the
+workload sit behind clock gates (`runs/power-01-breakdown.rst`). The outline is
+unchanged: a die of 209.142 x 140.130 um (29,307 um2) around a core of 206.982 x
+137.970 um (28,557 um2).
+
+### Power
+
+The block's power at the workload (TT, sign-off's power check) is listed below by
+group. The macros' share is the ten macros' Liberty power plus the per-macro figures
+of the specification's drop analysis (3 mW per table macro, 2 mW per queue macro),
+which sign-off adds, and no implementation change moves it.
+
+| Group | 1.0 (r10) | 1.1 (signoff-12) | Change |
+| --- | --- | --- | --- |
+| Clock network | 4.95 mW | 2.80 mW | -43% |
+| Registers | 3.75 mW | 2.54 mW | -32% |
+| Combinational | 2.19 mW | 2.10 mW | -4% |
+| Standard cells (`logic_power_mw`, goal at most 8.2) | 10.89 mW | 7.43 mW | -31.8% |
+| of which leakage | 0.076 mW | 0.031 mW | |
+| Macros | 57.71 mW | 57.70 mW | |
+| Total | 68.60 mW | 65.13 mW | |
 
 ### A0
 
-| Target | Specification | Measured | Run |
-| --- | --- | --- | --- |
-| Core clock, setup at SS | 1,176 ps | +15.4 ps | eco-04, signoff-10 |
-| Hub clock, setup at SS | 1,000 ps | +11.0 ps | eco-04, signoff-10 |
-| Hold at FF | met | +6.4 ps (clk_core), +13.8 ps (clk_hub) | eco-04, signoff-10 |
-| Records per 1,000 core cycles | at least 800 | 864 | signoff-10 (bench workload) |
-| Descriptors per 1,000 hub cycles within a pass | at least 1,000 | 1,000 | signoff-10 (bench workload) |
-| Die area | at most 29,308 um2 | 29,307 um2 | signoff-10 |
-| Placed cells | about 50,000 | 61,589 routed (1,543 spares); depth 24, the lowest accepted | eco-04 |
-| Utilization, spares in | 54%, 1.5:1 | 53.62% over the frozen core, 1.5002:1 | make utilization-check on eco-04 |
-| Spares | about 2% of cell area, every cell within 25 um | 2.02% in 42 clusters, farthest cell 21.3 um | make spare-coverage on route-05 |
-| SLVT share | at most 32% | 1.8% (1,092 cells) | make vt-check on eco-04 |
-| Insertion delay, per domain | at most 350 ps | clk_core 326.4 ps, clk_hub 120.4 ps at SS | make clock-check on eco-04 |
-| Skew, per domain | at most 80 ps | clk_core 71.6 ps, clk_hub 23.2 ps at SS | make clock-check on eco-04 |
-| Signals on M1 to M7 | M1 to M7 | no signal or clock net above M7 | make layer-check on eco-04 |
-| Static IR drop | 3% per rail | VDD 2.167%, VSS 2.122% | signoff-10 |
-| DRC, LVS, gatesim, equivalence | pass | pass | signoff-10 |
-| Clock pin slew at TT | at most 60 ps | 37.3 ps worst | signoff-10 |
-| Bench runs | all pass | 12 of 12 | signoff-10 |
-| Mutants | 85% and 70% caught | 29 of 30 caught and 3 proved equivalent (96.7%), 19 of 20 (95%) | signoff-10 |
-| Coverage | 90% lines and branches | 98.17% lines, 98.76% branches | signoff-10 |
-| A1 reserve at SS | 200 ps (project's, review row S6) | victim choice +203.5 ps, drop budgets +521.3 and +598.7 ps | make victim-paths on eco-04 |
-| Scan chains flushed | every chain | 9 of 9 (8,013 flops) | make scan-check on eco-04 |
-| Control outputs known after reset | no X | none X in Icarus from unknown flops | make xprop-check on eco-04 |
+| Target | Specification | 1.1 | 1.0 | Run |
+| --- | --- | --- | --- | --- |
+| Core clock, setup at SS | 1,176 ps | +6.5 ps | +15.4 ps | signoff-12 |
+| Hub clock, setup at SS | 1,000 ps | +6.7 ps | +11.0 ps | run4 repair stage |
+| Hold at FF | met | +3.9 ps (clk_core), +10.4 ps (clk_hub) | +6.4, +13.8 ps | signoff-12, run4 |
+| Records per 1,000 core cycles | at least 800 | 864 | 864 | signoff-12 |
+| Descriptors per 1,000 hub cycles within a pass | at least 1,000 | 1,000 | 1,000 | signoff-12 |
+| Standard-cell power | at most 8.2 mW | 7.43 mW | 10.89 mW | signoff-12 |
+| Die area | at most 29,308 um2 | 29,307 um2 | 29,307 um2 | signoff-12 |
+| Placed cells | about 50,000 | 56,861 routed (1,543 spares) | 61,589 | run4 |
+| Utilization, spares in | 54%, 1.5:1 | 51.42%, 1.5002:1 | 53.62% | make utilization-check |
+| Spares | about 2%, every cell within 25 um | 2.04%, farthest 21.3 um | 2.02%, 21.3 um | make spare-coverage |
+| SLVT share | at most 32% | 0.8% (435 cells) | 1.8% | make vt-check |
+| Insertion delay at SS | at most 350 ps | clk_core 328.7, clk_hub 176.1 ps | 326.4, 120.4 ps | make clock-check |
+| Skew at SS | at most 80 ps | clk_core 69.6, clk_hub 19.5 ps | 71.6, 23.2 ps | make clock-check |
+| Signals on M1 to M7 | M1 to M7 | none above M7 | same | make layer-check |
+| Static IR drop | 3% per rail | 2.12% | 2.17% | signoff-12 |
+| DRC, LVS, gatesim, equivalence | pass | pass | pass | signoff-12 |
+| Clock pin slew at TT | at most 60 ps | 46.2 ps | 37.3 ps | signoff-12 |
+| Bench runs | all pass | 12 of 12 | 12 of 12 | signoff-12 |
+| Mutants | 85% and 70% caught | 29 of 30 with 3 equivalent (96.7%), 19 of 20 (95%) | 96.7%, 95% | signoff-12 |
+| Coverage | 90% lines and branches | 98.15% lines, 98.41% branches | 98.17%, 98.76% | signoff-12 |
+| A1 reserve at SS | 200 ps (project's, review row S6) | missed: victim choice +189.1 ps, drop budgets +576.8 and +518.7 ps | +203.5 ps | make victim-paths |
+| Scan chains flushed | every chain | 9 of 9 (7,983 flops) | 9 of 9 | make scan-check |
+| Control outputs known after reset | no X | none | none | make xprop-check |
+| Hold cells | | 702 (72 on scan hops) | 5,299 (3,323) | make power-breakdown |
 
 ### A1
 
-| Target | Specification | Measured | Run |
-| --- | --- | --- | --- |
-| Metal-only change | no cell added, removed, moved or resized | none; 46 spare cells rewired | a1-eco-02, a1-sign-01 (frozen) |
-| GDS against A0 | differences on metal and via layers only | M1 to M7 and V1 to V6 differ, every base layer equal | make gds-xor on a1-eco-02 |
-| Pins and pin order | as A0 | identical to A0 | doc/handoff, a1-sign-01 (frozen, rebuilt) |
-| Core clock, setup at SS | 1,176 ps | +15.4 ps | a1-eco-02 |
-| Hub clock, setup at SS | 1,000 ps | +11.0 ps | a1-eco-02 |
-| Hold at FF | met | +6.9 ps (clk_core), +13.8 ps (clk_hub) | a1-eco-02 |
-| Victim choice into the chip enables at SS | met | +145.0 ps (lane 0), +166.1 ps (lane 1) | a1-eco-02 |
-| Drop into the sticky flop at SS | met | +187.2 ps (lane 0), +307.2 ps (lane 1) | a1-eco-02 |
-| A1 runs | all pass | a1_skip, a1_drop, a1_forward on RTL, netlist and gates; a1_drop_clear in make a1-bench | a1-sign-01, make a1-bench |
-| Equivalence with the patched RTL | proved | proved | a1-sign-01 |
+| Target | Specification | 1.1 | 1.0 | Run |
+| --- | --- | --- | --- | --- |
+| Metal-only change | no cell added, removed, moved or resized | 45 spare cells rewired | 46 | a1-eco-03 |
+| Pins and pin order | as A0 | equal to 1.0's lists | equal | make pin-order |
+| GDS against A0 | metal and via layers only | M1 to M7 and V1 to V6 differ, base layers equal | same | make gds-xor on a1-eco-03 |
+| Setup at SS | met | +6.5 ps (clk_core), +6.5 ps (clk_hub) | +15.4, +11.0 ps | a1-eco-03 timing stage |
+| Victim choice into the chip enables at SS | met | +253.9 ps (lane 0), +159.1 ps (lane 1) | +145.0, +166.1 ps | a1-eco-03 |
+| Drop into the sticky flop at SS | met | +304.1 ps (lane 0), +192.7 ps (lane 1) | +187.2, +307.2 ps | a1-eco-03 |
+| Records per 1,000 core cycles | at least 800 | 836 | 836 | bench workload |
 
-What is closed: the specification, the interface, the review table, the two
-Murphi models, the frozen RTL with `RANKER_DEPTH` set from the count, the
-bench with mutants and coverage, the constraints by mode, the flow from a clean
-checkout to GDS with its repair stage on the routed database, the spare
-clusters placed for A1, the A1 ECO as scripted stages on the routed A0
-database, the hand-off views of both revisions (`make views`, `make a1-views`),
-the pin order and spare map of both (`doc/handoff`), and every check of
-`signoff run` and of the project's own scripts on both revisions.
+A1's workload gives 836 records per 1,000 core cycles against A0's 864. A1 never
+evicts a staged way, so staged ways wait for the walker, whose visits then take
+16.4% of the lane slots against 13.6%, and 33% of the accepted records are dropped
+(integration notes, section 9).
+
+What is closed for 1.1: the power breakdown of 1.0 (`make power-breakdown`), the
+RTL gating and the removal of the constant registers (every compare point of the
+equivalence is now proved), the tree with leaves sized by load and large gates moved
+down the tree, the scan chains stitched again by clock leaf, hold repaired to the
+limits' uncertainty, the threshold recovery on the routed database, A0 rebuilt and
+signed off whole with the power goal met, the A1 ECO rerun on the new A0 through
+the same scripted stages with its net look-ups found again by function
+(`make a1-map-nets`), the pin order of both revisions equal to 1.0's, the timing
+reports reading the parasitics before the constraints, victim-paths taking the
+least slack over all path groups, and the hash run in A1's counted bench.
 
 What is open:
-- The cell count stays about 9% above 50,000 placed cells at the lowest
-  accepted depth (22.5% above it routed); the plan gives the count by unit
-  (plan, section 9.7).
-- The sign-off equivalence with the RTL rests on 20,000 random cycles for 28
-  of its 25,214 compare points (`config_unit.core_data_held[63:50]` and the
-  hub's `response_data[127:114]`), as the check notes. The core registers'
-  read data bits 63 to 50 only ever load 0, so synthesis makes them constant,
-  while the configuration unit keeps its hold-enabled copies of them. No flow
-  setting that weakens nothing was found to prove them; tying those bits in
-  the RTL would, but the RTL is frozen.
-- The A1 same-cycle rule (a drop wins over a clear of RECORD_DROPPED) can't be
-  seen at the ports. Run a1_drop_clear checks it with a probe inside the
-  design, so it runs in `make a1-bench` and `make test-a1-bench` (which shows
-  it failing on a clear-wins mutant), not in the sign-off bench, which may not
-  reach inside the design.
-- The `config_apply` survivor is proved equivalent only at the specified
-  clocks (`make proof-config-apply`); the proof takes the 9-cycle round trip of
-  the hub crossing from a derivation, and at a core period of 1.5 ns the mutant
-  is observable.
-- The Liberty views take the SRAMs' typical-only timing under wider derates,
-  so their macro arcs at SS and FF are estimates.
-- At `--release` the extra bench of `pfu-a1` (handoff, core_reset, hash) is
-  not counted, and two hash mutants of its draw survive there (27 of 30 pass
-  the bar); the whole run catches them with the `hash` run.
+- The release run is not done: `make signoff` in a clean clone at a release
+  commit, and `signoff run --release` on both configurations. Release 1.1 is not
+  declared.
+- The hand-off views of both revisions (`make views`, `make a1-views`) were not
+  rebuilt for 1.1.
+- `make victim-paths` fails on the new A0: the victim choice keeps +189.1 ps
+  against the project's 200 ps reserve. A1, built on that database, still meets it
+  with +159.1 ps at the worst lane, but the check stands as a miss.
+- The margins are thinner than in 1.0: setup +6.5 ps at SS (the threshold swap used
+  the slack), hold +3.9 ps at FF.
+- The hash units' Booth digit registers (300 flops, about 0.3 mW with their
+  leaves) change only with HASH_MULT but stay ungated.
+- The tree stage is split in two sessions because the chain order and the
+  repair in one session gave a netlist that failed gate-level simulation; the
+  cause inside the tool was not found.
+- The cell count stays above 50,000 (56,861 routed).
+- The A1 same-cycle rule (a drop wins over a clear of RECORD_DROPPED) is checked by
+  run a1_drop_clear with a probe inside the design, in `make a1-bench` only.
+- The `config_apply` survivor is proved equivalent only at the specified clocks.
+- The Liberty views take the SRAMs' typical-only timing under wider derates, so
+  their macro arcs at SS and FF are estimates.
 - The A1 route stage moves each changed net's pins to a new net and renames it
-  back, because incremental global routing routes only the nets connected in
-  its own session.
-- The project's timing reports (`worst-paths`, `victim-paths`, `clock-check`,
-  the A1 timing stage) read the SDC before the SPEF, so port slacks there may
-  lie a few ps from sign-off's; register paths are unaffected.
-- The margins left are small: clk_core skew 71.6 ps against 80 ps, and the
-  victim choice +203.5 ps against the 200 ps reserve.
+  back, because incremental global routing routes only the nets connected in its
+  own session.
 
 ## Documents
 
@@ -147,13 +161,15 @@ is needed for `make model` only.
 | `make test` | The CI test: `signoff` lock, design, bench, coverage and mutants; the front_empty proof; the A1 bench on the patched RTL; the flow through placement; `signoff --early` on the placed database and, for `pfu-a1`, on the synthesised A1 netlist; the floorplan checks |
 | `make bench` | The twelve bench runs with Verilator |
 | `make proof`, `make proof-config-apply` | The k-induction proofs that the front_empty and config_apply mutants are equivalent, each with its case that must fail (SymbiYosys) |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | The flow stages, each with its checkpoint under `build/pfu/`; `eco` repairs the routed database and reroutes only what changed |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | The flow stages, each with its checkpoint under `build/pfu/`; `cts` builds the trees and the chain order and then repairs in a second session; `eco` repairs the routed database, swaps thresholds by slack and reroutes only what changed |
 | `make scan-check`, `make xprop-check` | Scan shift through every chain and the four-state reset run, each with its bad case (`test-scan-check`, `test-xprop-check`) |
 | `make clock-check`, `vt-check`, `layer-check`, `utilization-check` | Insertion delay and skew, SLVT share, signal layers and utilization of the routed design, each with its `test-` bad case |
 | `signoff run signoff/pfu.toml` | The whole sign-off run on `build/pfu/6_final.*` |
 | `make views` | The hand-off views in `build/pfu/views/`: GDS, LEF, netlists, SPEF, Liberty at SS, TT and FF, SDC by mode |
 | `make signoff` | Every A0 stage from a clean checkout, the A1 ECO, the views, pin order and spare map of both, the whole sign-off run of `pfu` and `pfu-a1`, the GDS XOR, then every one of the project's own checks with its bad cases and both proofs; fails if any part fails |
 | `make flow-checks` | Floorplan, supply and scan check, spare coverage, and the check's bad cases |
+| `make power-breakdown`, `test-power-breakdown` | Power of the sign-off run by tree level, unit, clock gate, hold cell and threshold, with its bad cases |
+| `make a1-map-nets`, `test-a1-map-nets` | The A1 ECO's A0 nets found again by function in a rebuilt A0 netlist, with its bad cases |
 | `make a1-rtl`, `make a1-bench`, `make test-a1-bench` | The A1 RTL patch applied to a copy and linted; the A1 and A0 bench runs on it; the clear-wins mutant that a1_drop_clear must reject |
 | `make a1-eco` | The A1 ECO on the routed A0 database as stages: spare rewiring (`a1-eco-logic`), stale wires removed and changed nets routed (`a1-eco-route`), final database, SPEF, netlist and GDS in `build/a1/pfu` (`a1-eco-final`), extracted timing of the changed nets (`a1-eco-timing`); each stops on any cell added, removed, moved or resized |
 | `make a1-eco-equiv`, `a1-eco-bench`, `test-a1-eco-cells` | The A1 equivalence with the patched RTL, the A1 bench on its netlist, and the cell check's bad case |
