@@ -98,3 +98,32 @@ Combinational power is 0.909 mW in front (the hash units), 0.660 mW in
 table_unit, 0.386 mW in sorter and 0.181 mW in the top's logic. Standard-cell
 leakage is 0.076 mW, 0.065 mW of it in the SLVT clock buffers, so a
 threshold swap of the logic can save at most a few hundredths of a mW.
+
+5 Release 1.1 against 1.0
+=========================
+
+The same breakdown of sign-off run signoff-12 (run4, commit 94800e7) is set
+against release 1.0 below, in mW at TT.
+
+==========================================  ======  ======
+Row                                         1.0     1.1
+==========================================  ======  ======
+Clock, clk_core free tree                   2.047   1.562
+Clock, clk_core behind gates                1.332   0.832
+Clock, clk_hub buffers                      1.440   0.312
+Clock, gates and dummy loads                0.129   0.090
+Registers, ungated                          2.260   0.956
+Registers, gated                            1.490   1.579
+Hold cells                                  0.128   0.016
+Standard-cell leakage                       0.076   0.031
+Standard cells in all                       10.887  7.430
+==========================================  ======  ======
+
+The clock tree holds 1,141 buffers (304 BUFx12f SLVT in the trunks, 495 BUFx4f
+and 342 BUFx6f LVT at the leaves) and 504 dummy loads behind 79 gates, against
+1,013 BUFx12f SLVT and 479 dummy loads behind 67 gates. The hold cells fell from
+5,299 (3,323 on scan hops) to 702 (72 on scan hops), 71.6 um2 against 540.9 um2.
+The threshold swap of the repair stage moved 1,385 cells to RVT; standard-cell
+leakage fell by 0.045 mW, most of it from the SLVT leaves that the tree no longer
+has. The ungated registers that remain are chiefly the hash units' Booth digit
+registers (front, 381 registers, 0.40 mW) and the ring writer's pointers.

@@ -22,9 +22,10 @@ Release 1.0 is commit ab7b9bc, and its build inputs are those of commit 2377427.
 
 Release 1.1, which lowers the standard-cell power, is built but not released.
 Its figures below come from run run4 (flow of commit 94800e7), its whole A0
-sign-off run signoff-12 and the A1 ECO a1-eco-03 on that database. The A0
-sign-off run gives every check passed with `logic_power_mw` at 7.43 mW against the
-goal of at most 8.2 mW. What is still open for the release is listed below.
+sign-off run signoff-12 and the A1 ECO a1-eco-03 on that database. The whole A0
+run, `signoff run signoff/pfu.toml --record` in both modes at every corner, gives
+SIGNOFF PASS (29 passed) with `logic_power_mw` at 7.43 mW against the goal of at
+most 8.2 mW. What is still open for the release is listed below.
 
 Two revisions share one outline, one set of pins and one power grid. A0 is the
 block as specified. A1 changes the victim choice to skip staged ways, drops a
@@ -83,6 +84,7 @@ which sign-off adds, and no implementation change moves it.
 | Scan chains flushed | every chain | 9 of 9 (7,983 flops) | 9 of 9 | make scan-check |
 | Control outputs known after reset | no X | none | none | make xprop-check |
 | Hold cells | | 702 (72 on scan hops) | 5,299 (3,323) | make power-breakdown |
+| Clock tree buffers | | 1,141: 304 BUFx12f SLVT trunk, 837 BUFx4f/BUFx6f LVT leaves | 1,013 BUFx12f SLVT | make power-breakdown |
 
 ### A1
 
