@@ -57,10 +57,11 @@ accounts for the whole loss of 28 records per 1,000 cycles (3.2%). 1,659 of the
 5,014 accepted records (33%) were dropped, and the bench counts them, because it
 counts a record at the port handshake.
 
-4 Not run
-=========
+4 Sign-off
+===========
 
-The GDS XOR against the new A0 passed (``make gds-xor``): differences on metal and
-via layers only (19/0 to 60/0), every base layer equal. The whole ``signoff run
-signoff/pfu-a1.toml`` on this database is recorded in ``runs/runs.rst`` where it
-finished in this session; the A1 hand-off views were not built.
+The whole ``signoff run signoff/pfu-a1.toml --record`` on this database (run
+a1-sign-02) gave SIGNOFF PASS, 30 checks, with the frozen check against the A0
+database of run4 and ``logic_power_mw`` at 7.05 mW. The GDS XOR against the new A0
+passed (``make gds-xor``): differences on metal and via layers only (19/0 to
+60/0), every base layer equal. The A1 hand-off views were not built.

@@ -45,7 +45,8 @@ signoff-11  2377427  release    24     +15.4     0.0        +11.0    +6.4   0 / 
 r10         ab7b9bc  sign-off   24     +15.4     0.0        +11.0    +6.4   0 / 0           9,096.5, 61,589
 run4        94800e7  routed     24     +6.5      0.0        +6.7     +3.9   0 / 0           8,466.4, 56,861
 signoff-12  94800e7  sign-off   24     +6.5      0.0        +6.7     +3.9   0 / 0           8,466.4, 56,861
-a1-eco-03   c7304d7  A1 ECO     24     +6.5      0.0        +6.5     n/a    0 / 0           8,466.4, 56,861
+a1-eco-03   c7304d7  A1 ECO     24     +6.5      0.0        +6.5     +3.8   0 / 0           8,466.4, 56,861
+a1-sign-02  c7304d7  sign-off   24     +6.5      0.0        +6.5     +3.8   0 / 0           8,466.4, 56,861
 ==========  =======  =========  =====  ========  =========  =======  =====  ==============  ======================
 
 Run r10 is release 1.0 rebuilt from an empty build folder on a new machine and

@@ -19,16 +19,17 @@ pfu,wire_length_um,409650
 pfu-a1,bench_descriptors_per_khcycle,1000
 pfu-a1,bench_random_records_per_kcycle,820
 pfu-a1,bench_records_per_kcycle,836
-pfu-a1,cell_area_um2,9096.53
+pfu-a1,cell_area_um2,8466.43
 pfu-a1,core_area_um2,28557.3
 pfu-a1,die_area_um2,29307.1
-pfu-a1,excepted_endpoints,868
+pfu-a1,excepted_endpoints,812
 pfu-a1,exceptions,8
-pfu-a1,hold_slack_ns,0.006872
+pfu-a1,hold_slack_ns,0.00383
+pfu-a1,logic_power_mw,7.04876
 pfu-a1,max_delays_ns,1
 pfu-a1,period_ns,1.176
-pfu-a1,power_mw,68.2271
-pfu-a1,setup_slack_ns,0.010977
-pfu-a1,synth_cells,53705
-pfu-a1,timed_endpoints,34022
-pfu-a1,wire_length_um,411488
+pfu-a1,power_mw,64.744
+pfu-a1,setup_slack_ns,0.006454
+pfu-a1,synth_cells,52926
+pfu-a1,timed_endpoints,33926
+pfu-a1,wire_length_um,410430

@@ -25,7 +25,9 @@ Its figures below come from run run4 (flow of commit 94800e7), its whole A0
 sign-off run signoff-12 and the A1 ECO a1-eco-03 on that database. The whole A0
 run, `signoff run signoff/pfu.toml --record` in both modes at every corner, gives
 SIGNOFF PASS (29 passed) with `logic_power_mw` at 7.43 mW against the goal of at
-most 8.2 mW. What is still open for the release is listed below.
+most 8.2 mW. The whole A1 run, `signoff run signoff/pfu-a1.toml --record` with its
+`[frozen]` table against that A0 database, gives SIGNOFF PASS (30 passed) with
+`logic_power_mw` at 7.05 mW (run a1-sign-02). What is still open for the release is listed below.
 
 Two revisions share one outline, one set of pins and one power grid. A0 is the
 block as specified. A1 changes the victim choice to skip staged ways, drops a
@@ -96,7 +98,9 @@ which sign-off adds, and no implementation change moves it.
 | Setup at SS | met | +6.5 ps (clk_core), +6.5 ps (clk_hub) | +15.4, +11.0 ps | a1-eco-03 timing stage |
 | Victim choice into the chip enables at SS | met | +253.9 ps (lane 0), +159.1 ps (lane 1) | +145.0, +166.1 ps | a1-eco-03 |
 | Drop into the sticky flop at SS | met | +304.1 ps (lane 0), +192.7 ps (lane 1) | +187.2, +307.2 ps | a1-eco-03 |
-| Records per 1,000 core cycles | at least 800 | 836 | 836 | bench workload |
+| Records per 1,000 core cycles | at least 800 | 836 | 836 | a1-sign-02 |
+| Standard-cell power | at most 8.2 mW | 7.05 mW | not measured against the goal | a1-sign-02 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS | a1-sign-02 |
 
 A1's workload gives 836 records per 1,000 core cycles against A0's 864. A1 never
 evicts a staged way, so staged ways wait for the walker, whose visits then take
