@@ -7,12 +7,13 @@ takes tiled-resource faults from four texture samplers, counts repeats in a
 descriptors to the driver's ring over a credit-based hub link. It is one flat
 block, `pfu`, in ASAP7 at 850 MHz (core) and 1.0 GHz (hub), with ten SRAM macros.
 
-![Routed design A0, run eco-04](runs/eco-04-layout.png)
+![Routed design A0 of release 1.1, run run4](runs/run4-layout.png)
 
-The picture is the filled and routed A0 design of run eco-04 (commit 568a33c),
-the database of release 1.0: the eight table macros in two rows with their pins
-facing the channels, the two queue macros in the east, the spare clusters in red
-and the M8/M9 power mesh over the standard cells.
+The picture is the filled and routed A0 design of run run4 (flow of commit
+94800e7), the database that signoff-12 signed off and that A1 edits: the eight
+table macros in two rows with their pins facing the channels, the two queue
+macros in the east, the spare clusters in red and the M8/M9 power mesh over the
+standard cells. Release 1.0's picture is `runs/eco-04-layout.png`.
 
 ## Status
 
