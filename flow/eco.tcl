@@ -7,7 +7,9 @@
 # the cells that change are legalised with every other cell held, and only
 # the nets whose pins changed or moved, and the nets that ECO_REROUTE_NETS
 # names, lose their wires and are routed again. The rest of the routing
-# stays.
+# stays. Threshold swaps, for leakage on paths with slack to spare and for
+# the A1 victim reserve on the chip-enable fan-in, keep footprints and
+# wires.
 
 source flow/setup.tcl
 source flow/corners.tcl
@@ -127,6 +129,7 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 3
 
 source flow/vt_recovery.tcl
+source flow/victim_reserve.tcl
 
 # --------------------------------------------------------------------------
 # Legalisation of the changed cells alone

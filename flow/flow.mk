@@ -111,7 +111,7 @@ $(eval $(call openroad_stage,route,4_cts.odb,route.tcl,$(CORNER_SCRIPTS),5_route
 ECO_REROUTE_NETS ?=
 export ECO_REROUTE_NETS
 
-$(eval $(call openroad_stage,eco,5_route.odb,eco.tcl,$(CORNER_SCRIPTS) $(FLOW_SCRIPTS)/vt_recovery.tcl $(FLOW_DIR)/5_route.spef,5_eco.odb))
+$(eval $(call openroad_stage,eco,5_route.odb,eco.tcl,$(CORNER_SCRIPTS) $(FLOW_SCRIPTS)/vt_recovery.tcl $(FLOW_SCRIPTS)/victim_reserve.tcl $(FLOW_SCRIPTS)/victim_sets.tcl $(FLOW_DIR)/5_route.spef,5_eco.odb))
 $(eval $(call openroad_stage,final,5_eco.odb,final.tcl,,6_final.odb))
 
 $(eval $(call content_stamp,gds,$(FLOW_DIR)/6_final.odb $(FLOW_SCRIPTS)/stream_gds.py))

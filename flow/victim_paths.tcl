@@ -26,14 +26,9 @@ proc worst_path {args} {
   return $worst
 }
 
-# The victim choice starts at each lane's order and staged registers, read
-# and forwarded, and reaches the table macros only at their chip enables.
-set order_registers [get_cells {
-  table_unit.lane*.way_order[*]_reg table_unit.lane*.way_staged[*]_reg
-  table_unit.lane*.forward_below[*]_reg table_unit.lane*.forward_not_above[*]_reg
-  table_unit.lane*.forward_same_reg table_unit.lane*.written_mask[*]_reg
-  table_unit.lane*.written_staged[*]_reg}]
-set enables     [get_pins {table_unit.lane*.way[*].ram.macro/ce_in}]
+source flow/victim_sets.tcl
+set order_registers [victim_order_registers]
+set enables         [victim_enables]
 set write_data  [get_pins {table_unit.lane*.way[*].ram.macro/wd_in[*]}]
 
 set report [open $::env(OUTPUT_REPORT) w]
