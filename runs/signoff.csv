@@ -7,15 +7,15 @@ pfu,core_area_um2,28557.3
 pfu,die_area_um2,29307.1
 pfu,excepted_endpoints,812
 pfu,exceptions,8
-pfu,hold_slack_ns,0.003868
-pfu,logic_power_mw,7.43033
+pfu,hold_slack_ns,0.00408
+pfu,logic_power_mw,7.43038
 pfu,max_delays_ns,1
 pfu,period_ns,1.176
 pfu,power_mw,65.1259
-pfu,setup_slack_ns,0.006452
+pfu,setup_slack_ns,0.006453
 pfu,synth_cells,53285
 pfu,timed_endpoints,33924
-pfu,wire_length_um,409650
+pfu,wire_length_um,409658
 pfu-a1,bench_descriptors_per_khcycle,1000
 pfu-a1,bench_random_records_per_kcycle,820
 pfu-a1,bench_records_per_kcycle,836
@@ -24,12 +24,12 @@ pfu-a1,core_area_um2,28557.3
 pfu-a1,die_area_um2,29307.1
 pfu-a1,excepted_endpoints,812
 pfu-a1,exceptions,8
-pfu-a1,hold_slack_ns,0.00383
-pfu-a1,logic_power_mw,7.04876
+pfu-a1,hold_slack_ns,0.00406
+pfu-a1,logic_power_mw,7.04893
 pfu-a1,max_delays_ns,1
 pfu-a1,period_ns,1.176
-pfu-a1,power_mw,64.744
-pfu-a1,setup_slack_ns,0.006454
+pfu-a1,power_mw,64.7442
+pfu-a1,setup_slack_ns,0.006455
 pfu-a1,synth_cells,52926
 pfu-a1,timed_endpoints,33926
-pfu-a1,wire_length_um,410430
+pfu-a1,wire_length_um,410436
