@@ -47,12 +47,19 @@ run4        94800e7  routed     24     +6.5      0.0        +6.7     +3.9   0 / 
 signoff-12  94800e7  sign-off   24     +6.5      0.0        +6.7     +3.9   0 / 0           8,466.4, 56,861
 a1-eco-03   c7304d7  A1 ECO     24     +6.5      0.0        +6.5     +3.8   0 / 0           8,466.4, 56,861
 a1-sign-02  c7304d7  sign-off   24     +6.5      0.0        +6.5     +3.8   0 / 0           8,466.4, 56,861
+eco-05      4617149  routed     24     +6.5      0.0        +6.7     +4.1   0 / 0           8,466.4, 56,861
+signoff-13  4617149  sign-off   24     +6.5      0.0        +6.7     +4.1   0 / 0           8,466.4, 56,861
+a1-eco-04   4617149  A1 ECO     24     +6.5      0.0        +6.5     +4.1   0 / 0           8,466.4, 56,861
+a1-sign-03  4617149  sign-off   24     +6.5      0.0        +6.5     +4.1   0 / 0           8,466.4, 56,861
+signoff-14  4617149  release    24     +6.5      0.0        +6.7     +4.1   0 / 0           8,466.4, 56,861
 ==========  =======  =========  =====  ========  =========  =======  =====  ==============  ======================
 
 Run r10 is release 1.0 rebuilt from an empty build folder on a new machine and
 signed off for timing and power, the base of the power breakdown. Run run4 is the
 first full build of the release 1.1 flow that passed gate-level simulation; run2
 and run3, with the tree stage in one session, failed it (runs/cts-01-power-tree.rst).
+Run eco-05 is run4's flow with the victim reserve kept in the ECO stage, the
+database of release 1.1; signoff-14 rebuilt it, and A1 on it, in a clean clone.
 
 Run route-03 used the frozen outline of commit 65e7275 with the tree settings
 of eco-01 and SLVT clock buffers, a combination that no commit holds.
@@ -97,3 +104,6 @@ of eco-01 and SLVT clock buffers, a combination that no commit holds.
   tree, the chains by leaf, and the gate-level simulation fault of the one-session
   tree stage.
 * a1-eco-03-power.rst: A1 on the release 1.1 A0 database.
+* release-1.1.rst: the victim reserve in the ECO stage (eco-05, a1-eco-04), the
+  records signoff-13 and a1-sign-03, ``make signoff`` from a clean clone
+  (signoff-14) and the release runs of both configurations.

@@ -10,25 +10,29 @@ block, `pfu`, in ASAP7 at 850 MHz (core) and 1.0 GHz (hub), with ten SRAM macros
 ![Routed design A0 of release 1.1, run run4](runs/run4-layout.png)
 
 The picture is the filled and routed A0 design of run run4 (flow of commit
-94800e7), the database that signoff-12 signed off and that A1 edits: the eight
+94800e7). The release 1.1 database, run eco-05, differs from it only in the
+threshold of 15 cells, with the same footprints, places and wires, so the picture
+shows it too, the database that A1 edits: the eight
 table macros in two rows with their pins facing the channels, the two queue
 macros in the east, the spare clusters in red and the M8/M9 power mesh over the
 standard cells. Release 1.0's picture is `runs/eco-04-layout.png`.
 
 ## Status
 
+Release 1.1 is the commit that declares it in this README (the commit after
+10fdebd), and its build inputs are those of commit 4617149. `make signoff` in a
+clean clone of commit 4617149 rebuilt A0 and A1 and passed every part (run
+signoff-14, 133 minutes at 8 threads), with final layouts identical to those of
+eco-05 and a1-eco-04, and `signoff run --release` gives SIGNOFF PASS on both
+configurations: `pfu` with 30 checks passed and `pfu-a1` with 31, none open
+(runs release-pfu-1.1 and release-pfu-a1-1.1, `runs/release-1.1.rst`). The
+standard-cell power (`logic_power_mw`) is 7.43 mW for A0 and 7.05 mW for A1
+against the goal of at most 8.2 mW. The figures below come from those runs unless
+a row names another.
+
 Release 1.0 is commit ab7b9bc, and its build inputs are those of commit 2377427.
 `make signoff` in a clean clone of that commit rebuilds it (run signoff-11,
 `runs/release-1.0.rst`).
-
-Release 1.1, which lowers the standard-cell power, is built but not released.
-Its figures below come from run run4 (flow of commit 94800e7), its whole A0
-sign-off run signoff-12 and the A1 ECO a1-eco-03 on that database. The whole A0
-run, `signoff run signoff/pfu.toml --record` in both modes at every corner, gives
-SIGNOFF PASS (29 passed) with `logic_power_mw` at 7.43 mW against the goal of at
-most 8.2 mW. The whole A1 run, `signoff run signoff/pfu-a1.toml --record` with its
-`[frozen]` table against that A0 database, gives SIGNOFF PASS (30 passed) with
-`logic_power_mw` at 7.05 mW (run a1-sign-02). What is still open for the release is listed below.
 
 Two revisions share one outline, one set of pins and one power grid. A0 is the
 block as specified. A1 changes the victim choice to skip staged ways, drops a
@@ -49,7 +53,7 @@ group. The macros' share is the ten macros' Liberty power plus the per-macro fig
 of the specification's drop analysis (3 mW per table macro, 2 mW per queue macro),
 which sign-off adds, and no implementation change moves it.
 
-| Group | 1.0 (r10) | 1.1 (signoff-12) | Change |
+| Group | 1.0 (r10) | 1.1 (release-pfu-1.1) | Change |
 | --- | --- | --- | --- |
 | Clock network | 4.95 mW | 2.80 mW | -43% |
 | Registers | 3.75 mW | 2.54 mW | -32% |
@@ -63,27 +67,27 @@ which sign-off adds, and no implementation change moves it.
 
 | Target | Specification | 1.1 | 1.0 | Run |
 | --- | --- | --- | --- | --- |
-| Core clock, setup at SS | 1,176 ps | +6.5 ps | +15.4 ps | signoff-12 |
-| Hub clock, setup at SS | 1,000 ps | +6.7 ps | +11.0 ps | run4 repair stage |
-| Hold at FF | met | +3.9 ps (clk_core), +10.4 ps (clk_hub) | +6.4, +13.8 ps | signoff-12, run4 |
-| Records per 1,000 core cycles | at least 800 | 864 | 864 | signoff-12 |
-| Descriptors per 1,000 hub cycles within a pass | at least 1,000 | 1,000 | 1,000 | signoff-12 |
-| Standard-cell power | at most 8.2 mW | 7.43 mW | 10.89 mW | signoff-12 |
-| Die area | at most 29,308 um2 | 29,307 um2 | 29,307 um2 | signoff-12 |
-| Placed cells | about 50,000 | 56,861 routed (1,543 spares) | 61,589 | run4 |
+| Core clock, setup at SS | 1,176 ps | +6.5 ps | +15.4 ps | release-pfu-1.1 |
+| Hub clock, setup at SS | 1,000 ps | +6.7 ps | +11.0 ps | eco-05 ECO stage |
+| Hold at FF | met | +4.1 ps (clk_core), +10.4 ps (clk_hub) | +6.4, +13.8 ps | release-pfu-1.1, eco-05 |
+| Records per 1,000 core cycles | at least 800 | 864 | 864 | release-pfu-1.1 |
+| Descriptors per 1,000 hub cycles within a pass | at least 1,000 | 1,000 | 1,000 | release-pfu-1.1 |
+| Standard-cell power | at most 8.2 mW | 7.43 mW | 10.89 mW | release-pfu-1.1 |
+| Die area | at most 29,308 um2 | 29,307 um2 | 29,307 um2 | release-pfu-1.1 |
+| Placed cells | about 50,000 | 56,861 routed (1,543 spares) | 61,589 | eco-05 |
 | Utilization, spares in | 54%, 1.5:1 | 51.42%, 1.5002:1 | 53.62% | make utilization-check |
 | Spares | about 2%, every cell within 25 um | 2.04%, farthest 21.3 um | 2.02%, 21.3 um | make spare-coverage |
-| SLVT share | at most 32% | 0.8% (435 cells) | 1.8% | make vt-check |
+| SLVT share | at most 32% | 0.8% (436 cells) | 1.8% | make vt-check |
 | Insertion delay at SS | at most 350 ps | clk_core 328.7, clk_hub 176.1 ps | 326.4, 120.4 ps | make clock-check |
 | Skew at SS | at most 80 ps | clk_core 69.6, clk_hub 19.5 ps | 71.6, 23.2 ps | make clock-check |
 | Signals on M1 to M7 | M1 to M7 | none above M7 | same | make layer-check |
-| Static IR drop | 3% per rail | 2.12% | 2.17% | signoff-12 |
-| DRC, LVS, gatesim, equivalence | pass | pass | pass | signoff-12 |
-| Clock pin slew at TT | at most 60 ps | 46.2 ps | 37.3 ps | signoff-12 |
-| Bench runs | all pass | 12 of 12 | 12 of 12 | signoff-12 |
-| Mutants | 85% and 70% caught | 29 of 30 with 3 equivalent (96.7%), 19 of 20 (95%) | 96.7%, 95% | signoff-12 |
-| Coverage | 90% lines and branches | 98.15% lines, 98.41% branches | 98.17%, 98.76% | signoff-12 |
-| A1 reserve at SS | 200 ps (project's, review row S6) | missed: victim choice +189.1 ps, drop budgets +576.8 and +518.7 ps | +203.5 ps | make victim-paths |
+| Static IR drop | 3% per rail | 2.12% | 2.17% | release-pfu-1.1 |
+| DRC, LVS, gatesim, equivalence | pass | pass | pass | release-pfu-1.1 |
+| Clock pin slew at TT | at most 60 ps | 46.2 ps | 37.3 ps | release-pfu-1.1 |
+| Bench runs | all pass | 12 of 12 | 12 of 12 | release-pfu-1.1 |
+| Mutants | 85% and 70% caught | 29 of 30 with 3 equivalent (96.7%), 19 of 20 (95%) | 96.7%, 95% | release-pfu-1.1 |
+| Coverage | 90% lines and branches | 98.15% lines, 98.41% branches | 98.17%, 98.76% | release-pfu-1.1 |
+| A1 reserve at SS | 200 ps (project's, review row S6) | victim choice +257.6 ps, drop budgets +576.8 and +518.5 ps | +203.5 ps | make victim-paths |
 | Scan chains flushed | every chain | 9 of 9 (7,983 flops) | 9 of 9 | make scan-check |
 | Control outputs known after reset | no X | none | none | make xprop-check |
 | Hold cells | | 702 (72 on scan hops) | 5,299 (3,323) | make power-breakdown |
@@ -93,15 +97,15 @@ which sign-off adds, and no implementation change moves it.
 
 | Target | Specification | 1.1 | 1.0 | Run |
 | --- | --- | --- | --- | --- |
-| Metal-only change | no cell added, removed, moved or resized | 45 spare cells rewired | 46 | a1-eco-03 |
+| Metal-only change | no cell added, removed, moved or resized | 45 spare cells rewired, 82 nets | 46 | a1-eco-04 |
 | Pins and pin order | as A0 | equal to 1.0's lists | equal | make pin-order |
-| GDS against A0 | metal and via layers only | M1 to M7 and V1 to V6 differ, base layers equal | same | make gds-xor on a1-eco-03 |
-| Setup at SS | met | +6.5 ps (clk_core), +6.5 ps (clk_hub) | +15.4, +11.0 ps | a1-eco-03 timing stage |
-| Victim choice into the chip enables at SS | met | +253.9 ps (lane 0), +159.1 ps (lane 1) | +145.0, +166.1 ps | a1-eco-03 |
-| Drop into the sticky flop at SS | met | +304.1 ps (lane 0), +192.7 ps (lane 1) | +187.2, +307.2 ps | a1-eco-03 |
-| Records per 1,000 core cycles | at least 800 | 836 | 836 | a1-sign-02 |
-| Standard-cell power | at most 8.2 mW | 7.05 mW | not measured against the goal | a1-sign-02 |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS | a1-sign-02 |
+| GDS against A0 | metal and via layers only | M1 to M7 and V1 to V6 differ, base layers equal | same | make gds-xor in signoff-14 |
+| Setup at SS | met | +6.5 ps (clk_core), +6.5 ps (clk_hub) | +15.4, +11.0 ps | a1-eco-04 timing stage |
+| Victim choice into the chip enables at SS | met | +254.7 ps (lane 0), +184.7 ps (lane 1) | +145.0, +166.1 ps | a1-eco-04 |
+| Drop into the sticky flop at SS | met | +303.8 ps (lane 0), +189.1 ps (lane 1) | +187.2, +307.2 ps | a1-eco-04 |
+| Records per 1,000 core cycles | at least 800 | 836 | 836 | release-pfu-a1-1.1 |
+| Standard-cell power | at most 8.2 mW | 7.05 mW | not measured against the goal | release-pfu-a1-1.1 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 31 checks with --release | SIGNOFF PASS | release-pfu-a1-1.1 |
 
 A1's workload gives 836 records per 1,000 core cycles against A0's 864. A1 never
 evicts a staged way, so staged ways wait for the walker, whose visits then take
@@ -117,25 +121,26 @@ signed off whole with the power goal met, the A1 ECO rerun on the new A0 through
 the same scripted stages with its net look-ups found again by function
 (`make a1-map-nets`), the pin order of both revisions equal to 1.0's, the timing
 reports reading the parasitics before the constraints, victim-paths taking the
-least slack over all path groups, and the hash run in A1's counted bench.
+least slack over all path groups, the hash run in A1's counted bench, the A1
+victim reserve kept by the ECO stage (15 cells one threshold faster, victim choice
++188.5 to +256.0 ps), the hand-off views of both revisions rebuilt, `make signoff`
+from a clean clone (signoff-14) and the release runs of both configurations.
 
 What is open:
-- The release run is not done: `make signoff` in a clean clone at a release
-  commit, and `signoff run --release` on both configurations. Release 1.1 is not
-  declared.
-- The hand-off views of both revisions (`make views`, `make a1-views`) were not
-  rebuilt for 1.1.
-- `make victim-paths` fails on the new A0: the victim choice keeps +189.1 ps
-  against the project's 200 ps reserve. A1, built on that database, still meets it
-  with +159.1 ps at the worst lane, but the check stands as a miss.
 - The margins are thinner than in 1.0: setup +6.5 ps at SS (the threshold swap used
-  the slack), hold +3.9 ps at FF.
+  the slack), hold +4.1 ps at FF.
 - The hash units' Booth digit registers (300 flops, about 0.3 mW with their
   leaves) change only with HASH_MULT but stay ungated.
 - The tree stage is split in two sessions because the chain order and the
   repair in one session gave a netlist that failed gate-level simulation; the
   cause inside the tool was not found.
 - The cell count stays above 50,000 (56,861 routed).
+- `make a1-map-nets` compares a net of more than 16 sources with its A0 net on
+  random patterns only (the two any_hit nets), not on every pattern; the A1
+  equivalence and bench runs then check the patched netlist.
+- The ECO stage keeps the victim reserve by threshold alone: where no faster
+  threshold is left on a short path it only reports the shortfall, and
+  `make victim-paths` then fails.
 - The A1 same-cycle rule (a drop wins over a clear of RECORD_DROPPED) is checked by
   run a1_drop_clear with a probe inside the design, in `make a1-bench` only.
 - The `config_apply` survivor is proved equivalent only at the specified clocks.
@@ -168,7 +173,7 @@ is needed for `make model` only.
 | `make test` | The CI test: `signoff` lock, design, bench, coverage and mutants; the front_empty proof; the A1 bench on the patched RTL; the flow through placement; `signoff --early` on the placed database and, for `pfu-a1`, on the synthesised A1 netlist; the floorplan checks |
 | `make bench` | The twelve bench runs with Verilator |
 | `make proof`, `make proof-config-apply` | The k-induction proofs that the front_empty and config_apply mutants are equivalent, each with its case that must fail (SymbiYosys) |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | The flow stages, each with its checkpoint under `build/pfu/`; `cts` builds the trees and the chain order and then repairs in a second session; `eco` repairs the routed database, swaps thresholds by slack and reroutes only what changed |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | The flow stages, each with its checkpoint under `build/pfu/`; `cts` builds the trees and the chain order and then repairs in a second session; `eco` repairs the routed database, swaps thresholds by slack, keeps the A1 victim reserve by faster thresholds on the victim-choice paths and reroutes only what changed |
 | `make scan-check`, `make xprop-check` | Scan shift through every chain and the four-state reset run, each with its bad case (`test-scan-check`, `test-xprop-check`) |
 | `make clock-check`, `vt-check`, `layer-check`, `utilization-check` | Insertion delay and skew, SLVT share, signal layers and utilization of the routed design, each with its `test-` bad case |
 | `signoff run signoff/pfu.toml` | The whole sign-off run on `build/pfu/6_final.*` |
