@@ -193,9 +193,13 @@ held for the plan, and each fix is now in the specification.
        The A1 change routed on it as a metal-only ECO (run a1-eco-02) keeps
        +145.0 and +166.1 ps on the victim paths and the whole design's slack
        of A0, and its sign-off run passed.
-     - ``make victim-paths`` on the routed A0 design (run eco-04), which fails
-       below the reserve, and the routed A1 ECO with its sign-off run
-       (a1-eco-02, a1-sign-01).
+       In release 1.1 the ECO stage keeps the reserve by faster thresholds
+       on the victim-choice paths: run eco-05 has +257.6 ps on the victim
+       choice and +576.8 and +518.5 ps of drop budget, and A1 on it (run
+       a1-eco-04) +254.7 and +184.7 ps on the victim paths.
+     - ``make victim-paths`` on the routed A0 design (runs eco-04 and eco-05),
+       which fails below the reserve, and the routed A1 ECO with its sign-off
+       runs (a1-eco-02, a1-sign-01; a1-eco-04, a1-sign-03).
 
 -----------------------------
 3 Faults found in later work

@@ -764,6 +764,10 @@ gate levels and up to 25 um of wire each way to a spare. ``make victim-paths`` r
 that slack on the routed design and fails below the reserve. It also reports each
 lane's drop budget, from the A0 nets that A1 taps to the setup requirement of the
 ``spare_status`` flop, against the same reserve.
+The ECO stage keeps the reserve: after the threshold recovery, each logic cell on a
+victim-choice path below the reserve plus 10 ps takes the next faster threshold of the
+same footprint, which needs no new routing. In release 1.1 (run eco-05) that took 15
+cells and the victim choice from +188.5 to +256.0 ps.
 
 The change as built (run a1-eco-02) uses 46 spare cells: in each lane cluster three
 or four INVx1, nine AO22x1, three NOR2x1 and one BUFx4f that drives the lane's drop

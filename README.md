@@ -19,8 +19,7 @@ standard cells. Release 1.0's picture is `runs/eco-04-layout.png`.
 
 ## Status
 
-Release 1.1 is the commit that declares it in this README (the commit after
-10fdebd), and its build inputs are those of commit 4617149. `make signoff` in a
+Release 1.1 is commit 8938929, and its build inputs are those of commit 4617149. `make signoff` in a
 clean clone of commit 4617149 rebuilt A0 and A1 and passed every part (run
 signoff-14, 133 minutes at 8 threads), with final layouts identical to those of
 eco-05 and a1-eco-04, and `signoff run --release` gives SIGNOFF PASS on both
