@@ -144,10 +144,12 @@ second only at the specified clocks).
    SIGNOFF PASS pfu: 30 passed; not applicable: frozen, antenna, levels, faults
    SIGNOFF PASS pfu-a1: 31 passed; not applicable: antenna, levels, faults
 
+``.ci/run`` ran in a clean clone of commit 36ef4a6 with an empty HOME (run
+ci-16): 7 of 7 steps passed in 16 min 7 s.
+
 5 What the release does not cover
 =================================
 
-- ``.ci/run`` was not run by hand for this release.
 - The hash units' Booth digit registers (300 flops, about 0.3 mW) stay
   ungated, and the setup margin is +6.5 ps at SS, against +15.4 ps in 1.0.
 - The weaknesses listed in the README stand as listed there.
