@@ -79,16 +79,20 @@ model:
 signoff-ci:
 	signoff run signoff/pfu.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
 
+# The 950 MHz grade's bench, at its own core clock
+signoff-ci-950:
+	signoff run signoff/pfu-950.toml --only design,bench -j $(THREADS) --out $(BUILD)/signoff/ci-950
+
 # The whole sign-off from a clean checkout: every stage of A0 to GDS, the
 # A1 ECO on its routed database, the hand-off views and files of both, the
-# command on both revisions in both modes at every corner, then the
-# project's own scripts. Every part runs, and the target fails if any part
+# command on both revisions at both grades in both modes at every corner,
+# then the project's own scripts. Every part runs, and the target fails if any part
 # failed.
 A1_DIR          := $(BUILD)/a1/pfu
 SIGNOFF_SCRIPTS := check-floorplan spare-coverage scan-check xprop-check \
                    clock-check vt-check layer-check utilization-check victim-paths \
                    test-victim-paths test-a1-eco-cells test-gds-xor test-a1-bench proof proof-config-apply \
-                   power-breakdown test-power-breakdown test-a1-map-nets
+                   power-breakdown power-breakdown-950 test-power-breakdown test-a1-map-nets
 
 signoff: views a1-eco a1-views a1-synth a1-tb
 	@failed=""; \
@@ -97,6 +101,9 @@ signoff: views a1-eco a1-views a1-synth a1-tb
 	  || failed="$$failed handoff-a1"; \
 	signoff run signoff/pfu.toml -j $(THREADS) --out $(BUILD)/signoff/full || failed="$$failed signoff-pfu"; \
 	signoff run signoff/pfu-a1.toml -j $(THREADS) --out $(BUILD)/signoff/pfu-a1 || failed="$$failed signoff-pfu-a1"; \
+	signoff run signoff/pfu-950.toml -j $(THREADS) --out $(BUILD)/signoff/pfu-950 || failed="$$failed signoff-pfu-950"; \
+	signoff run signoff/pfu-a1-950.toml -j $(THREADS) --out $(BUILD)/signoff/pfu-a1-950 \
+	  || failed="$$failed signoff-pfu-a1-950"; \
 	echo "=== gds-xor"; \
 	$(MAKE) --no-print-directory gds-xor XOR_REVISED=$(A1_DIR)/6_final.gds HANDOFF_DIR=$(A1_DIR)/reports \
 	  || failed="$$failed gds-xor"; \
@@ -112,11 +119,14 @@ signoff: views a1-eco a1-views a1-synth a1-tb
 early: $(BUILD)/pfu/3_place.odb
 	signoff run signoff/pfu.toml --early $(BUILD)/pfu/3_place.odb -j $(THREADS) --out $(BUILD)/signoff/early
 
+early-950: $(BUILD)/pfu/3_place.odb
+	signoff run signoff/pfu-950.toml --early $(BUILD)/pfu/3_place.odb -j $(THREADS) --out $(BUILD)/signoff/early-950
+
 # --------------------------------------------------------------------------
 # Continuous integration
 # --------------------------------------------------------------------------
 
-CI_STEPS := signoff-ci proof a1-bench place early a1-early flow-checks
+CI_STEPS := signoff-ci signoff-ci-950 proof a1-bench place early early-950 a1-early flow-checks
 
 test:
 	@passed=0; failed=0; \

@@ -250,3 +250,76 @@ the design, and the same table form is kept.
        wait to be reported.
      - The lead passes on only when the lead half has issued.
      - Bench runs merge and handoff.
+
+-----------------------------------
+4 Review of the 950 MHz grade
+-----------------------------------
+
+The plan for a 950 MHz core grade (one A0 layout closed at 1,052 ps that also
+serves the 850 MHz part, A1 on it again, four sign-off configurations) was
+reviewed once from the requirements, the plan as built in release 1.1 and the
+limits of the new grade. The review recomputed the sampler port budgets at
+1,052 ps, the shift-mode binding of both clocks at 10 ns, and the point that a
+layout closed at 1,052 ps meets every check at 1,176 ps, and found them sound.
+Its findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - serious
+     - A1 taps each lane's ``update_record``, which also drives the table write
+       data. A direct tap cost 30 ps at ``wd_in`` and a BUFx2 tap 12.4 ps. A
+       reserve on the victim choice and the drop budgets alone left the write
+       data without one, so at 950 MHz A1 would miss setup there with no way to
+       resize.
+     - A0 keeps a reserve on every path through a net that A1 taps. The nets are
+       read from the A1 ECO's own table, and ``make victim-paths``, the ECO
+       stage's reserve step and the threshold recovery's kept set share that
+       path set (plan, section 11).
+     - ``make victim-paths`` at 1,052 ps with the bad case
+       ``victim_write_data_slowed``; the A1 timing stage at 1,052 ps; the
+       ``pfu-a1-950`` sign-off.
+   * - G2
+     - serious
+     - A pipeline change landing in the RTL ahead of the plan, the interface and
+       the model would move when a HASH_MULT write takes effect, which the
+       config_apply proof times by one cycle, and the invalidate drain and the
+       common ready with it.
+     - Any change to the record pipeline is made in the plan, the interface and
+       the reference model and reviewed before the RTL. The timing of the
+       release 1.1 layout at 1,052 ps showed every path class closing by
+       threshold in the layout, so the pipeline and the RTL are those of
+       release 1.1 and the seventh edge stays in reserve (plan, section 8.4).
+     - Record timing-950-01; the locked bench at 1,176 and 1,052 ps; the
+       config_apply proof, unchanged with the RTL.
+   * - G3
+     - minor
+     - A single reserve of 200 ps falls to about 134 ps at 1,052 ps, while A1
+       cost 329 ps on the lane 1 drop path, so one figure can't serve every
+       class.
+     - Reserves by class, each A1's measured cost on it plus 25 ps: victim
+       choice 135 ps, lane taps 65 ps, STATUS read taps 110 ps, configuration
+       taps 45 ps and drop budgets 355 ps (plan, section 11).
+     - As G1.
+   * - G4
+     - minor
+     - A power goal of 9.16 mW, 8.2 mW scaled whole by the clock, is looser than
+       the 850 MHz goal on the same layout, because about 0.7 mW runs on the hub
+       clock.
+     - The goal is 9.08 mW: the core-clock share scaled by 950/850 and the hub
+       share kept.
+     - The ``pfu-950`` and ``pfu-a1-950`` sign-off runs.
+   * - G5
+     - minor
+     - The loss of setup slack from +15.4 to +6.5 ps in release 1.1 was put on the
+       threshold recovery alone, but it spans the whole power flow.
+     - Each step's saving and cost is taken from that step's own log line (the
+       ECO stage prints one after each step).
+     - The step table of record timing-950-02.

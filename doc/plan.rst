@@ -528,18 +528,20 @@ nets, scan flops and clock gates in. The SRAM views are typical only, so they ca
 10% derate, and every figure that rests on them is an estimate. The logic budget per
 cycle is derived below (estimates).
 
-==================================  ============  ============
-Item                                clk_core      clk_hub
-==================================  ============  ============
-Period                              1,176 ps      1,000 ps
-Setup uncertainty                   -35 ps        -30 ps
-Clock to Q and setup of the flops   -70 ps        -70 ps
-Late derate on the data path        -50 ps        -45 ps
-Remaining for logic and wire        about 1,020   about 855
-                                    ps            ps
-==================================  ============  ============
+==================================  ============  ============  ============
+Item                                clk_core      clk_core      clk_hub
+                                    850 MHz       950 MHz
+==================================  ============  ============  ============
+Period                              1,176 ps      1,052 ps      1,000 ps
+Setup uncertainty                   -35 ps        -35 ps        -30 ps
+Clock to Q and setup of the flops   -70 ps        -70 ps        -70 ps
+Late derate on the data path        -50 ps        -44 ps        -45 ps
+Remaining for logic and wire        about 1,020   about 900     about 855
+                                    ps            ps            ps
+==================================  ============  ============  ============
 
-About 1,000 ps of logic remains in a core cycle. No path relies on useful skew.
+About 1,000 ps of logic remains in a core cycle at 850 MHz and about 900 ps at
+950 MHz. No path relies on useful skew.
 
 8.2 Paths that set the clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -579,8 +581,35 @@ hub inputs   east          400 ps after the edge       1,000 - 400 - 30 = 570 ps
 hub outputs  east          450 ps before the edge      1,000 - 450 - 30 = 520 ps
 ===========  ============  ==========================  ==============================
 
+At 1,052 ps the external delays are the same, which leaves 377 ps for a sampler
+input and 417 ps for a sampler output inside the block. The hub budgets don't move.
+
 Synthesis maps to RVT and LVT cells. Timing repair may use SLVT, and a project script
 holds SLVT to at most 32% of cells.
+
+8.4 The 950 MHz grade
+~~~~~~~~~~~~~~~~~~~~~
+
+The faster part runs the core clock at 950 MHz (1,052 ps) and the hub clock at
+1.0 GHz. One A0 layout serves both parts, so the outline, pins, pin order and power
+grid are those of the 850 MHz part, and A1 is made on that layout as before. A
+layout that meets every check at 1,052 ps also meets it at 1,176 ps, because only
+the core period changes.
+
+Synthesis, placement, the trees and routing are built at 1,176 ps, and the ECO stage
+closes the routed design at 1,052 ps by threshold. Timed at 1,052 ps, the release
+1.1 layout missed setup by 117.5 ps on 2,914 endpoints, spread over the ranker, the
+issue queues, the hash, the hand-off slots and the walker (record timing-950-01).
+Almost every cell on those paths was RVT, and swapping the cells of the failing
+paths one threshold faster on the same footprint closed every class with 1.4% of
+cells in SLVT and no new wire. The ECO stage therefore swaps each cell on a path
+below +10 ps one threshold faster, round by round, before timing and hold repair,
+and the threshold recovery then runs by slack at 1,052 ps. The record pipeline of
+section 3.2 is unchanged, and the seventh edge stays in reserve.
+
+The power budget of the 950 MHz grade is 9.08 mW at that grade's workload: the
+core-clock share of the 850 MHz budget (about 7.5 mW) scaled by 950/850 and the hub
+share (about 0.7 mW) kept.
 
 --------------------------
 9 Sizes and margins
@@ -758,16 +787,44 @@ A0 leaves STATUS bit 1 reserved and places spare clusters in both lanes and besi
 the configuration registers (section 7.6). The mask of staged ways can't be formed
 wholly in L2, because a walker visit one operation ahead may stage all four ways,
 which is known only after the L3 fix-up. The change therefore adds gates to the L3
-victim and write-enable paths. A0 reserves 200 ps of setup slack at SS from the order
-and staged registers through the victim choice to the table macros' chip enables, for about three
-gate levels and up to 25 um of wire each way to a spare. ``make victim-paths`` reports
-that slack on the routed design and fails below the reserve. It also reports each
-lane's drop budget, from the A0 nets that A1 taps to the setup requirement of the
-``spare_status`` flop, against the same reserve.
-The ECO stage keeps the reserve: after the threshold recovery, each logic cell on a
-victim-choice path below the reserve plus 10 ps takes the next faster threshold of the
-same footprint, which needs no new routing. In release 1.1 (run eco-05) that took 15
-cells and the victim choice from +188.5 to +256.0 ps.
+victim and write-enable paths, and its taps load A0 nets with wires to spares.
+A0 therefore keeps a reserve of setup slack at SS, at the 950 MHz period, on each
+class of path that A1 edits or loads. Each reserve is A1's measured cost on the
+class plus 25 ps, which covers a different spare distance and routing in a rebuilt
+A0. The costs were measured on release 1.1 (eco-05 against a1-eco-04, extracted, at
+SS) and are delays, so they hold at either period. They are derived below.
+
+===========================================  ===========  ===========  ========
+Class                                        A1 cost      Margin       Reserve
+===========================================  ===========  ===========  ========
+Victim choice, from the order and staged     106.7 ps     25 ps        135 ps
+registers and through the order fix-up nets
+to the chip enables (worst: lane 1
+``fix_order_2``)
+Lane taps: every path through a staged,      39.1 ps      25 ps        65 ps
+hit or update net, the table write data
+among them (worst: lane 1 ``n_fix_staged_0``)
+STATUS read taps: every path through the     83.1 ps      25 ps        110 ps
+STATUS read data and request valid nets,
+whose read mux A1 rebuilds (worst:
+``n_cfg_valid``)
+Configuration taps: every path through       16.2 ps      25 ps        45 ps
+another configuration or reset net (worst:
+``n_cfg_write``)
+Each lane's drop budget, from the latest     329.4 ps     25 ps        355 ps
+tap to the ``spare_status`` flop (worst:
+lane 1)
+===========================================  ===========  ===========  ========
+
+A tapped net's cost is the loss of slack of the A0 paths through it, new A1 paths
+left out. The nets that A1 taps are read from the A1 ECO's own table, so the A0 checks and the
+ECO can't drift apart. ``make victim-paths`` reports each class at 1,052 ps on the
+routed design and fails below its reserve. The ECO stage keeps the reserves: after
+the threshold recovery, each logic cell on a path of the victim choice or through a
+tapped net below its reserve plus 10 ps takes the next faster threshold of the same
+footprint, which needs no new routing. The recovery leaves every cell of those paths
+and of the drop paths' fan-in alone. A1's spares are RVT and can't be resized after
+A0, so its own cost is met only by that reserve.
 
 The change as built (run a1-eco-02) uses 46 spare cells: in each lane cluster three
 or four INVx1, nine AO22x1, three NOR2x1 and one BUFx4f that drives the lane's drop

@@ -7,14 +7,16 @@
 # the cells that change are legalised with every other cell held, and only
 # the nets whose pins changed or moved, and the nets that ECO_REROUTE_NETS
 # names, lose their wires and are routed again. The rest of the routing
-# stays. Threshold swaps, for leakage on paths with slack to spare and for
-# the A1 victim reserve on the chip-enable fan-in, keep footprints and
-# wires.
+# stays. The stage times the design at CORE_PERIOD_PS, the 950 MHz period,
+# while the earlier stages build it at the 850 MHz one. Threshold swaps, to
+# reach that period, for leakage on paths with slack to spare and for the
+# A1 reserves, keep footprints and wires.
 
 source flow/setup.tcl
 source flow/corners.tcl
 source flow/stage_report.tcl
-read_corners {slow fast}
+source flow/eco_steps.tcl
+read_corners {slow fast typical}
 read_db $::env(INPUT_DB)
 read_slvt_views
 set_wire_parasitics
@@ -29,11 +31,12 @@ set block   [ord::get_db_block]
 set reports $::env(STAGE_DIR)/reports
 set spef    [file rootname $::env(INPUT_DB)].spef
 
-foreach corner {slow fast} {
+foreach corner {slow fast typical} {
   read_spef -corner $corner $spef
 }
 set ::parasitics "extracted"
 report_stage 5_3_eco_before {slow fast}
+step_line "routed"
 
 # --------------------------------------------------------------------------
 # Cells before the repair
@@ -122,14 +125,22 @@ set_dont_use $clock_buffer
 # The repair reads the extracted wires of the nets that it leaves alone;
 # the nets that it changes are estimated until they are extracted again.
 repair_design -slew_margin 5 -cap_margin 5
+step_line "clock slew and design"
+
+source flow/vt_speedup.tcl
+step_line "threshold speed-up"
 
 # Setup and hold on the extracted wires, with a few picoseconds kept for
 # the difference between this extraction and the sign-off one
 repair_timing -setup -setup_margin 5 -repair_tns 100
+step_line "setup repair"
 repair_timing -hold -hold_margin 3
+step_line "hold repair"
 
 source flow/vt_recovery.tcl
+step_line "threshold recovery"
 source flow/victim_reserve.tcl
+step_line "A1 reserves"
 
 # --------------------------------------------------------------------------
 # Legalisation of the changed cells alone
@@ -242,10 +253,11 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set eco_spef [file rootname $::env(OUTPUT_DB)].spef
 write_spef $eco_spef
-foreach corner {slow fast} {
+foreach corner {slow fast typical} {
   read_spef -corner $corner $eco_spef
 }
 report_stage 5_3_eco {slow fast}
+step_line "extracted"
 
 if {$violations > 0} {
   error "$violations routing violations after the ECO"

@@ -23,19 +23,20 @@ endef
 
 # A stage reruns when the content of an input changes, not its date. Each
 # input set is hashed into a stamp that is rewritten only on a change.
-# (stamp, inputs)
+# (stamp, inputs, settings that the stage reads from the environment)
 define content_stamp
 $(FLOW_DIR)/stamps/$(1).sha: FORCE $(2)
 	@mkdir -p $$(@D)
-	@cat $(2) | sha1sum >$$@.new
+	@{ cat $(2); echo "$(3)"; } | sha1sum >$$@.new
 	@cmp -s $$@.new $$@ && rm -f $$@.new || mv $$@.new $$@
 endef
 
-# (stage, checkpoint read, script, further inputs, checkpoint written)
+# (stage, checkpoint read, script, further inputs, checkpoint written,
+#  settings given to the stage as environment variables)
 define openroad_stage
-$(eval $(call content_stamp,$(1),$(FLOW_DIR)/$(2) $(FLOW_SCRIPTS)/$(3) $(FLOW_SCRIPTS)/setup.tcl $(SDC_FILES) $(4)))
+$(eval $(call content_stamp,$(1),$(FLOW_DIR)/$(2) $(FLOW_SCRIPTS)/$(3) $(FLOW_SCRIPTS)/setup.tcl $(SDC_FILES) $(4),$(6)))
 $(FLOW_DIR)/$(5): $(FLOW_DIR)/stamps/$(1).sha
-	STAGE_DIR=$(FLOW_DIR) INPUT_DB=$(FLOW_DIR)/$(2) OUTPUT_DB=$(FLOW_DIR)/$(5) \
+	$(6) STAGE_DIR=$(FLOW_DIR) INPUT_DB=$(FLOW_DIR)/$(2) OUTPUT_DB=$(FLOW_DIR)/$(5) \
 	  $(call run_openroad,$(FLOW_SCRIPTS)/$(3),$(FLOW_DIR)/$(1).log)
 endef
 
@@ -47,15 +48,20 @@ endef
 # Synthesis
 # --------------------------------------------------------------------------
 
-CORE_PERIOD_PS ?= 1176
-KEEP_MIN_COST  ?= 2000
-export CORE_PERIOD_PS KEEP_MIN_COST
+# Synthesis, placement, the trees and routing are built at the 850 MHz
+# period, and the ECO stage closes the routed design at the 950 MHz period
+# by threshold, so that both grades share one layout.
+LAYOUT_PERIOD_PS ?= 1176
+ECO_PERIOD_PS    ?= 1052
+KEEP_MIN_COST    ?= 2000
+export KEEP_MIN_COST
+LAYOUT_SETTINGS  := CORE_PERIOD_PS=$(LAYOUT_PERIOD_PS)
 
-$(eval $(call content_stamp,synth,$(FLOW_RTL) $(FLOW_SCRIPTS)/synth.tcl))
+$(eval $(call content_stamp,synth,$(FLOW_RTL) $(FLOW_SCRIPTS)/synth.tcl,CORE_PERIOD_PS=$(LAYOUT_PERIOD_PS) $(KEEP_MIN_COST) $(KEEP_UNITS)))
 
 $(FLOW_DIR)/synth.v: $(FLOW_DIR)/stamps/synth.sha
 	mkdir -p $(FLOW_DIR)
-	STAGE_DIR=$(FLOW_DIR) RTL_FILES="$(FLOW_RTL)" \
+	CORE_PERIOD_PS=$(LAYOUT_PERIOD_PS) STAGE_DIR=$(FLOW_DIR) RTL_FILES="$(FLOW_RTL)" \
 	  $(YOSYS) -q -l $(FLOW_DIR)/synth.log -c $(FLOW_SCRIPTS)/synth.tcl >/dev/null
 
 synth: $(FLOW_DIR)/synth.v
@@ -64,11 +70,11 @@ synth: $(FLOW_DIR)/synth.v
 # Floorplan, scan swap, taps, power grid, spares
 # --------------------------------------------------------------------------
 
-$(eval $(call openroad_stage,floorplan,synth.v,floorplan.tcl,,2_1_floorplan.odb))
-$(eval $(call openroad_stage,scan_swap,2_1_floorplan.odb,scan_swap.tcl,,2_2_scan.odb))
-$(eval $(call openroad_stage,tap,2_2_scan.odb,tap.tcl,,2_3_tap.odb))
-$(eval $(call openroad_stage,pdn,2_3_tap.odb,pdn.tcl,,2_4_pdn.odb))
-$(eval $(call openroad_stage,spares,2_4_pdn.odb,spares.tcl,$(FLOW_SCRIPTS)/spare_cells.tcl,2_5_spares.odb))
+$(eval $(call openroad_stage,floorplan,synth.v,floorplan.tcl,,2_1_floorplan.odb,$(LAYOUT_SETTINGS)))
+$(eval $(call openroad_stage,scan_swap,2_1_floorplan.odb,scan_swap.tcl,,2_2_scan.odb,$(LAYOUT_SETTINGS)))
+$(eval $(call openroad_stage,tap,2_2_scan.odb,tap.tcl,,2_3_tap.odb,$(LAYOUT_SETTINGS)))
+$(eval $(call openroad_stage,pdn,2_3_tap.odb,pdn.tcl,,2_4_pdn.odb,$(LAYOUT_SETTINGS)))
+$(eval $(call openroad_stage,spares,2_4_pdn.odb,spares.tcl,$(FLOW_SCRIPTS)/spare_cells.tcl,2_5_spares.odb,$(LAYOUT_SETTINGS)))
 
 floorplan: $(FLOW_DIR)/2_5_spares.odb
 
@@ -79,7 +85,7 @@ floorplan: $(FLOW_DIR)/2_5_spares.odb
 PLACE_DENSITY  ?= 0.65
 export PLACE_DENSITY
 
-$(eval $(call openroad_stage,place,2_5_spares.odb,place.tcl,$(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/spares_targeted.tcl $(FLOW_SCRIPTS)/spare_cells.tcl,3_place.odb))
+$(eval $(call openroad_stage,place,2_5_spares.odb,place.tcl,$(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/spares_targeted.tcl $(FLOW_SCRIPTS)/spare_cells.tcl,3_place.odb,$(LAYOUT_SETTINGS)))
 
 place: $(FLOW_DIR)/3_place.odb flow-timing
 
@@ -101,9 +107,9 @@ ROUTE_SETUP_FLOOR_PS ?= -25
 ROUTE_HOLD_FLOOR_PS  ?= -5
 export ROUTE_SETUP_FLOOR_PS ROUTE_HOLD_FLOOR_PS
 
-$(eval $(call openroad_stage,cts,3_place.odb,cts.tcl,$(CORNER_SCRIPTS) $(FLOW_SCRIPTS)/scan_restitch.tcl,4_1_tree.odb))
-$(eval $(call openroad_stage,cts_repair,4_1_tree.odb,cts_repair.tcl,$(CORNER_SCRIPTS),4_cts.odb))
-$(eval $(call openroad_stage,route,4_cts.odb,route.tcl,$(CORNER_SCRIPTS),5_route.odb))
+$(eval $(call openroad_stage,cts,3_place.odb,cts.tcl,$(CORNER_SCRIPTS) $(FLOW_SCRIPTS)/scan_restitch.tcl,4_1_tree.odb,$(LAYOUT_SETTINGS)))
+$(eval $(call openroad_stage,cts_repair,4_1_tree.odb,cts_repair.tcl,$(CORNER_SCRIPTS),4_cts.odb,$(LAYOUT_SETTINGS)))
+$(eval $(call openroad_stage,route,4_cts.odb,route.tcl,$(CORNER_SCRIPTS),5_route.odb,$(LAYOUT_SETTINGS)))
 # Nets that a sign-off routing report marked and the router's own rules
 # did not, named for the routed design that the report read. Net names
 # change with any rebuild before routing, so the list is read again from
@@ -111,8 +117,24 @@ $(eval $(call openroad_stage,route,4_cts.odb,route.tcl,$(CORNER_SCRIPTS),5_route
 ECO_REROUTE_NETS ?=
 export ECO_REROUTE_NETS
 
-$(eval $(call openroad_stage,eco,5_route.odb,eco.tcl,$(CORNER_SCRIPTS) $(FLOW_SCRIPTS)/vt_recovery.tcl $(FLOW_SCRIPTS)/victim_reserve.tcl $(FLOW_SCRIPTS)/victim_sets.tcl $(FLOW_DIR)/5_route.spef,5_eco.odb))
-$(eval $(call openroad_stage,final,5_eco.odb,final.tcl,,6_final.odb))
+# Setup reserves that A0 keeps for A1, by path class, at the ECO period.
+# Each is A1's measured cost on the class plus 25 ps (plan, section on the
+# A1 reserves).
+VICTIM_RESERVE_PS ?= 135
+TAP_RESERVE_PS    ?= 65
+STATUS_RESERVE_PS ?= 110
+CONFIG_RESERVE_PS ?= 45
+DROP_RESERVE_PS   ?= 355
+SLVT_MAX          ?= 32
+RESERVE_SETTINGS  := VICTIM_RESERVE_PS=$(VICTIM_RESERVE_PS) TAP_RESERVE_PS=$(TAP_RESERVE_PS) \
+                     STATUS_RESERVE_PS=$(STATUS_RESERVE_PS) CONFIG_RESERVE_PS=$(CONFIG_RESERVE_PS) \
+                     DROP_RESERVE_PS=$(DROP_RESERVE_PS)
+ECO_SETTINGS      := CORE_PERIOD_PS=$(ECO_PERIOD_PS) SLVT_MAX=$(SLVT_MAX) $(RESERVE_SETTINGS)
+ECO_SCRIPTS       := $(CORNER_SCRIPTS) $(addprefix $(FLOW_SCRIPTS)/,eco_steps.tcl thresholds.tcl vt_speedup.tcl \
+                     vt_recovery.tcl victim_reserve.tcl victim_sets.tcl) eco/a1/eco.tcl
+
+$(eval $(call openroad_stage,eco,5_route.odb,eco.tcl,$(ECO_SCRIPTS) $(FLOW_DIR)/5_route.spef,5_eco.odb,$(ECO_SETTINGS)))
+$(eval $(call openroad_stage,final,5_eco.odb,final.tcl,,6_final.odb,$(LAYOUT_SETTINGS)))
 
 $(eval $(call content_stamp,gds,$(FLOW_DIR)/6_final.odb $(FLOW_SCRIPTS)/stream_gds.py))
 
@@ -177,7 +199,33 @@ test-spare-coverage: $(FLOW_DIR)/3_place.odb
 	  echo "$$name: rejected as expected"; grep FAIL $$log; \
 	done
 
-flow-checks: check-floorplan spare-coverage test-floorplan-check test-spare-coverage
+flow-checks: check-floorplan spare-coverage test-floorplan-check test-spare-coverage grade-check test-grade-check
+
+# --------------------------------------------------------------------------
+# Design descriptions of the two grades
+# --------------------------------------------------------------------------
+
+GRADE_PAIRS := design.json:design-950.json eco/a1/design.json:eco/a1/design-950.json
+
+.PHONY: grade-check test-grade-check
+
+grade-check:
+	@for pair in $(GRADE_PAIRS); do \
+	  $(PYTHON) $(FLOW_SCRIPTS)/check_grades.py $${pair%%:*} $${pair##*:} || exit 1; \
+	done
+
+# Each case edits a copy of the 950 MHz description, which must then fail
+test-grade-check:
+	@mkdir -p $(FLOW_DIR)/cases
+	@for case in $(wildcard tests/cases/grades_*); do \
+	  name=$$(basename $$case); bad=$(FLOW_DIR)/cases/$$name.json; log=$(FLOW_DIR)/cases/$$name.log; \
+	  $(PYTHON) $$case/mutate.py design-950.json $$bad || exit 1; \
+	  if $(PYTHON) $(FLOW_SCRIPTS)/check_grades.py design.json $$bad >$$log 2>&1; then \
+	    echo "$$name: check passed a bad description"; exit 1; \
+	  fi; \
+	  grep -q -F -f $$case/expected.txt $$log || { echo "$$name: check failed for another reason"; cat $$log; exit 1; }; \
+	  echo "$$name: rejected as expected"; cat $$log; \
+	done
 
 # --------------------------------------------------------------------------
 # Gate-level simulation checks
@@ -266,7 +314,6 @@ CLOCK_SPEF       ?= $(wildcard $(dir $(CLOCK_DB))5_eco.spef)
 CHECK_THREADS    ?= 2
 INSERTION_MAX_PS ?= 350
 SKEW_MAX_PS      ?= 80
-SLVT_MAX         ?= 32
 SIGNAL_TOP_LAYER ?= M7
 ASPECT_TARGET    ?= 1.5
 ASPECT_TOLERANCE ?= 2
@@ -346,7 +393,8 @@ test-utilization-check:
 
 include $(FLOW_SCRIPTS)/handoff.mk
 
-VIEW_NAMES := pfu.gds pfu.lef pfu.v pfu_pg.v pfu.spef pfu_ss.lib pfu_tt.lib pfu_ff.lib pfu_func.sdc pfu_shift.sdc
+VIEW_NAMES := pfu.gds pfu.lef pfu.v pfu_pg.v pfu.spef pfu_ss.lib pfu_tt.lib pfu_ff.lib pfu_func.sdc pfu_func_950.sdc \
+              pfu_shift.sdc
 VIEW_DIR   := $(FLOW_DIR)/views
 VIEW_FILES := $(addprefix $(VIEW_DIR)/,$(VIEW_NAMES))
 FINAL_SPEF := $(FLOW_DIR)/5_eco.spef
@@ -380,7 +428,8 @@ $(2)/pfu_%.lib: $(1)/6_final.odb $(1)/5_eco.spef $(FLOW_SCRIPTS)/view_timing.tcl
 
 $(2)/pfu_%.sdc: $(1)/6_final.odb $(1)/5_eco.spef $(FLOW_SCRIPTS)/view_sdc.tcl $(CORNER_SCRIPTS) $(SDC_FILES)
 	mkdir -p $$(@D)
-	MODE=$$* INPUT_DB=$$< INPUT_SPEF=$(1)/5_eco.spef OUTPUT_SDC=$$@ \
+	MODE=$$(firstword $$(subst _, ,$$*)) CORE_PERIOD_PS=$$(if $$(filter %_950,$$*),$(ECO_PERIOD_PS),$(LAYOUT_PERIOD_PS)) \
+	  INPUT_DB=$$< INPUT_SPEF=$(1)/5_eco.spef OUTPUT_SDC=$$@ \
 	  $$(call run_openroad,$(FLOW_SCRIPTS)/view_sdc.tcl,$(2)/view_sdc_$$*.log)
 endef
 
@@ -392,18 +441,15 @@ views: $(VIEW_FILES)
 # A1 victim path slack
 # --------------------------------------------------------------------------
 
-# A1 adds about three gate levels to the victim choice (up to 50 ps each at
-# SS on this design's paths) and up to 25 um of wire each way to a spare
-# (about 15 ps each): 180 ps, rounded up.
-VICTIM_RESERVE_PS ?= 200
-export VICTIM_RESERVE_PS
+# The reserves are checked at the ECO period, the tighter of the two grades
+VICTIM_SETTINGS := CORE_PERIOD_PS=$(ECO_PERIOD_PS) $(RESERVE_SETTINGS)
 
 .PHONY: victim-paths test-victim-paths
 
 victim-paths:
 	@test -f $(CLOCK_DB) || { echo "$(CLOCK_DB) is missing"; exit 1; }
 	mkdir -p $(FLOW_DIR)/reports
-	INPUT_DB=$(CLOCK_DB) INPUT_SPEF=$(CLOCK_SPEF) OUTPUT_REPORT=$(FLOW_DIR)/reports/victim_paths.txt \
+	$(VICTIM_SETTINGS) INPUT_DB=$(CLOCK_DB) INPUT_SPEF=$(CLOCK_SPEF) OUTPUT_REPORT=$(FLOW_DIR)/reports/victim_paths.txt \
 	  $(call run_openroad,$(FLOW_SCRIPTS)/victim_paths.tcl,$(FLOW_DIR)/victim_paths.log)
 	@cat $(FLOW_DIR)/reports/victim_paths.txt
 
@@ -417,7 +463,7 @@ test-victim-paths:
 	  name=$$(basename $$case); bad=$(FLOW_DIR)/cases/$$name.odb; log=$(FLOW_DIR)/cases/$$name.log; \
 	  INPUT_DB=$(CLOCK_DB) OUTPUT_DB=$$bad $(OPENROAD) $$case/mutate.tcl >$$log.mutate 2>&1 \
 	    || { grep -v STA-1212 $$log.mutate | tail -8; exit 1; }; \
-	  if INPUT_DB=$$bad INPUT_SPEF=$(CLOCK_SPEF) OUTPUT_REPORT=$$log.txt \
+	  if $(VICTIM_SETTINGS) INPUT_DB=$$bad INPUT_SPEF=$(CLOCK_SPEF) OUTPUT_REPORT=$$log.txt \
 	     $(OPENROAD) $(FLOW_SCRIPTS)/victim_paths.tcl >$$log 2>&1; then \
 	    echo "$$name: check passed a bad checkpoint"; exit 1; \
 	  fi; \
@@ -427,6 +473,28 @@ test-victim-paths:
 	  echo "$$name: rejected as expected"; grep "^victim_paths: FAILED" $$log; \
 	done
 
+
+# --------------------------------------------------------------------------
+# Setup endpoints by path class
+# --------------------------------------------------------------------------
+
+# Read from a sign-off run's exported layout and slow-corner extraction, at
+# the period of CLASS_PERIOD_PS. Every endpoint up to CLASS_SLACK_MAX_PS is
+# listed and grouped, with the twenty worst core paths in full.
+CLASS_SIGNOFF_DIR  ?= $(BUILD)/signoff/pfu-950
+CLASS_DIR          ?= $(BUILD)/timing-classes
+CLASS_PERIOD_PS    ?= $(ECO_PERIOD_PS)
+CLASS_SLACK_MAX_PS ?= 100
+
+.PHONY: timing-classes
+
+timing-classes:
+	@test -f $(CLASS_SIGNOFF_DIR)/layout/final.odb || { echo "$(CLASS_SIGNOFF_DIR) holds no sign-off layout"; exit 1; }
+	mkdir -p $(CLASS_DIR)
+	CORE_PERIOD_PS=$(CLASS_PERIOD_PS) SLACK_MAX_PS=$(CLASS_SLACK_MAX_PS) PATH_COUNT=20 \
+	  INPUT_DB=$(CLASS_SIGNOFF_DIR)/layout/final.odb INPUT_SPEF=$(CLASS_SIGNOFF_DIR)/parasitics/SS.spef \
+	  OUTPUT_DIR=$(CLASS_DIR) $(call run_openroad,$(FLOW_SCRIPTS)/timing_classes.tcl,$(CLASS_DIR)/timing_classes.log)
+	$(PYTHON) $(FLOW_SCRIPTS)/timing_classes.py $(CLASS_DIR)/endpoints.tsv | tee $(CLASS_DIR)/classes.txt
 
 # --------------------------------------------------------------------------
 # Power breakdown of the sign-off workload

@@ -4,10 +4,11 @@
 
 SIGNOFF_DIR     ?= $(BUILD)/signoff/pfu
 POWER_DB        ?= $(FLOW_DIR)/6_final.odb
-POWER_REPORT    := $(FLOW_DIR)/reports/power_breakdown.txt
+POWER_STEM      ?= $(FLOW_DIR)/power_breakdown
+POWER_REPORT    ?= $(FLOW_DIR)/reports/power_breakdown.txt
 POWER_BREAKDOWN := $(PYTHON) $(FLOW_SCRIPTS)/power_breakdown.py
 
-.PHONY: power-breakdown test-power-breakdown
+.PHONY: power-breakdown power-breakdown-950 test-power-breakdown
 
 power-breakdown test-power-breakdown: NUM_CORES = $(CHECK_THREADS)
 
@@ -25,9 +26,9 @@ endef
 
 # A run that stops without its verdict line counts as a failure
 power-breakdown:
-	$(call power_structure,$(FLOW_DIR)/power_breakdown,$(POWER_REPORT))
-	@log=$(FLOW_DIR)/power_breakdown.log; \
-	$(POWER_BREAKDOWN) --structure $(FLOW_DIR)/power_breakdown.tsv --signoff $(SIGNOFF_DIR) \
+	$(call power_structure,$(POWER_STEM),$(POWER_REPORT))
+	@log=$(POWER_STEM).log; \
+	$(POWER_BREAKDOWN) --structure $(POWER_STEM).tsv --signoff $(SIGNOFF_DIR) \
 	  --report $(POWER_REPORT) >>$$log 2>&1; status=$$?; \
 	if grep -q "^power_breakdown: \(PASSED\|FAILED\)" $$log; then \
 	  grep "^power_breakdown: \(FAIL\|PASSED\)" $$log; \
@@ -35,6 +36,11 @@ power-breakdown:
 	  tail -8 $$log; echo "power_breakdown: FAILED (no verdict)" | tee -a $(POWER_REPORT); \
 	fi; \
 	[ $$status -eq 0 ] && grep -q "^power_breakdown: PASSED" $$log
+
+# The 950 MHz grade's workload, from its own sign-off run
+power-breakdown-950:
+	@$(MAKE) --no-print-directory power-breakdown SIGNOFF_DIR=$(BUILD)/signoff/pfu-950 \
+	  POWER_STEM=$(FLOW_DIR)/power_breakdown_950 POWER_REPORT=$(FLOW_DIR)/reports/power_breakdown_950.txt
 
 # Each case edits a copy of the sign-off run's power files into a known bad
 # one. The breakdown must fail on it, with the message that the case names.

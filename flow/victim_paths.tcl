@@ -109,23 +109,61 @@ foreach {lane taps} {
 }
 
 # --------------------------------------------------------------------------
-# Reserve
+# Tapped nets
 # --------------------------------------------------------------------------
 
-# A1 adds gates from spares beside the lanes to the victim choice and a
-# chain of about five gates and 140 um of wire to the drop paths, so A0
-# keeps a reserve of setup slack on both.
-set reserve $::env(VICTIM_RESERVE_PS)
-set figures [list "victim choice" [lindex $slacks 0] "lane 0 drop" [lindex $drop_slacks 0] "lane 1 drop" [lindex $drop_slacks 1]]
+# Each net that A1 taps takes the load of a wire to a spare, so every path
+# through it keeps its class's reserve. The table macros' write data lie on
+# the paths of each lane's update_record and staged fix-up nets.
+set tap_figures {}
+foreach {class label} {victim "victim nets" lane "lane tap fan-out" status "STATUS read taps"
+                        configuration "configuration taps"} {
+  set worst ""
+  foreach net [a1_tap_nets $class] {
+    lassign [through_slack $net] slack endpoint
+    if {$slack == 1e30} {
+      error "no path through tapped net $net"
+    }
+    if {$worst eq "" || $slack < [lindex $worst 1]} {
+      set worst [list $net $slack $endpoint]
+    }
+  }
+  lassign $worst net slack endpoint
+  set line [format "%-32s %8.1f ps  through %s to %s" $label $slack $net $endpoint]
+  puts $report $line
+  puts "victim_paths: $line"
+  dict set tap_figures $class $slack
+}
+
+# --------------------------------------------------------------------------
+# Reserves
+# --------------------------------------------------------------------------
+
+# Each class keeps A1's measured cost on it plus a margin (plan, section on
+# the A1 reserves), at the clock period that the SDC is given.
+set figures [list \
+  "victim choice" [lindex $slacks 0] $::env(VICTIM_RESERVE_PS) \
+  "victim nets" [dict get $tap_figures victim] $::env(VICTIM_RESERVE_PS) \
+  "lane tap fan-out" [dict get $tap_figures lane] $::env(TAP_RESERVE_PS) \
+  "STATUS read taps" [dict get $tap_figures status] $::env(STATUS_RESERVE_PS) \
+  "configuration taps" [dict get $tap_figures configuration] $::env(CONFIG_RESERVE_PS) \
+  "lane 0 drop" [lindex $drop_slacks 0] $::env(DROP_RESERVE_PS) \
+  "lane 1 drop" [lindex $drop_slacks 1] $::env(DROP_RESERVE_PS)]
 set verdict PASSED
 set detail {}
-foreach {label slack} $figures {
+set short {}
+foreach {label slack reserve} $figures {
   if {$slack < $reserve} {
     set verdict FAILED
+    lappend short $label
   }
-  lappend detail [format "%s %.1f ps" $label $slack]
+  lappend detail [format "%s %.1f of %s ps" $label $slack $reserve]
 }
-set verdict [format "%s (%s, reserve %s ps)" $verdict [join $detail ", "] $reserve]
+set period [get_property [get_clocks clk_core] period]
+set verdict [format "%s (%s; clk_core %.0f ps)" $verdict [join $detail ", "] $period]
+if {[llength $short]} {
+  append verdict " short: [join $short {, }]"
+}
 puts $report "victim_paths: $verdict"
 puts "victim_paths: $verdict"
 close $report

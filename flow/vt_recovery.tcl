@@ -5,18 +5,17 @@
 # Sourced by eco.tcl once setup and hold are repaired on the extracted
 # wires. LVT and SLVT logic with setup slack to spare takes the RVT master
 # of the same footprint, which leaks about a tenth as much and needs no new
-# routing. The clock network, spares, tie cells and the fan-in of the table
-# macros' chip enables, which A1 edits, keep their masters.
+# routing. The clock network, spares, tie cells, the fan-in of the table
+# macros' chip enables, which A1 edits, and every path through a net that
+# A1 taps keep their masters.
 
+# The recovery gives back no slack below the speed-up's target. With a
+# margin of 5 ps it cost 4.1 ps of setup at 1,052 ps for 0.7% of the power
+# estimate (record timing-950-02).
 set recovery_slack_ps  60
-set recovery_margin_ps 5
+set recovery_margin_ps $speedup_target_ps
 
-proc rvt_master {name} {
-  if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $name -> stem]} {
-    return ""
-  }
-  return ${stem}R
-}
+source flow/thresholds.tcl
 
 # Setup slack at the slow corner, in ps
 proc setup_slack {} {
@@ -38,15 +37,31 @@ proc instance_slack {inst} {
 # Cells kept
 # --------------------------------------------------------------------------
 
+source flow/victim_sets.tcl
+
 set kept {}
 foreach inst [get_fanin -to [get_pins {table_unit.lane*.way[*].ram.macro/ce_in}] -only_cells] {
   dict set kept [get_full_name $inst] 1
 }
+foreach net [concat [a1_tap_nets victim] [a1_tap_nets lane] [a1_tap_nets status] [a1_tap_nets configuration]] {
+  set pin [net_driver_pin $net]
+  foreach inst [concat [get_fanin -to $pin -only_cells] [get_fanout -from $pin -only_cells]] {
+    dict set kept [get_full_name $inst] 1
+  }
+}
 set kept_cone [dict size $kept]
 
+# Cells are taken from the timer and keyed by its names, which the paths
+# give back, because the database escapes the brackets of flattened names
+# differently.
 set candidates {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
+set cells [get_cells *]
+if {[llength $cells] != [llength [[ord::get_db_block] getInsts]]} {
+  error "vt recovery: the timer lists [llength $cells] cells, the database [llength [[ord::get_db_block] getInsts]]"
+}
+foreach cell $cells {
+  set name [get_full_name $cell]
+  set inst [sta::sta_to_db_inst $cell]
   set master [[$inst getMaster] getName]
   set target [rvt_master $master]
   if {$target eq ""} continue
@@ -61,9 +76,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
   if {$clocked || [string match clkbuf* $name]} continue
-  lappend candidates [list $inst $master $target]
+  lappend candidates [list $cell $name $master]
 }
-puts [format "vt recovery: %d LVT and SLVT cells may swap, %d kept in the chip-enable fan-in" \
+puts [format "vt recovery: %d LVT and SLVT cells may swap, %d kept on the A1 paths" \
   [llength $candidates] $kept_cone]
 
 # --------------------------------------------------------------------------
@@ -75,13 +90,13 @@ puts [format "vt recovery: %d LVT and SLVT cells may swap, %d kept in the chip-e
 # until none is left. The floor keeps most paths clear of a second pass.
 set swapped {}
 foreach candidate $candidates {
-  lassign $candidate inst master target
-  set cell [get_cells [$inst getName]]
+  lassign $candidate cell name master
   if {[instance_slack $cell] < $recovery_slack_ps} continue
-  dict set swapped [$inst getName] $master
+  dict set swapped $name [list $cell $master]
 }
-dict for {name master} $swapped {
-  replace_cell [get_cells $name] [lindex [get_lib_cells [rvt_master $master]] 0]
+dict for {name swap} $swapped {
+  lassign $swap cell master
+  replace_cell $cell [lindex [get_lib_cells [rvt_master $master]] 0]
 }
 puts [format "vt recovery: %d cells swapped to RVT, setup %.1f ps" [dict size $swapped] [setup_slack]]
 
@@ -100,7 +115,8 @@ for {set round 0} {$round < 20 && [setup_slack] < $recovery_margin_ps} {incr rou
   }
   if {![dict size $back]} break
   foreach name [dict keys $back] {
-    replace_cell [get_cells $name] [lindex [get_lib_cells [dict get $swapped $name]] 0]
+    lassign [dict get $swapped $name] cell master
+    replace_cell $cell [lindex [get_lib_cells $master] 0]
     dict unset swapped $name
     incr restored
   }

@@ -69,3 +69,48 @@ the trees, sizes the leaves, feeds the macros and orders the chains and writes
 ``4_1_tree.odb``, and ``cts_repair.tcl`` times that database in a session of its
 own, moves the early gates down and repairs timing. The root cause inside the
 tool was not found.
+
+5 The one-session netlist checked by equivalence
+================================================
+
+For release 1.2 the one-session stage was run again with the current scripts:
+``cts.tcl`` followed by the body of ``cts_repair.tcl`` without a new read of the
+database, on the placed database of release 1.1 at 4 threads (211 s, 56,594
+cells, 436 hold buffers; the split stage gives 56,597 cells and 439). The
+two-session result at 4 threads is byte-identical to the flow's at 8 threads.
+
+Each netlist was flattened with the kit's Liberty functions and cut at every
+flop, clock gate and macro, whose pins became ports, and Yosys compared them
+port by port (``equiv_make``, ``equiv_struct``, ``equiv_simple``). Against the
+synthesised netlist the scan inputs and enables have no partner and were left
+out (scan_en held at 0). The scripts were run outside the repository and are not
+part of the flow.
+
+=========================================  ==========================================
+Compared                                   Yosys
+=========================================  ==========================================
+Synthesised against one-session 4_cts      8,617 of 8,626 proven, the 9 unproven are
+                                           ``scan_out[0..8]`` (no chains in synthesis)
+Synthesised against one-session 4_1_tree   the same 9 ``scan_out`` points only
+Synthesised against one session after      the same 9 ``scan_out`` points only
+the global-route repair
+Two-session against one-session 4_cts      16,607 proven, 0 unproven
+Two-session against a copy with two        16,606 proven, 2 unproven, exactly the
+flops' D pins swapped (bad case)           two D pins
+=========================================  ==========================================
+
+No command of the one-session stage leaves a net wrong with the current scripts,
+so the fault of cts6 does not recur and its cause is still not known. That run
+used an earlier chain re-order, which moved the input of a repair buffer that
+also drove logic (the comment on ``chain_tail`` in ``scan_restitch.tcl`` gives
+the fix); it was fixed in the same change that split the stage and is the likely
+cause, but no copy of that version was kept to show it.
+
+The two sessions still differ in timing. On the identical tree database the one
+session reports other setup and hold slacks on about 300 register pins (up to
+24 ps), because the port budgets count from the mean clock arrival and
+``at_mean_arrival`` picks another reference register in the session that built
+the tree (``table_unit.claim_release0[2]_reg`` against ``desc_data[74]_reg`` for
+clk_core). The fresh session reads the database as sign-off does, so the split is
+kept for that reason: the repair sees sign-off's port constraints. Sign-off's
+gate-level simulation of the one-session netlist was not run.

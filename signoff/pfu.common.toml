@@ -3,18 +3,6 @@
 # ==========================================================================
 
 # --------------------------------------------------------------------------
-# Modes
-# --------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/pfu_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/pfu_shift.sdc"]
-
-# --------------------------------------------------------------------------
 # Port budgets beyond the specification's
 # --------------------------------------------------------------------------
 

@@ -1,26 +1,7 @@
 # ==========================================================================
-# pfu.toml  Sign-off configuration of the pfu block
+# pfu.toml  Sign-off configuration of the pfu block, 850 MHz grade
 # ==========================================================================
 
-include = ["signoff/pfu.limits.toml", "signoff/pfu.common.toml"]
+include = ["signoff/pfu.limits.toml", "signoff/pfu.common.toml",
+           "signoff/pfu.grade-850.toml", "signoff/pfu.a0.toml"]
 design  = "design.json"
-
-[vars]
-flow_dir = "build/pfu"
-
-[files]
-synth = "$flow_dir/synth.v"
-odb   = "$flow_dir/6_final.odb"
-gds   = "$flow_dir/6_final.gds"
-
-# --------------------------------------------------------------------------
-# Committed hand-off files
-# --------------------------------------------------------------------------
-
-[[rebuilt]]
-committed = "doc/handoff/pfu_a0_pins.tsv"
-built     = "$flow_dir/reports/pin_order.tsv"
-
-[[rebuilt]]
-committed = "doc/handoff/pfu_a0_spares.tsv"
-built     = "$flow_dir/reports/spare_map.tsv"

@@ -92,7 +92,7 @@ A1_TIMING := $(A1_FLOW_DIR)/reports/a1_timing_slow.txt $(A1_FLOW_DIR)/reports/a1
 $(A1_FLOW_DIR)/reports/a1_timing_%.txt: $(A1_FLOW_DIR)/6_final.odb $(A1_FLOW_DIR)/5_eco.spef eco/a1/timing.tcl \
     $(A1_COMPARE) flow/setup.tcl flow/corners.tcl flow/stage_report.tcl $(wildcard constraints/*.sdc)
 	mkdir -p $(@D)
-	CORNER=$* INPUT_DB=$< INPUT_SPEF=$(A1_FLOW_DIR)/5_eco.spef REFERENCE_DB=$(A1_ECO_INPUT) OUTPUT_REPORT=$@ \
+	CORE_PERIOD_PS=$(ECO_PERIOD_PS) CORNER=$* INPUT_DB=$< INPUT_SPEF=$(A1_FLOW_DIR)/5_eco.spef REFERENCE_DB=$(A1_ECO_INPUT) OUTPUT_REPORT=$@ \
 	  $(call a1_openroad,eco/a1/timing.tcl,$(A1_FLOW_DIR)/timing_$*.log)
 
 a1-eco-timing: $(A1_TIMING)

@@ -32,6 +32,13 @@ COPY_DEPTH = 6
 EXHAUSTIVE_SOURCES = 16
 CHECK_WORDS = 64
 
+# Every match is proved by SAT over the Liberty functions as Yosys reads
+# them. Only the combinational groups are read, because Yosys rejects the
+# clock gates of the sequential group.
+PROOF_GROUPS = [group for group in LIBERTY_GROUPS if "_SEQ_" not in group]
+PROOF_SECONDS = 60
+PROOF_RUN_SECONDS = 900
+
 
 # --------------------------------------------------------------------------
 # Liberty functions
@@ -249,7 +256,7 @@ class Design:
         top = modules["pfu"]
         self.label = label
         self.mask = (1 << (64 * words)) - 1
-        self.width_bytes = 8 * words
+        self.words = words
         self.seed = seed
 
         # Net names, shallowest first, which is the name that the database
@@ -316,10 +323,16 @@ class Design:
         _, name, bus_bit = self.names[bit][0]
         return tcl_name(name, bus_bit)
 
-    def random(self, key, salt=0):
+    # One digest holds at most 64 bytes, so wider words are drawn from
+    # numbered further digests
+    def random(self, key, salt=0, words=None):
+        size = 8 * (words or self.words)
         text = "%d:%d:%s" % (self.seed, salt, key)
-        digest = hashlib.blake2b(text.encode(), digest_size=self.width_bytes).digest()
-        return int.from_bytes(digest, "little") & self.mask
+        data = hashlib.blake2b(text.encode(), digest_size=min(size, 64)).digest()
+        while len(data) < size:
+            block = "%s:%d" % (text, len(data) // 64)
+            data += hashlib.blake2b(block.encode(), digest_size=min(size - len(data), 64)).digest()
+        return int.from_bytes(data, "little")
 
     # The source that a bit stands for, or None for a combinational output.
     # Registers are keyed by instance, ports and macro pins by their own
@@ -607,7 +620,7 @@ def truth_patterns(count):
 # The candidates that compute the old net's function. A cone of at most
 # EXHAUSTIVE_SOURCES sources is compared on every input pattern, a larger
 # one on CHECK_WORDS further random words, and then only if it reads
-# exactly the same sources.
+# exactly the same sources. The chosen match is proved afterwards.
 def equivalent(old, bit, support, new, candidates, inverse=False):
     keys = sorted(support)
     if len(keys) <= EXHAUSTIVE_SOURCES:
@@ -617,7 +630,7 @@ def equivalent(old, bit, support, new, candidates, inverse=False):
         method = "all %d patterns of %d sources" % (1 << len(keys), len(keys))
     else:
         mask = (1 << (64 * CHECK_WORDS)) - 1
-        raw = lambda key: old.random(key, salt=1) & mask
+        raw = lambda key: old.random(key, salt=1, words=CHECK_WORDS)
         method = "%d random patterns of %d sources" % (64 * CHECK_WORDS, len(keys))
     reference = old.evaluate([bit], {}, raw, mask)[bit] ^ (mask if inverse else 0)
     values = {}
@@ -688,6 +701,8 @@ def map_entry(entry, old, new, new_sources, by_signature):
 
     new_driver, new_cell = new.driver_instance(best)
     return {
+        "old_bit": bit,
+        "support": support,
         "bit": best,
         "net": new.bit_name(best),
         "tcl_net": new.tcl_net(best),
@@ -706,6 +721,136 @@ def map_entry(entry, old, new, new_sources, by_signature):
 def load_summary(loads):
     counts = collections.Counter(short_cell(cell) for cell in loads)
     return " ".join("%s*%d" % (cell, count) if count > 1 else cell for cell, count in sorted(counts.items()))
+
+
+# --------------------------------------------------------------------------
+# Proof
+# --------------------------------------------------------------------------
+
+PROVED = "SAT proof finished - no model found: SUCCESS!"
+DISPROVED = "SAT proof finished - model found: FAIL!"
+COUNTEREXAMPLE = re.compile(r"^\s*\\in_s\s+\S+\s+\S+\s+([01]+)\s*$", re.M)
+
+
+# Cone of bit as a module over the source vector s, in the order of keys.
+# A register output is written as its state through the output function,
+# so that Q in one netlist and QN in the other read the same source.
+def cone_module(design, module, bit, keys):
+    position = {key: index for index, key in enumerate(keys)}
+    wires = set()
+    drivers = set()
+    body = []
+    stack = [bit]
+    while stack:
+        item = stack.pop()
+        if item in wires:
+            continue
+        wires.add(item)
+        key = design.source_key(item)
+        if key is not None:
+            if key not in position:
+                raise RuntimeError("%s: %s reads %s outside the matched sources" % (
+                    design.label, design.bit_name(bit), key))
+            source = "s[%d]" % position[key]
+            values = (design.source_value(item, key, 0, 1), design.source_value(item, key, 1, 1))
+            literal = {(0, 1): source, (1, 0): "~" + source, (0, 0): "1'b0", (1, 1): "1'b1"}[values]
+            body.append("  assign n%d = %s;" % (item, literal))
+            continue
+        cell = design.driver[item][0]
+        if cell in drivers:
+            continue
+        drivers.add(cell)
+        cell_type, model, connections, _ = design.cells[cell]
+        pins = []
+        for pin in model.inputs:
+            value = connections.get(pin, ["x"])[0]
+            if isinstance(value, int):
+                pins.append(".%s(n%d)" % (pin, value))
+                stack.append(value)
+            elif value in ("0", "1"):
+                pins.append(".%s(1'b%s)" % (pin, value))
+        for pin in model.outputs:
+            value = connections.get(pin, ["x"])[0]
+            if isinstance(value, int):
+                pins.append(".%s(n%d)" % (pin, value))
+                wires.add(value)
+        body.append("  %s c%d (%s);" % (cell_type, len(drivers), ", ".join(pins)))
+
+    names = ["n%d" % item for item in sorted(wires)]
+    lines = ["module %s (input [%d:0] s, output y);" % (module, len(keys) - 1)]
+    for start in range(0, len(names), 12):
+        lines.append("  wire %s;" % ", ".join(names[start:start + 12]))
+    lines.extend(body)
+    lines.append("  assign y = n%d;" % bit)
+    lines.append("endmodule")
+    types = {design.cells[cell][0] for cell in drivers}
+    return lines, len(drivers), types
+
+
+# Old and new cone of every match in one miter each, all proved in one
+# Yosys run. A proof counts only with its own SUCCESS line in its own log.
+def prove(roles, results, old, new, work_dir, platform_dir):
+    proof_dir = os.path.join(work_dir, "proof")
+    os.makedirs(proof_dir, exist_ok=True)
+    for name in os.listdir(proof_dir):
+        os.remove(os.path.join(proof_dir, name))
+    cones_path = os.path.join(proof_dir, "cones.v")
+    script_path = os.path.join(proof_dir, "prove.ys")
+    run_log = os.path.join(proof_dir, "prove.log")
+
+    # Cones
+    verilog, commands, types, sizes = [], [], set(), {}
+    for index, role in enumerate(roles):
+        result = results[role]
+        keys = sorted(result["support"])
+        verilog.append("// %s, old %s, new %s" % (role, old.bit_name(result["old_bit"]), new.bit_name(result["bit"])))
+        verilog.extend("//   s[%d] %s" % (position, key) for position, key in enumerate(keys))
+        old_lines, old_cells, old_types = cone_module(old, "old_%d" % index, result["old_bit"], keys)
+        new_lines, new_cells, new_types = cone_module(new, "new_%d" % index, result["bit"], keys)
+        verilog.extend(old_lines + new_lines + [""])
+        types |= old_types | new_types
+        sizes[role] = (old_cells, new_cells)
+        commands.append("miter -equiv -flatten -make_assert old_%d new_%d miter_%d" % (index, index, index))
+        commands.append("tee -q -o %s sat -prove-asserts -show-inputs -timeout %d miter_%d" % (
+            os.path.join(proof_dir, "miter_%d.log" % index), PROOF_SECONDS, index))
+    with open(cones_path, "w") as handle:
+        handle.write("\n".join(verilog) + "\n")
+
+    # Yosys run
+    vts = sorted({match.group(1) for match in (re.search(r"_ASAP7_75t_(SL|R|L)$", name) for name in types) if match})
+    lib_dir = os.path.join(platform_dir, "lib", "NLDM")
+    reads = ["read_liberty " + os.path.join(lib_dir, group.format(vt=vt)) for vt in vts for group in PROOF_GROUPS]
+    with open(script_path, "w") as handle:
+        handle.write("\n".join(reads + ["read_verilog " + cones_path, "hierarchy -check"] + commands) + "\n")
+    try:
+        with open(run_log, "w") as handle:
+            run = subprocess.run(["yosys", "-q", "-s", script_path], stdout=handle, stderr=subprocess.STDOUT,
+                                 timeout=PROOF_RUN_SECONDS)
+        run_error = "yosys exited with %d" % run.returncode if run.returncode else None
+    except subprocess.TimeoutExpired:
+        run_error = "yosys took over %d s" % PROOF_RUN_SECONDS
+
+    # Verdicts
+    proved, failures = {}, []
+    for index, role in enumerate(roles):
+        result = results[role]
+        log = os.path.join(proof_dir, "miter_%d.log" % index)
+        text = ""
+        if os.path.exists(log):
+            with open(log) as handle:
+                text = handle.read()
+        if run_error:
+            failures.append((role, "not proved, %s (see %s)" % (run_error, run_log)))
+        elif PROVED in text and DISPROVED not in text:
+            proved[role] = "proved on %d old and %d new cells" % sizes[role]
+        elif DISPROVED in text:
+            match = COUNTEREXAMPLE.search(text)
+            pattern = " at s[%d:0] = %s" % (len(result["support"]) - 1, match.group(1)) if match else ""
+            failures.append((role, "proof failed, %s differs from the old net%s (see %s)" % (
+                result["net"], pattern, cones_path)))
+        else:
+            failures.append((role, "proof undecided (see %s)" % log))
+    return proved, failures
 
 
 # --------------------------------------------------------------------------
@@ -769,6 +914,15 @@ def main():
         if len(roles) > 1:
             failures.append("map_nets: FAIL %s: all map to %s" % (" and ".join(roles), new.bit_name(bit)))
 
+    # Proof of every match
+    proved = {}
+    matched = [entry["role"] for entry in entries if entry["role"] in results]
+    if matched:
+        proved, disproved = prove(matched, results, old, new, args.work, args.platform)
+        for role, error in disproved:
+            failures.append("map_nets: FAIL %s: %s" % (role, error))
+            del results[role]
+
     # Matches
     rows = [("role", "old net", "old driver", "old cell", "new net", "new driver", "new cell",
              "loads", "new", "match", "nets")]
@@ -791,7 +945,7 @@ def main():
     for entry in entries:
         result = results.get(entry["role"])
         if result is not None:
-            lines.append("%s: checked on %s" % (entry["role"], result["method"]))
+            lines.append("%s: checked on %s, %s" % (entry["role"], result["method"], proved[entry["role"]]))
             lines.append("  old loads %s" % load_summary(result["old_loads"]))
             lines.append("  new loads %s" % load_summary(result["new_loads"]))
 
