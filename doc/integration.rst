@@ -44,19 +44,21 @@ are given in the A1 run record.
 
 The two functional clocks are asynchronous, and every path between them is a
 synchronised crossing inside the block. Both clocks must run while either reset is
-asserted. The clocks are listed below, with their arrival at the block's registers
-at SS unless a corner is named, as measured on the database of run eco-04.
+asserted. One layout serves two core clock grades, 850 MHz and 950 MHz. The clocks
+are listed below, with their arrival at the block's sinks at SS unless a corner is
+named, as measured on the database of run eco-07 (the ECO stage's report).
 
 ==================================  ========================  ========================
 Figure                              ``clk_core``              ``clk_hub``
 ==================================  ========================  ========================
-Functional frequency                850 MHz (1,176 ps)        1.0 GHz (1,000 ps)
+Functional frequency                850 MHz (1,176 ps) or     1.0 GHz (1,000 ps)
+                                    950 MHz (1,052 ps)
 Shift frequency                     100 MHz                   100 MHz
 Pin                                 West edge, y 69.852 um    East edge, y 70.140 um
-Mean arrival at SS, TT, FF          265.6, 201.3, 168.8 ps    99.4, 76.3, 65.0 ps
-Latest arrival (limit 350 ps)       326.4 ps                  120.4 ps
-Skew (limit 80 ps)                  71.6 ps                   23.2 ps
-Sinks                               7,024                     1,052
+Mean arrival at SS, TT, FF          297.6, 222.6, 183.7 ps    164.3, 120.7, 97.7 ps
+Latest arrival (limit 350 ps)       329.1 ps                  176.1 ps
+Skew (limit 80 ps)                  69.8 ps                   19.5 ps
+Sinks                               7,010                     1,036
 ==================================  ========================  ========================
 
 The mean arrival is the insertion delay against which every port budget of
@@ -90,10 +92,13 @@ scan_en, scan_in and scan_out 0 to 7        west    clk_core   half a period    
 scan_in and scan_out 8                      west    clk_hub    half a period    half a period
 ==========================================  ======  =========  ===============  ===============
 
-The budgets were closed with a ``BUFx2_ASAP7_75t_R`` driving each input, a
-``BUFx4_ASAP7_75t_R`` driving each clock pin and a load of 4 fF on each output. The
-slack of each group in functional mode, measured on the database of run eco-04, is
-listed below.
+The external delays are the same at both grades, so at 950 MHz a sampler input
+leaves 377 ps and a sampler output 417 ps inside the block. The budgets were closed
+with a ``BUFx2_ASAP7_75t_R`` driving each input, a ``BUFx4_ASAP7_75t_R`` driving
+each clock pin and a load of 4 fF on each output. The slack of each group in
+functional mode at 850 MHz, measured on the database of run eco-04 of release 1.0,
+is listed below; it was not tabulated again for later databases, whose port budgets
+sign-off checks at both grades.
 
 =========================================  ================  ===============
 Ports                                      Setup at SS       Hold at FF
@@ -404,12 +409,20 @@ File                                 Content
 ``pfu.gds``                          Layout
 ``pfu.lef``                          Abstract with the signal pins, the M9
                                      supply straps and obstructions on M1 to M9
-``pfu_ss.lib``, ``tt``, ``ff``       Timing model at SS, TT and FF
+``pfu_ss.lib``, ``tt``, ``ff``       Timing model at SS, TT and FF, for both
+                                     grades
 ``pfu.v``, ``pfu_pg.v``              Netlist with scan chains stitched, without
                                      and with supply pins
 ``pfu.spef``                         Extracted parasitics of the routed design
-``pfu_func.sdc``, ``pfu_shift.sdc``  Constraints for ``func`` and ``shift``
+``pfu_func.sdc``                     Constraints for ``func`` at 850 MHz
+``pfu_func_950.sdc``                 Constraints for ``func`` at 950 MHz
+``pfu_shift.sdc``                    Constraints for ``shift``
 ===================================  ==========================================
+
+A timing model holds the block's port arcs and checks, which don't depend on the
+core period: the SS model written with the 1,052 ps constraints is byte-identical
+to the one written with the 1,176 ps constraints (database of run eco-07), so one
+set of models serves both grades and only the SDC differs.
 
 The A1 abstract must match that of A0, since A1 changes no pin, strap or
 obstruction.

@@ -15,7 +15,9 @@ ports and checks every flit that leaves it. It is written from the interface
 specification and the Python reference model ``model/pfu_model.py``, and it
 builds with ``verilator --binary --timing``. ``clk_core`` runs at the period
 given by ``+period_ns`` (1.176 ns by default) and ``clk_hub`` at 1.0 ns, started
-0.377 ns apart so that the two clocks drift through every phase.
+0.377 ns apart so that the two clocks drift through every phase. Sign-off runs
+every bench run at each grade's core period: 1.176 ns for ``pfu`` and ``pfu-a1``,
+1.052 ns for ``pfu-950`` and ``pfu-a1-950``.
 
 The bench contains four parts:
 

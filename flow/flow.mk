@@ -494,7 +494,8 @@ timing-classes:
 	CORE_PERIOD_PS=$(CLASS_PERIOD_PS) SLACK_MAX_PS=$(CLASS_SLACK_MAX_PS) PATH_COUNT=20 \
 	  INPUT_DB=$(CLASS_SIGNOFF_DIR)/layout/final.odb INPUT_SPEF=$(CLASS_SIGNOFF_DIR)/parasitics/SS.spef \
 	  OUTPUT_DIR=$(CLASS_DIR) $(call run_openroad,$(FLOW_SCRIPTS)/timing_classes.tcl,$(CLASS_DIR)/timing_classes.log)
-	$(PYTHON) $(FLOW_SCRIPTS)/timing_classes.py $(CLASS_DIR)/endpoints.tsv | tee $(CLASS_DIR)/classes.txt
+	$(PYTHON) $(FLOW_SCRIPTS)/timing_classes.py $(CLASS_DIR)/endpoints.tsv --paths $(CLASS_DIR)/worst_paths.rpt \
+	  >$(CLASS_DIR)/classes.txt 2>&1; status=$$?; cat $(CLASS_DIR)/classes.txt; exit $$status
 
 # --------------------------------------------------------------------------
 # Power breakdown of the sign-off workload

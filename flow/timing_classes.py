@@ -15,6 +15,7 @@ CLASSES = [
     ("hub side",                          ["config_unit/*", "ring_writer*", "reset_ctrl*"], ["*"]),
     ("ranker entries and gates",          ["sorter.ranker*"], ["*"]),
     ("hand-off slots",                    ["sorter.handoff*"], ["*"]),
+    ("walker counts and visits",          ["table_unit.walker*"], ["*"]),
     ("walker counts and visits",          ["*"], ["table_unit.walker*"]),
     ("hash multiplier",                   ["front.hash_mult*"], ["*"]),
     ("hash stages",                       ["front.hash_unit*"], ["*"]),
@@ -23,6 +24,7 @@ CLASSES = [
     ("victim choice and table write data", ["*/wd_in*", "*/ce_in", "*/we_in"], ["*"]),
     ("L2 way sums and forwarding",        ["table_unit.lane*way_sum*", "table_unit.lane*forward*"], ["*"]),
     ("other lane registers",              ["table_unit.lane*"], ["*"]),
+    ("output ports",                      ["scan_out*", "hub_*", "smp*_ready"], ["*"]),
 ]
 
 
@@ -45,16 +47,22 @@ def path_summary(block):
     end = re.search(r"^Endpoint: (\S+)", block, re.M).group(1)
     slack = float(re.search(r"^\s*(-?[\d.]+)\s+slack", block, re.M).group(1))
     launch_part, capture_part = block.split("data arrival time", 1)
+    # A path from an input port has no launching clock pin; its data start
+    # at the port
     launch = None
+    started = False
     stages = cell = wire = 0.0
     for line in launch_part.splitlines():
         point = POINT.match(line)
         if not point:
             continue
         fanout, delay, time, pin, _ = point.groups()
-        if launch is None:
+        if not started:
             if pin.startswith(start + "/"):
                 launch = float(time)
+                started = True
+            elif pin == start:
+                started = True
             continue
         if fanout:
             stages += 1
@@ -67,8 +75,8 @@ def path_summary(block):
         point = POINT.match(line)
         if point and point.group(4).startswith(end + "/"):
             capture = float(point.group(3)) - edge
-    if launch is None or capture is None:
-        sys.exit("timing_classes: clock pins not found in the path from %s to %s" % (start, end))
+    if not started or capture is None:
+        sys.exit("timing_classes: start or capture pin not found in the path from %s to %s" % (start, end))
     return slack, start, end, launch, capture, int(stages), cell, wire
 
 
@@ -82,8 +90,9 @@ def report_paths(path):
                                                  "start to end"))
     for rank, block in enumerate(blocks, start=1):
         slack, start, end, launch, capture, stages, cell, wire = path_summary("Startpoint: " + block)
-        print("%4d %8.1f %8.1f %8.1f %6d %8.1f %8.1f  %s to %s" % (rank, slack, launch, capture, stages, cell, wire,
-                                                                  start, end))
+        launch_text = "-" if launch is None else "%.1f" % launch
+        print("%4d %8.1f %8s %8.1f %6d %8.1f %8.1f  %s to %s" % (rank, slack, launch_text, capture, stages, cell, wire,
+                                                                start, end))
 
 
 def main():

@@ -52,7 +52,18 @@ signoff-13  4617149  sign-off   24     +6.5      0.0        +6.7     +4.1   0 / 
 a1-eco-04   4617149  A1 ECO     24     +6.5      0.0        +6.5     +4.1   0 / 0           8,466.4, 56,861
 a1-sign-03  4617149  sign-off   24     +6.5      0.0        +6.5     +4.1   0 / 0           8,466.4, 56,861
 signoff-14  4617149  release    24     +6.5      0.0        +6.7     +4.1   0 / 0           8,466.4, 56,861
+meas-950    4617149  sign-off   24     -117.5    -132,925   +6.7     +4.1   0 / 0           8,466.4, 56,861
+eco-06      2e73c54  routed     24     +4.7      0.0        +5.9     +2.8   0 / 0           8,468.0, 56,882
+sign-950-1  2e73c54  sign-off   24     +4.7      0.0        +5.9     +2.8   0 / 0           8,468.0, 56,882
+eco-07      2e73c54  routed     24     +4.7      0.0        +16.3    +2.8   0 / 0           8,468.0, 56,882
 ==========  =======  =========  =====  ========  =========  =======  =====  ==============  ======================
+
+From meas-950 on, the core's WNS and TNS are at 1,052 ps, the 950 MHz period.
+Run meas-950 is sign-off's timing of the release 1.1 database eco-05 at that
+period; eco-06 and eco-07 are the ECO stage at 1,052 ps on the unchanged routed
+design. eco-07 is the flow of commit 2e73c54, the database of this work. eco-06
+ran that flow with the recovery's margin at 5 ps, a state that no commit holds;
+sign-950-1, a whole run of ``pfu-950`` on it, failed only its missing record.
 
 Run r10 is release 1.0 rebuilt from an empty build folder on a new machine and
 signed off for timing and power, the base of the power breakdown. Run run4 is the
@@ -107,3 +118,7 @@ of eco-01 and SLVT clock buffers, a combination that no commit holds.
 * release-1.1.rst: the victim reserve in the ECO stage (eco-05, a1-eco-04), the
   records signoff-13 and a1-sign-03, ``make signoff`` from a clean clone
   (signoff-14) and the release runs of both configurations.
+* timing-950-01-classes.rst: the release 1.1 database timed at 1,052 ps, its
+  failing endpoints by class, the twenty worst paths and the threshold probe.
+* timing-950-02-eco.rst: the ECO stage at 1,052 ps (eco-06, eco-07), each step's
+  slack and power, and the step table against release 1.1.

@@ -2,20 +2,37 @@ name,figure,value
 pfu,bench_descriptors_per_khcycle,1000
 pfu,bench_random_records_per_kcycle,836
 pfu,bench_records_per_kcycle,864
-pfu,cell_area_um2,8466.43
+pfu,cell_area_um2,8467.96
 pfu,core_area_um2,28557.3
 pfu,die_area_um2,29307.1
 pfu,excepted_endpoints,812
 pfu,exceptions,8
-pfu,hold_slack_ns,0.00408
-pfu,logic_power_mw,7.43038
+pfu,hold_slack_ns,0.002784
+pfu,logic_power_mw,7.47656
 pfu,max_delays_ns,1
 pfu,period_ns,1.176
-pfu,power_mw,65.1259
-pfu,setup_slack_ns,0.006453
+pfu,power_mw,65.1721
+pfu,setup_slack_ns,0.01634
 pfu,synth_cells,53285
 pfu,timed_endpoints,33924
-pfu,wire_length_um,409658
+pfu,wire_length_um,409379
+pfu-950,bench_descriptors_per_khcycle,1000
+pfu-950,bench_random_records_per_kcycle,836
+pfu-950,bench_records_per_kcycle,864
+pfu-950,cell_area_um2,8467.96
+pfu-950,core_area_um2,28557.3
+pfu-950,die_area_um2,29307.1
+pfu-950,excepted_endpoints,812
+pfu-950,exceptions,8
+pfu-950,hold_slack_ns,0.002784
+pfu-950,logic_power_mw,8.29917
+pfu-950,max_delays_ns,1
+pfu-950,period_ns,1.052
+pfu-950,power_mw,68.7093
+pfu-950,setup_slack_ns,0.004663
+pfu-950,synth_cells,53285
+pfu-950,timed_endpoints,33924
+pfu-950,wire_length_um,409379
 pfu-a1,bench_descriptors_per_khcycle,1000
 pfu-a1,bench_random_records_per_kcycle,820
 pfu-a1,bench_records_per_kcycle,836

@@ -45,9 +45,8 @@ the class's worst endpoint and TNS the sum over its failing endpoints.
    victim choice and table write data       -31.6      -0.05        4  table_unit.lane0.way[2].ram.macro/wd_in[21] (from table_unit.lane0.forward_same_reg/QN)
    L2 way sums and forwarding               -78.6      -0.42       19  table_unit.lane0.way_sum_full[0]_reg/D (from table_unit.lane0.way[0].ram.macro/rd_out[51])
    other lane registers                     -19.6      -0.03        4  table_unit.lane1.read_tile[16]_reg/D (from front.hash_unit[0].hash/stage2_valid_reg/QN)
+   output ports                                 -          -        -  none listed
    all                                     -117.5    -132.93     2914
-   
-
 
 3 Twenty worst core paths
 =========================
@@ -59,6 +58,7 @@ full reports with every stage are in ``build/meas-950/worst_paths.rpt``.
 
 ::
 
+   rank    slack   launch  capture  cells  cell ps  wire ps  start to end
       1   -117.5    303.1    159.3     17    903.9     34.6  sorter.ranker.new_entry[51]_reg to sorter.ranker.entry[7].storage.gate.gate
       2   -112.9    299.0    187.9     17    928.2     15.6  front.hash_unit[0].hash/stage2_valid_reg to front.queue0/slot[5].gate.gate
       3   -111.8    291.8    237.3     17   1020.8     38.2  front.ingress.port_register[0].tile[17]_reg to front.hash_unit[0].hash/level4.in0[28]_reg
@@ -79,7 +79,6 @@ full reports with every stage are in ``build/meas-950/worst_paths.rpt``.
      18   -109.8    303.1    253.6     21   1014.9     53.6  sorter.ranker.new_entry[51]_reg to sorter.ranker.entry[14].next[59]_reg
      19   -109.8    303.1    251.7     19    999.3     62.0  sorter.ranker.new_entry[51]_reg to sorter.ranker.entry[15].next[49]_reg
      20   -109.8    303.1    256.1     19   1000.3     70.4  sorter.ranker.new_entry[51]_reg to sorter.ranker.entry[15].next[59]_reg
-
 
 The worst three paths, one of each of the three largest classes, read as
 follows in the tool's report.

@@ -169,25 +169,26 @@ is needed for `make model` only.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | The CI test: `signoff` lock, design, bench, coverage and mutants; the front_empty proof; the A1 bench on the patched RTL; the flow through placement; `signoff --early` on the placed database and, for `pfu-a1`, on the synthesised A1 netlist; the floorplan checks |
+| `make test` | The CI test: `signoff` lock, design, bench, coverage and mutants; the bench at 1,052 ps (`pfu-950`); the front_empty proof; the A1 bench on the patched RTL; the flow through placement; `signoff --early` on the placed database for `pfu` and `pfu-950` and, for `pfu-a1`, on the synthesised A1 netlist; the floorplan checks and the grade descriptions |
 | `make bench` | The twelve bench runs with Verilator |
 | `make proof`, `make proof-config-apply` | The k-induction proofs that the front_empty and config_apply mutants are equivalent, each with its case that must fail (SymbiYosys) |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | The flow stages, each with its checkpoint under `build/pfu/`; `cts` builds the trees and the chain order and then repairs in a second session; `eco` repairs the routed database, swaps thresholds by slack, keeps the A1 victim reserve by faster thresholds on the victim-choice paths and reroutes only what changed |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | The flow stages, each with its checkpoint under `build/pfu/`, built at 1,176 ps up to routing; `cts` builds the trees and the chain order and then repairs in a second session; `eco` closes the routed database at 1,052 ps: thresholds one step faster on every path below +10 ps, timing and hold repair, the threshold recovery by slack, the A1 reserves by class, and a reroute of only what changed, with a slack and power line after each step |
 | `make scan-check`, `make xprop-check` | Scan shift through every chain and the four-state reset run, each with its bad case (`test-scan-check`, `test-xprop-check`) |
 | `make clock-check`, `vt-check`, `layer-check`, `utilization-check` | Insertion delay and skew, SLVT share, signal layers and utilization of the routed design, each with its `test-` bad case |
-| `signoff run signoff/pfu.toml` | The whole sign-off run on `build/pfu/6_final.*` |
-| `make views` | The hand-off views in `build/pfu/views/`: GDS, LEF, netlists, SPEF, Liberty at SS, TT and FF, SDC by mode |
-| `make signoff` | Every A0 stage from a clean checkout, the A1 ECO, the views, pin order and spare map of both, the whole sign-off run of `pfu` and `pfu-a1`, the GDS XOR, then every one of the project's own checks with its bad cases and both proofs; fails if any part fails |
-| `make flow-checks` | Floorplan, supply and scan check, spare coverage, and the check's bad cases |
-| `make power-breakdown`, `test-power-breakdown` | Power of the sign-off run by tree level, unit, clock gate, hold cell and threshold, with its bad cases |
-| `make a1-map-nets`, `test-a1-map-nets` | The A1 ECO's A0 nets found again by function in a rebuilt A0 netlist, with its bad cases |
+| `signoff run signoff/pfu.toml`, `signoff/pfu-950.toml` | The whole sign-off run on `build/pfu/6_final.*` at 850 MHz and at 950 MHz |
+| `make views` | The hand-off views in `build/pfu/views/`: GDS, LEF, netlists, SPEF, Liberty at SS, TT and FF, SDC by mode and grade (`pfu_func.sdc` at 1,176 ps, `pfu_func_950.sdc` at 1,052 ps) |
+| `make signoff` | Every A0 stage from a clean checkout, the A1 ECO, the views, pin order and spare map of both, the whole sign-off run of `pfu`, `pfu-a1`, `pfu-950` and `pfu-a1-950`, the GDS XOR, then every one of the project's own checks with its bad cases and both proofs; fails if any part fails |
+| `make flow-checks` | Floorplan, supply and scan check, spare coverage, the grade descriptions (`grade-check`), and the checks' bad cases |
+| `make power-breakdown`, `power-breakdown-950`, `test-power-breakdown` | Power of the sign-off run of each grade by tree level, unit, clock gate, hold cell and threshold, with its bad cases |
+| `make timing-classes` | Setup endpoints of a sign-off run's layout and extraction grouped by path class, with the twenty worst core paths in full |
+| `make a1-map-nets`, `test-a1-map-nets` | The A1 ECO's A0 nets found again by function in a rebuilt A0 netlist, each match proved by SAT over the cells' functions, with its bad cases |
 | `make a1-rtl`, `make a1-bench`, `make test-a1-bench` | The A1 RTL patch applied to a copy and linted; the A1 and A0 bench runs on it; the clear-wins mutant that a1_drop_clear must reject |
 | `make a1-eco` | The A1 ECO on the routed A0 database as stages: spare rewiring (`a1-eco-logic`), stale wires removed and changed nets routed (`a1-eco-route`), final database, SPEF, netlist and GDS in `build/a1/pfu` (`a1-eco-final`), extracted timing of the changed nets (`a1-eco-timing`); each stops on any cell added, removed, moved or resized |
 | `make a1-eco-equiv`, `a1-eco-bench`, `test-a1-eco-cells` | The A1 equivalence with the patched RTL, the A1 bench on its netlist, and the cell check's bad case |
 | `make a1-synth`, `a1-tb`, `a1-early`, `a1-views` | The patched RTL synthesised, the patched bench, `signoff --early` for `pfu-a1`, and the A1 views in `build/a1/pfu/views/` |
-| `signoff run signoff/pfu-a1.toml` | The whole A1 sign-off run, with its `[frozen]` table against `build/pfu/6_final.odb` |
+| `signoff run signoff/pfu-a1.toml`, `signoff/pfu-a1-950.toml` | The whole A1 sign-off run at each grade, with its `[frozen]` table against `build/pfu/6_final.odb` |
 | `make pin-order`, `spare-map`, `worst-paths`, `gds-xor`, `test-gds-xor` | Pin order and spare map (committed in `doc/handoff` and compared by sign-off), the five worst paths of each clock, and the GDS XOR of A1 against A0 by layer with its bad cases |
-| `make victim-paths`, `test-victim-paths` | Setup slack of the A0 paths that A1 edits (victim choice, and each lane's drop budget to the sticky flop) against the 200 ps reserve, and two bad cases |
+| `make victim-paths`, `test-victim-paths` | Setup slack at 1,052 ps of the A0 paths that A1 edits or loads (victim choice, every path through a tapped net, each lane's drop budget to the sticky flop) against each class's reserve, and three bad cases |
 | `make layout-picture` | `build/pfu/reports/layout.png` |
 | `make model` | The Murphi models (outside CI, about seven minutes) |
 
