@@ -50,3 +50,20 @@ pfu-a1,setup_slack_ns,0.006455
 pfu-a1,synth_cells,52926
 pfu-a1,timed_endpoints,33926
 pfu-a1,wire_length_um,410436
+pfu-a1-950,bench_descriptors_per_khcycle,1000
+pfu-a1-950,bench_random_records_per_kcycle,820
+pfu-a1-950,bench_records_per_kcycle,836
+pfu-a1-950,cell_area_um2,8467.96
+pfu-a1-950,core_area_um2,28557.3
+pfu-a1-950,die_area_um2,29307.1
+pfu-a1-950,excepted_endpoints,812
+pfu-a1-950,exceptions,8
+pfu-a1-950,hold_slack_ns,0.002801
+pfu-a1-950,logic_power_mw,7.86914
+pfu-a1-950,max_delays_ns,1
+pfu-a1-950,period_ns,1.052
+pfu-a1-950,power_mw,68.2784
+pfu-a1-950,setup_slack_ns,0.004662
+pfu-a1-950,synth_cells,52926
+pfu-a1-950,timed_endpoints,33926
+pfu-a1-950,wire_length_um,410161
