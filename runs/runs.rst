@@ -56,6 +56,12 @@ meas-950    4617149  sign-off   24     -117.5    -132,925   +6.7     +4.1   0 / 
 eco-06      2e73c54  routed     24     +4.7      0.0        +5.9     +2.8   0 / 0           8,468.0, 56,882
 sign-950-1  2e73c54  sign-off   24     +4.7      0.0        +5.9     +2.8   0 / 0           8,468.0, 56,882
 eco-07      2e73c54  routed     24     +4.7      0.0        +16.3    +2.8   0 / 0           8,468.0, 56,882
+signoff-16  2e73c54  sign-off   24     +128.7    0.0        +16.3    +2.8   0 / 0           8,468.0, 56,882
+signoff-17  2e73c54  sign-off   24     +4.7      0.0        +16.3    +2.8   0 / 0           8,468.0, 56,882
+a1-eco-05   2e73c54  A1 ECO     24     +4.7      0.0        +5.7     +2.8   0 / 0           8,468.0, 56,882
+a1-eco-06   2e73c54  A1 ECO     24     +4.7      0.0        +16.5    +2.8   0 / 0           8,468.0, 56,882
+a1-sign-04  2e73c54  sign-off   24     +128.7    0.0        +16.5    +2.8   0 / 0           8,468.0, 56,882
+a1-sign-05  2e73c54  sign-off   24     +4.7      0.0        +16.5    +2.8   0 / 0           8,468.0, 56,882
 ==========  =======  =========  =====  ========  =========  =======  =====  ==============  ======================
 
 From meas-950 on, the core's WNS and TNS are at 1,052 ps, the 950 MHz period.
@@ -64,6 +70,12 @@ period; eco-06 and eco-07 are the ECO stage at 1,052 ps on the unchanged routed
 design. eco-07 is the flow of commit 2e73c54, the database of this work. eco-06
 ran that flow with the recovery's margin at 5 ps, a state that no commit holds;
 sign-950-1, a whole run of ``pfu-950`` on it, failed only its missing record.
+signoff-16 (``pfu``) and signoff-17 (``pfu-950``) are the whole runs on eco-07;
+signoff-16 reports the worst of all clocks (+16.3 ps, on the hub clock), so its
+core WNS is given as eco-07's at 1,052 ps plus the 124 ps of the longer period. a1-eco-05 is
+the A1 ECO on eco-06 and a1-eco-06 on eco-07, each timed at 1,052 ps, and
+a1-sign-04 (``pfu-a1``) and a1-sign-05 (``pfu-a1-950``) the whole runs on
+a1-eco-06.
 
 Run r10 is release 1.0 rebuilt from an empty build folder on a new machine and
 signed off for timing and power, the base of the power breakdown. Run run4 is the

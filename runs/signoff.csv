@@ -36,20 +36,20 @@ pfu-950,wire_length_um,409379
 pfu-a1,bench_descriptors_per_khcycle,1000
 pfu-a1,bench_random_records_per_kcycle,820
 pfu-a1,bench_records_per_kcycle,836
-pfu-a1,cell_area_um2,8466.43
+pfu-a1,cell_area_um2,8467.96
 pfu-a1,core_area_um2,28557.3
 pfu-a1,die_area_um2,29307.1
 pfu-a1,excepted_endpoints,812
 pfu-a1,exceptions,8
-pfu-a1,hold_slack_ns,0.00406
-pfu-a1,logic_power_mw,7.04893
+pfu-a1,hold_slack_ns,0.002801
+pfu-a1,logic_power_mw,7.09189
 pfu-a1,max_delays_ns,1
 pfu-a1,period_ns,1.176
-pfu-a1,power_mw,64.7442
-pfu-a1,setup_slack_ns,0.006455
+pfu-a1,power_mw,64.7871
+pfu-a1,setup_slack_ns,0.016468
 pfu-a1,synth_cells,52926
 pfu-a1,timed_endpoints,33926
-pfu-a1,wire_length_um,410436
+pfu-a1,wire_length_um,410161
 pfu-a1-950,bench_descriptors_per_khcycle,1000
 pfu-a1-950,bench_random_records_per_kcycle,820
 pfu-a1-950,bench_records_per_kcycle,836

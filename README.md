@@ -5,141 +5,186 @@ takes tiled-resource faults from four texture samplers, counts repeats in a
 2,048-entry fault table held in eight 256x64 SRAMs, ranks the most urgent faults
 (coarsest mip level first, then highest count) and writes them as 128-bit
 descriptors to the driver's ring over a credit-based hub link. It is one flat
-block, `pfu`, in ASAP7 at 850 MHz (core) and 1.0 GHz (hub), with ten SRAM macros.
+block, `pfu`, in ASAP7 with ten SRAM macros. One layout serves two core clock
+grades, 850 MHz and 950 MHz, with the hub clock at 1.0 GHz in both.
 
 ![Routed design A0 of release 1.1, run run4](runs/run4-layout.png)
 
 The picture is the filled and routed A0 design of run run4 (flow of commit
-94800e7). The release 1.1 database, run eco-05, differs from it only in the
-threshold of 15 cells, with the same footprints, places and wires, so the picture
-shows it too, the database that A1 edits: the eight
-table macros in two rows with their pins facing the channels, the two queue
-macros in the east, the spare clusters in red and the M8/M9 power mesh over the
-standard cells. Release 1.0's picture is `runs/eco-04-layout.png`.
+94800e7): the eight table macros in two rows with their pins facing the
+channels, the two queue macros in the east, the spare clusters in red and the
+M8/M9 power mesh over the standard cells. The database of this work, run eco-07,
+keeps run4's placement and wires and differs in the threshold of 7,483 cells and
+30 cells added or moved by the ECO stage, so the picture shows it too. Release
+1.0's picture is `runs/eco-04-layout.png`.
 
 ## Status
 
-Release 1.1 is commit 8938929, and its build inputs are those of commit 4617149. `make signoff` in a
-clean clone of commit 4617149 rebuilt A0 and A1 and passed every part (run
-signoff-14, 133 minutes at 8 threads), with final layouts identical to those of
-eco-05 and a1-eco-04, and `signoff run --release` gives SIGNOFF PASS on both
-configurations: `pfu` with 30 checks passed and `pfu-a1` with 31, none open
-(runs release-pfu-1.1 and release-pfu-a1-1.1, `runs/release-1.1.rst`). The
-standard-cell power (`logic_power_mw`) is 7.43 mW for A0 and 7.05 mW for A1
-against the goal of at most 8.2 mW. The figures below come from those runs unless
-a row names another.
+This work is a candidate for release 1.2, which adds the 950 MHz grade; it is
+not declared yet (see what is open below). Its build inputs are those of commit
+2e73c54, and the figures below come from the runs named in each table, on the
+databases of the ECO stage eco-07 and the A1 ECO a1-eco-06, recorded at commits
+2bf6c7d and later. Each configuration was run whole on them:
 
-Release 1.0 is commit ab7b9bc, and its build inputs are those of commit 2377427.
-`make signoff` in a clean clone of that commit rebuilds it (run signoff-11,
-`runs/release-1.0.rst`).
+| Configuration | Grade | Run | Verdict |
+| --- | --- | --- | --- |
+| `pfu` | 850 MHz | signoff-16 | SIGNOFF PASS, 29 checks passed |
+| `pfu-950` | 950 MHz | signoff-17 | every check passed but the record check, which failed only on a pending row that the run found with nothing under it (row removed) |
+| `pfu-a1` | 850 MHz | a1-sign-04 | SIGNOFF PASS, 30 checks passed |
+| `pfu-a1-950` | 950 MHz | a1-sign-05 | every check passed but the record check, as for `pfu-950` |
+
+The standard-cell power (`logic_power_mw`) is 7.48 mW (A0) and 7.09 mW (A1) at
+850 MHz against the goal of at most 8.2 mW, and 8.30 mW (A0) and 7.87 mW (A1) at
+950 MHz against the goal of at most 9.08 mW.
+
+Release 1.1 is commit 8938929, and its build inputs are those of commit 4617149.
+`make signoff` in a clean clone of commit 4617149 rebuilds it (run signoff-14,
+`runs/release-1.1.rst`). Release 1.0 is commit ab7b9bc, with the build inputs of
+commit 2377427 (run signoff-11, `runs/release-1.0.rst`).
 
 Two revisions share one outline, one set of pins and one power grid. A0 is the
 block as specified. A1 changes the victim choice to skip staged ways, drops a
 record whose miss finds all four ways staged and sets the sticky STATUS bit
 RECORD_DROPPED. A1 is a metal-only change on the routed A0 database, made from
-spare cells by the scripts in `eco/a1`.
+spare cells by the scripts in `eco/a1`. Each revision is signed off at both
+grades by its own configuration: `pfu` and `pfu-a1` at 850 MHz, `pfu-950` and
+`pfu-a1-950` at 950 MHz.
 
-Release 1.1 changes the RTL after freeze for power only: the configuration unit's
-constant read-data copies are removed, and the banks that load rarely in the
-workload sit behind clock gates (`runs/power-01-breakdown.rst`). The outline is
-unchanged: a die of 209.142 x 140.130 um (29,307 um2) around a core of 206.982 x
-137.970 um (28,557 um2).
+The 950 MHz grade changes no RTL. The release 1.1 layout timed at 1,052 ps
+missed setup by 117.5 ps on 2,914 endpoints in the ranker, the issue queues,
+the hash, the hand-off slots and the walker, almost all on RVT cells
+(`runs/timing-950-01-classes.rst`). Synthesis, placement, the trees and routing
+stay at 1,176 ps, and the ECO stage closes the routed design at 1,052 ps by
+threshold: every cell on a path below +10 ps takes the next faster threshold of
+its footprint, then hold is repaired, the threshold recovery runs by slack at
+1,052 ps, and the A1 reserves are kept by class
+(`runs/timing-950-02-eco.rst`). The outline is unchanged: a die of 209.142 x
+140.130 um (29,307 um2) around a core of 206.982 x 137.970 um (28,557 um2).
 
 ### Power
 
-The block's power at the workload (TT, sign-off's power check) is listed below by
-group. The macros' share is the ten macros' Liberty power plus the per-macro figures
-of the specification's drop analysis (3 mW per table macro, 2 mW per queue macro),
-which sign-off adds, and no implementation change moves it.
+The block's power at each grade's workload (TT, sign-off's power check) is listed
+below by group, for A0 (`make power-breakdown` and `power-breakdown-950` on runs
+signoff-16 and signoff-17). The macros' share is the ten macros' Liberty power plus
+the per-macro figures of the specification's drop analysis (3 mW per table macro,
+2 mW per queue macro), which sign-off adds.
 
-| Group | 1.0 (r10) | 1.1 (release-pfu-1.1) | Change |
+| Group | 850 MHz, 1.1 (release-pfu-1.1) | 850 MHz, this work | 950 MHz, this work |
 | --- | --- | --- | --- |
-| Clock network | 4.95 mW | 2.80 mW | -43% |
-| Registers | 3.75 mW | 2.54 mW | -32% |
-| Combinational | 2.19 mW | 2.10 mW | -4% |
-| Standard cells (`logic_power_mw`, goal at most 8.2) | 10.89 mW | 7.43 mW | -31.8% |
-| of which leakage | 0.076 mW | 0.031 mW | |
-| Macros | 57.71 mW | 57.70 mW | |
-| Total | 68.60 mW | 65.13 mW | |
+| Clock network | 2.80 mW | 2.80 mW | 3.09 mW |
+| Registers | 2.54 mW | 2.55 mW | 2.83 mW |
+| Combinational | 2.10 mW | 2.13 mW | 2.38 mW |
+| Standard cells (`logic_power_mw`) | 7.43 mW (goal at most 8.2) | 7.48 mW (goal at most 8.2) | 8.30 mW (goal at most 9.08) |
+| of which leakage | 0.031 mW | 0.045 mW | 0.045 mW |
+| Macros | 57.70 mW | 57.70 mW | 60.41 mW |
+| Total | 65.13 mW | 65.17 mW | 68.71 mW |
 
 ### A0
 
-| Target | Specification | 1.1 | 1.0 | Run |
-| --- | --- | --- | --- | --- |
-| Core clock, setup at SS | 1,176 ps | +6.5 ps | +15.4 ps | release-pfu-1.1 |
-| Hub clock, setup at SS | 1,000 ps | +6.7 ps | +11.0 ps | eco-05 ECO stage |
-| Hold at FF | met | +4.1 ps (clk_core), +10.4 ps (clk_hub) | +6.4, +13.8 ps | release-pfu-1.1, eco-05 |
-| Records per 1,000 core cycles | at least 800 | 864 | 864 | release-pfu-1.1 |
-| Descriptors per 1,000 hub cycles within a pass | at least 1,000 | 1,000 | 1,000 | release-pfu-1.1 |
-| Standard-cell power | at most 8.2 mW | 7.43 mW | 10.89 mW | release-pfu-1.1 |
-| Die area | at most 29,308 um2 | 29,307 um2 | 29,307 um2 | release-pfu-1.1 |
-| Placed cells | about 50,000 | 56,861 routed (1,543 spares) | 61,589 | eco-05 |
-| Utilization, spares in | 54%, 1.5:1 | 51.42%, 1.5002:1 | 53.62% | make utilization-check |
-| Spares | about 2%, every cell within 25 um | 2.04%, farthest 21.3 um | 2.02%, 21.3 um | make spare-coverage |
-| SLVT share | at most 32% | 0.8% (436 cells) | 1.8% | make vt-check |
-| Insertion delay at SS | at most 350 ps | clk_core 328.7, clk_hub 176.1 ps | 326.4, 120.4 ps | make clock-check |
-| Skew at SS | at most 80 ps | clk_core 69.6, clk_hub 19.5 ps | 71.6, 23.2 ps | make clock-check |
-| Signals on M1 to M7 | M1 to M7 | none above M7 | same | make layer-check |
-| Static IR drop | 3% per rail | 2.12% | 2.17% | release-pfu-1.1 |
-| DRC, LVS, gatesim, equivalence | pass | pass | pass | release-pfu-1.1 |
-| Clock pin slew at TT | at most 60 ps | 46.2 ps | 37.3 ps | release-pfu-1.1 |
-| Bench runs | all pass | 12 of 12 | 12 of 12 | release-pfu-1.1 |
-| Mutants | 85% and 70% caught | 29 of 30 with 3 equivalent (96.7%), 19 of 20 (95%) | 96.7%, 95% | release-pfu-1.1 |
-| Coverage | 90% lines and branches | 98.15% lines, 98.41% branches | 98.17%, 98.76% | release-pfu-1.1 |
-| A1 reserve at SS | 200 ps (project's, review row S6) | victim choice +257.6 ps, drop budgets +576.8 and +518.5 ps | +203.5 ps | make victim-paths |
-| Scan chains flushed | every chain | 9 of 9 (7,983 flops) | 9 of 9 | make scan-check |
-| Control outputs known after reset | no X | none | none | make xprop-check |
-| Hold cells | | 702 (72 on scan hops) | 5,299 (3,323) | make power-breakdown |
-| Clock tree buffers | | 1,141: 304 BUFx12f SLVT trunk, 837 BUFx4f/BUFx6f LVT leaves | 1,013 BUFx12f SLVT | make power-breakdown |
+Figures of this work come from the ECO stage eco-07 and the sign-off runs
+signoff-16 (`pfu`) and signoff-17 (`pfu-950`) on its database, unless a row names
+another run; the 1.1 figures are those of release-pfu-1.1.
+
+| Target | Specification | 850 MHz | 950 MHz | 1.1 (850 MHz) | Run |
+| --- | --- | --- | --- | --- | --- |
+| Core clock, setup at SS | 1,176 ps / 1,052 ps | +128.7 ps | +4.7 ps | +6.5 ps | eco-07 ECO stage; signoff-17 |
+| Hub clock, setup at SS | 1,000 ps | +16.3 ps | +16.3 ps | +6.7 ps | signoff-16, eco-07 |
+| Hold at FF | met | +2.8 ps (clk_core), +10.4 ps (clk_hub) | same | +4.1, +10.4 ps | signoff-16, eco-07 |
+| Records per 1,000 core cycles | at least 800 | 864 | 864 | 864 | signoff-16, signoff-17 |
+| Descriptors per 1,000 hub cycles within a pass | at least 1,000 | 1,000 | 1,000 | 1,000 | signoff-16, signoff-17 |
+| Standard-cell power | at most 8.2 mW / 9.08 mW | 7.48 mW | 8.30 mW | 7.43 mW | signoff-16, signoff-17 |
+| Die area | at most 29,308 um2 | 29,307 um2 | same | 29,307 um2 | signoff-16 |
+| Placed cells | about 50,000 | 56,882 routed (1,543 spares) | same | 56,861 | eco-07 |
+| Utilization, spares in | 54%, 1.5:1 | 51.42%, 1.5002:1 | same | 51.42% | make utilization-check |
+| Spares | about 2%, every cell within 25 um | 1,543 cells in 42 clusters, unchanged from 1.1 | same | 2.04%, 21.3 um | make spare-map |
+| SLVT share | at most 32% | 1.5% (842 cells); LVT 11.6% | same | 0.8% | make vt-check |
+| Insertion delay at SS | at most 350 ps | clk_core 329.1, clk_hub 176.1 ps | same | 328.7, 176.1 ps | make clock-check |
+| Skew at SS | at most 80 ps | clk_core 69.8, clk_hub 19.5 ps | same | 69.6, 19.5 ps | make clock-check |
+| Signals on M1 to M7 | M1 to M7 | none above M7 | same | same | make layer-check |
+| Static IR drop | 3% per rail | 2.12% | 2.20% | 2.12% | signoff-16, signoff-17 |
+| DRC, LVS, gatesim, equivalence | pass | pass | pass | pass | signoff-16, signoff-17 |
+| Clock pin slew at TT | at most 60 ps | 46.1 ps | 46.1 ps | 46.2 ps | signoff-16, signoff-17 |
+| Bench runs | all pass | 12 of 12 | 12 of 12 | 12 of 12 | signoff-16, signoff-17 |
+| Mutants | 85% and 70% caught | 29 of 30 (96.7%), 19 of 20 (95%) | same | same | signoff-16, signoff-17 |
+| Coverage | 90% lines and branches | 98.15% lines, 98.41% branches | same | same | signoff-16, signoff-17 |
+| A1 reserves at SS, 1,052 ps | by class (plan, section 11) | victim choice +164.8 of 135, lane taps +75.1 of 65, STATUS taps +253.4 of 110, configuration taps +77.3 of 45, drop budgets +480.8 and +400.2 of 355 ps | (checked at 1,052 ps) | victim choice +257.6, drop +576.8 and +518.5 ps at 1,176 ps (reserve 200) | make victim-paths |
+| Hold cells | | 723 (90 on scan hops) | same | 702 (72) | make power-breakdown |
 
 ### A1
 
-| Target | Specification | 1.1 | 1.0 | Run |
+Figures of this work come from the A1 ECO a1-eco-06 on eco-07 (timing stage at
+1,052 ps), the GDS XOR against eco-07 and the sign-off runs a1-sign-04
+(`pfu-a1`) and a1-sign-05 (`pfu-a1-950`).
+
+| Target | Specification | 850 MHz | 950 MHz | 1.1 (850 MHz) | Run |
+| --- | --- | --- | --- | --- | --- |
+| Metal-only change | no cell added, removed, moved or resized | 45 spare cells rewired, 82 nets | same | 45, 82 | a1-eco-06 |
+| Pins and pin order | as A0 | equal to 1.0's lists | same | equal | make pin-order |
+| GDS against A0 | metal and via layers only | M1 to M6 and V1 to V5 differ, M7 to M9, V6 to V8 and base layers equal | same | M1 to M6 and V1 to V5 (signoff-14) | make gds-xor on a1-eco-06 |
+| Setup at SS | met | +128.7 ps (clk_core, the 950 MHz figure plus 124 ps), +16.5 ps (clk_hub) | +4.7 ps (clk_core), +16.5 ps (clk_hub) | +6.5, +6.5 ps | a1-eco-06 timing stage; a1-sign-04 |
+| Hold at FF | met | +2.8 ps (clk_core), +10.4 ps (clk_hub) | same | +4.1, +10.4 ps | a1-eco-06 timing stage |
+| Victim choice into the chip enables at SS | met | +301.6 ps (lane 0), +221.1 ps (lane 1), the 950 MHz figures plus 124 ps | +177.6 ps (lane 0), +97.1 ps (lane 1) | +254.7, +184.7 ps at 1,176 ps | a1-eco-06 |
+| Drop into the sticky flop at SS | met | +332.7 ps (lane 0), +210.6 ps (lane 1), likewise | +208.7 ps (lane 0), +86.6 ps (lane 1) | +303.8, +189.1 ps at 1,176 ps | a1-eco-06 |
+| Records per 1,000 core cycles | at least 800 | 836 | 836 | 836 | a1-sign-04, a1-sign-05 |
+| Standard-cell power | at most 8.2 mW / 9.08 mW | 7.09 mW | 7.87 mW | 7.05 mW | a1-sign-04, a1-sign-05 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 30 checks passed, record as for `pfu-950` | SIGNOFF PASS | a1-sign-04, a1-sign-05 |
+
+### Margins
+
+The margins of this work are set beside those of release 1.1 below, at SS for
+setup, insertion and skew and at FF for hold (A0: signoff-16, signoff-17 and
+make clock-check on eco-07; A1: the a1-eco-06 timing stage).
+
+| Margin | Limit | 1.1 at 850 MHz | This work at 850 MHz | This work at 950 MHz |
 | --- | --- | --- | --- | --- |
-| Metal-only change | no cell added, removed, moved or resized | 45 spare cells rewired, 82 nets | 46 | a1-eco-04 |
-| Pins and pin order | as A0 | equal to 1.0's lists | equal | make pin-order |
-| GDS against A0 | metal and via layers only | M1 to M7 and V1 to V6 differ, base layers equal | same | make gds-xor in signoff-14 |
-| Setup at SS | met | +6.5 ps (clk_core), +6.5 ps (clk_hub) | +15.4, +11.0 ps | a1-eco-04 timing stage |
-| Victim choice into the chip enables at SS | met | +254.7 ps (lane 0), +184.7 ps (lane 1) | +145.0, +166.1 ps | a1-eco-04 |
-| Drop into the sticky flop at SS | met | +303.8 ps (lane 0), +189.1 ps (lane 1) | +187.2, +307.2 ps | a1-eco-04 |
-| Records per 1,000 core cycles | at least 800 | 836 | 836 | release-pfu-a1-1.1 |
-| Standard-cell power | at most 8.2 mW | 7.05 mW | not measured against the goal | release-pfu-a1-1.1 |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 31 checks with --release | SIGNOFF PASS | release-pfu-a1-1.1 |
+| Setup, clk_core | 0 ps | +6.5 ps | +128.7 ps | +4.7 ps |
+| Setup, clk_hub | 0 ps | +6.7 ps | +16.3 ps | +16.3 ps |
+| Hold at FF, clk_core and clk_hub | 0 ps | +4.1, +10.4 ps | +2.8, +10.4 ps | +2.8, +10.4 ps |
+| Skew, clk_core | 80 ps | 69.6 ps | 69.8 ps | 69.8 ps |
+| Insertion, clk_core | 350 ps | 328.7 ps | 329.1 ps | 329.1 ps |
+| A1 setup, clk_core and clk_hub | 0 ps | +6.5, +6.5 ps | +128.7, +16.5 ps | +4.7, +16.5 ps |
+| A1 victim choice, lane 1 | 0 ps | +184.7 ps | +221.1 ps | +97.1 ps |
+| A1 drop, lane 1 | 0 ps | +189.1 ps | +210.6 ps | +86.6 ps |
+| A0 reserve for A1, tightest class | reserve | victim choice +257.6 of 200 ps | (checked at 1,052 ps) | lane taps +75.1 of 65 ps |
 
-A1's workload gives 836 records per 1,000 core cycles against A0's 864. A1 never
-evicts a staged way, so staged ways wait for the walker, whose visits then take
-16.4% of the lane slots against 13.6%, and 33% of the accepted records are dropped
-(integration notes, section 9).
+The 850 MHz figures of the core clock are the 950 MHz ones plus the 124 ps of the
+longer period, on the same delays.
 
-What is closed for 1.1: the power breakdown of 1.0 (`make power-breakdown`), the
-RTL gating and the removal of the constant registers (every compare point of the
-equivalence is now proved), the tree with leaves sized by load and large gates moved
-down the tree, the scan chains stitched again by clock leaf, hold repaired to the
-limits' uncertainty, the threshold recovery on the routed database, A0 rebuilt and
-signed off whole with the power goal met, the A1 ECO rerun on the new A0 through
-the same scripted stages with its net look-ups found again by function
-(`make a1-map-nets`), the pin order of both revisions equal to 1.0's, the timing
-reports reading the parasitics before the constraints, victim-paths taking the
-least slack over all path groups, the hash run in A1's counted bench, the A1
-victim reserve kept by the ECO stage (15 cells one threshold faster, victim choice
-+188.5 to +256.0 ps), the hand-off views of both revisions rebuilt, `make signoff`
-from a clean clone (signoff-14) and the release runs of both configurations.
+What is closed in this work: the release 1.1 layout timed at 1,052 ps by class,
+with the twenty worst paths (`make timing-classes`); A0 closed at 1,052 ps in the
+ECO stage by threshold, with SLVT at 1.5% of cells and no RTL change; the
+threshold recovery redone by slack at 1,052 ps and keyed by the timer's names; a
+slack and power line after each ECO step and the step table against release 1.1;
+the A1 reserves by class, with every path through a net that A1 taps, derived from
+A1's measured cost and checked at 1,052 ps with a write-data bad case; A1 rerun on
+the new A0 through the same scripted stages and meeting 1,052 ps on its spares;
+four sign-off configurations on two databases, each timing its own grade; the
+bench at 1,052 ps in CI with `signoff --early` for `pfu-950`; both power
+breakdowns; the hand-off SDC for both grades; the A1 net mapping proved match by
+match; the one-session tree stage checked by equivalence.
 
 What is open:
-- The margins are thinner than in 1.0: setup +6.5 ps at SS (the threshold swap used
-  the slack), hold +4.1 ps at FF.
-- The hash units' Booth digit registers (300 flops, about 0.3 mW with their
-  leaves) change only with HASH_MULT but stay ungated.
-- The tree stage is split in two sessions because the chain order and the
-  repair in one session gave a netlist that failed gate-level simulation; the
-  cause inside the tool was not found.
-- The cell count stays above 50,000 (56,861 routed).
-- `make a1-map-nets` compares a net of more than 16 sources with its A0 net on
-  random patterns only (the two any_hit nets), not on every pattern; the A1
-  equivalence and bench runs then check the patched netlist.
-- The ECO stage keeps the victim reserve by threshold alone: where no faster
-  threshold is left on a short path it only reports the shortfall, and
+- Release 1.2 is not declared: `make signoff` in a clean clone at a commit that
+  holds the records of all four configurations, and `signoff run --release` on
+  each, have not run.
+- The margins at 950 MHz are thin: setup +4.7 ps at SS on the hash's compressor
+  levels into H1, hold +2.8 ps at FF (release 1.1: +6.5 and +4.1 ps at 850 MHz).
+  The extraction after the ECO's reroute takes about 5 ps from the stage's own
+  figure, so the stage's +10 ps target leaves +4.7 ps.
+- The hash units' Booth digit registers (300 flops) change only with HASH_MULT
+  but stay ungated; both power goals are met without them.
+- The tree stage stays split in two sessions. With the current scripts the
+  one-session netlist is equivalent to the synthesised and the two-session ones,
+  so the fault of run cts6 is not reproduced and its cause stays unknown; the
+  split is kept because the fresh session reads the port budgets as sign-off
+  does (`runs/cts-01-power-tree.rst`, section 5).
+- The cell count stays above 50,000 (56,882 routed).
+- The ECO stage keeps the A1 reserves and the speed-up by threshold alone: where
+  no faster threshold is left on a short path it only reports the shortfall, and
   `make victim-paths` then fails.
+- The A1 reserves' costs are the loss of slack through each tapped net; for a
+  staged net whose worst A1 path is A1's own victim logic, that path is counted
+  in the victim class (`runs/timing-950-02-eco.rst`, section 3).
 - The A1 same-cycle rule (a drop wins over a clear of RECORD_DROPPED) is checked by
   run a1_drop_clear with a probe inside the design, in `make a1-bench` only.
 - The `config_apply` survivor is proved equivalent only at the specified clocks.
@@ -148,6 +193,8 @@ What is open:
 - The A1 route stage moves each changed net's pins to a new net and renames it
   back, because incremental global routing routes only the nets connected in its
   own session.
+- The port slack table of the integration notes is release 1.0's; sign-off checks
+  the port budgets at both grades.
 
 ## Documents
 
