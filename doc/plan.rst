@@ -817,8 +817,8 @@ lane 1)
 ===========================================  ===========  ===========  ========
 
 A tapped net's cost is the loss of slack of the A0 paths through it, new A1 paths
-left out. The nets that A1 taps are read from the A1 ECO's own table, so the A0 checks and the
-ECO can't drift apart. ``make victim-paths`` reports each class at 1,052 ps on the
+left out. The nets that A1 taps are read from the A1 ECO's own table, so the A0
+checks and the ECO can't drift apart. ``make victim-paths`` reports each class at 1,052 ps on the
 routed design and fails below its reserve. The ECO stage keeps the reserves: after
 the threshold recovery, each logic cell on a path of the victim choice or through a
 tapped net below its reserve plus 10 ps takes the next faster threshold of the same
@@ -826,14 +826,17 @@ footprint, which needs no new routing. The recovery leaves every cell of those p
 and of the drop paths' fan-in alone. A1's spares are RVT and can't be resized after
 A0, so its own cost is met only by that reserve.
 
-The change as built (run a1-eco-02) uses 46 spare cells: in each lane cluster three
-or four INVx1, nine AO22x1, three NOR2x1 and one BUFx4f that drives the lane's drop
-term to ``spare_status``, and there five AO22x1, five NOR2x1 and the flop, which
+The change as first built (run a1-eco-02) used 46 spare cells: in each lane cluster
+three or four INVx1, nine AO22x1, three NOR2x1 and one BUFx4f that drives the lane's
+drop term to ``spare_status``, and there five AO22x1, five NOR2x1 and the flop, which
 holds RECORD_DROPPED. Each lane's update net is taken through a BUFx2 of the grid
 cluster beside its driver (``spare_27``, ``spare_15``), because a direct tap added
 32 um of wire to a net that also drives the table write data and cost 30 ps there.
-With extracted parasitics at SS the victim paths keep +145.0 and +166.1 ps, the drop
-paths +187.2 and +307.2 ps, and the whole design the slack of A0.
+On the A0 closed at 1,052 ps (run a1-eco-06) it uses 45 spare cells on 82 nets, and
+with extracted parasitics at SS and 1,052 ps the victim paths keep +177.6 and
++97.1 ps, the drop paths +208.7 and +86.6 ps, and the whole design the slack of A0.
+A1's cost on each class there stays inside the reserves above (record
+timing-950-02, section 3).
 
 -----------------
 12 Verification

@@ -142,7 +142,7 @@ A1_EQUIV_DIR := $(A1_ECO_DIR)/equiv
 a1-eco-equiv: a1-rtl
 	@test -f $(A1_FLOW_DIR)/6_final.odb || { echo "$(A1_FLOW_DIR)/6_final.odb is missing"; exit 1; }
 	rm -rf $(A1_EQUIV_DIR) && mkdir -p $(A1_EQUIV_DIR)
-	STAGE_DIR=$(A1_EQUIV_DIR) RTL_FILES="$(A1_RTL_FILES)" \
+	CORE_PERIOD_PS=$(LAYOUT_PERIOD_PS) STAGE_DIR=$(A1_EQUIV_DIR) RTL_FILES="$(A1_RTL_FILES)" \
 	  $(YOSYS) -q -l $(A1_EQUIV_DIR)/synth.log -c $(FLOW_SCRIPTS)/synth.tcl >/dev/null
 	cp $(A1_EQUIV_DIR)/synth.v $(A1_FLOW_DIR)/synth.v
 	signoff run signoff/pfu.toml --only equiv -D flow_dir=$(A1_FLOW_DIR) -j 4 --out $(A1_ECO_DIR)/signoff

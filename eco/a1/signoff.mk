@@ -20,7 +20,7 @@ a1-tb: $(A1_BENCH_PATCH)
 # sign-off compares the ECO database with what A0's flow would make of it.
 a1-synth: a1-rtl
 	rm -rf $(A1_SYNTH_DIR) && mkdir -p $(A1_SYNTH_DIR)
-	STAGE_DIR=$(A1_SYNTH_DIR) RTL_FILES="$(A1_RTL_FILES)" \
+	CORE_PERIOD_PS=$(LAYOUT_PERIOD_PS) STAGE_DIR=$(A1_SYNTH_DIR) RTL_FILES="$(A1_RTL_FILES)" \
 	  $(YOSYS) -q -l $(A1_SYNTH_DIR)/synth.log -c $(FLOW_SCRIPTS)/synth.tcl >/dev/null
 
 # --------------------------------------------------------------------------
