@@ -62,6 +62,7 @@ a1-eco-05   2e73c54  A1 ECO     24     +4.7      0.0        +5.7     +2.8   0 / 
 a1-eco-06   2e73c54  A1 ECO     24     +4.7      0.0        +16.5    +2.8   0 / 0           8,468.0, 56,882
 a1-sign-04  2e73c54  sign-off   24     +128.7    0.0        +16.5    +2.8   0 / 0           8,468.0, 56,882
 a1-sign-05  2e73c54  sign-off   24     +4.7      0.0        +16.5    +2.8   0 / 0           8,468.0, 56,882
+signoff-15  8280701  release    24     +4.7      0.0        +16.3    +2.8   0 / 0           8,468.0, 56,882
 ==========  =======  =========  =====  ========  =========  =======  =====  ==============  ======================
 
 From meas-950 on, the core's WNS and TNS are at 1,052 ps, the 950 MHz period.
@@ -75,7 +76,9 @@ signoff-16 reports the worst of all clocks (+16.3 ps, on the hub clock), so its
 core WNS is given as eco-07's at 1,052 ps plus the 124 ps of the longer period. a1-eco-05 is
 the A1 ECO on eco-06 and a1-eco-06 on eco-07, each timed at 1,052 ps, and
 a1-sign-04 (``pfu-a1``) and a1-sign-05 (``pfu-a1-950``) the whole runs on
-a1-eco-06.
+a1-eco-06. signoff-15 is ``make signoff`` from a clean clone, begun at 2e73c54
+and finished at 8280701 (runs/release-1.2.rst), whose final layouts equal those
+of eco-07 and a1-eco-06.
 
 Run r10 is release 1.0 rebuilt from an empty build folder on a new machine and
 signed off for timing and power, the base of the power breakdown. Run run4 is the
@@ -133,4 +136,7 @@ of eco-01 and SLVT clock buffers, a combination that no commit holds.
 * timing-950-01-classes.rst: the release 1.1 database timed at 1,052 ps, its
   failing endpoints by class, the twenty worst paths and the threshold probe.
 * timing-950-02-eco.rst: the ECO stage at 1,052 ps (eco-06, eco-07), each step's
-  slack and power, and the step table against release 1.1.
+  slack and power, the step table against release 1.1, A1 on the new database
+  and its cost by class, and the timing by class before and after.
+* release-1.2.rst: the sign-off records of the four configurations, the release
+  runs, ``make signoff`` from a clean clone (signoff-15) and CI (ci-17).

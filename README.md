@@ -13,29 +13,33 @@ grades, 850 MHz and 950 MHz, with the hub clock at 1.0 GHz in both.
 The picture is the filled and routed A0 design of run run4 (flow of commit
 94800e7): the eight table macros in two rows with their pins facing the
 channels, the two queue macros in the east, the spare clusters in red and the
-M8/M9 power mesh over the standard cells. The database of this work, run eco-07,
+M8/M9 power mesh over the standard cells. The database of release 1.2, run eco-07,
 keeps run4's placement and wires and differs in the threshold of 7,483 cells and
 30 cells added or moved by the ECO stage, so the picture shows it too. Release
 1.0's picture is `runs/eco-04-layout.png`.
 
 ## Status
 
-This work is a candidate for release 1.2, which adds the 950 MHz grade; it is
-not declared yet (see what is open below). Its build inputs are those of commit
-2e73c54, and the figures below come from the runs named in each table, on the
-databases of the ECO stage eco-07 and the A1 ECO a1-eco-06, recorded at commits
-2bf6c7d and later. Each configuration was run whole on them:
+Release 1.2 adds the 950 MHz grade on the layout of release 1.1. Its build
+inputs are those of commit 8280701, and its figures come from the runs named in
+each table below, on the databases of the ECO stage eco-07 and the A1 ECO
+a1-eco-06. `make signoff` from a clean clone rebuilt A0 and A1 with final layouts
+identical to those and passed every part (run signoff-15, `runs/release-1.2.rst`),
+and `signoff run --release` gives SIGNOFF PASS on all four configurations, none
+open:
 
-| Configuration | Grade | Run | Verdict |
-| --- | --- | --- | --- |
-| `pfu` | 850 MHz | signoff-16 | SIGNOFF PASS, 29 checks passed |
-| `pfu-950` | 950 MHz | signoff-17 | every check passed but the record check, which failed only on a pending row that the run found with nothing under it (row removed) |
-| `pfu-a1` | 850 MHz | a1-sign-04 | SIGNOFF PASS, 30 checks passed |
-| `pfu-a1-950` | 950 MHz | a1-sign-05 | every check passed but the record check, as for `pfu-950` |
+| Configuration | Grade | Release run | Verdict | Standard-cell power |
+| --- | --- | --- | --- | --- |
+| `pfu` | 850 MHz | release-pfu-1.2 | SIGNOFF PASS, 30 passed | 7.48 mW (goal at most 8.2) |
+| `pfu-950` | 950 MHz | release-pfu-950 | SIGNOFF PASS, 30 passed | 8.30 mW (goal at most 9.08) |
+| `pfu-a1` | 850 MHz | release-pfu-a1-1.2 | SIGNOFF PASS, 31 passed | 7.09 mW (goal at most 8.2) |
+| `pfu-a1-950` | 950 MHz | release-pfu-a1-950 | SIGNOFF PASS, 31 passed | 7.87 mW (goal at most 9.08) |
 
-The standard-cell power (`logic_power_mw`) is 7.48 mW (A0) and 7.09 mW (A1) at
-850 MHz against the goal of at most 8.2 mW, and 8.30 mW (A0) and 7.87 mW (A1) at
-950 MHz against the goal of at most 9.08 mW.
+The clean clone of signoff-15 lay beside the lock, so the command's lock check
+ran in it and passed. It was made of commit 2e73c54, and its first `make signoff`
+stopped at the A1 synthesis, which lacked the period variable; after the fix
+(8280701) the same clone ran `make signoff` again, which found every A0 and A1
+stage's inputs unchanged by content and kept those databases.
 
 Release 1.1 is commit 8938929, and its build inputs are those of commit 4617149.
 `make signoff` in a clean clone of commit 4617149 rebuilds it (run signoff-14,
@@ -69,7 +73,7 @@ signoff-16 and signoff-17). The macros' share is the ten macros' Liberty power p
 the per-macro figures of the specification's drop analysis (3 mW per table macro,
 2 mW per queue macro), which sign-off adds.
 
-| Group | 850 MHz, 1.1 (release-pfu-1.1) | 850 MHz, this work | 950 MHz, this work |
+| Group | 850 MHz, 1.1 (release-pfu-1.1) | 850 MHz, 1.2 | 950 MHz, 1.2 |
 | --- | --- | --- | --- |
 | Clock network | 2.80 mW | 2.80 mW | 3.09 mW |
 | Registers | 2.54 mW | 2.55 mW | 2.83 mW |
@@ -81,7 +85,7 @@ the per-macro figures of the specification's drop analysis (3 mW per table macro
 
 ### A0
 
-Figures of this work come from the ECO stage eco-07 and the sign-off runs
+Figures of release 1.2 come from the ECO stage eco-07 and the sign-off runs
 signoff-16 (`pfu`) and signoff-17 (`pfu-950`) on its database, unless a row names
 another run; the 1.1 figures are those of release-pfu-1.1.
 
@@ -96,7 +100,7 @@ another run; the 1.1 figures are those of release-pfu-1.1.
 | Die area | at most 29,308 um2 | 29,307 um2 | same | 29,307 um2 | signoff-16 |
 | Placed cells | about 50,000 | 56,882 routed (1,543 spares) | same | 56,861 | eco-07 |
 | Utilization, spares in | 54%, 1.5:1 | 51.42%, 1.5002:1 | same | 51.42% | make utilization-check |
-| Spares | about 2%, every cell within 25 um | 1,543 cells in 42 clusters, unchanged from 1.1 | same | 2.04%, 21.3 um | make spare-map |
+| Spares | about 2%, every cell within 25 um | 2.04% in 42 clusters, farthest cell 21.3 um | same | 2.04%, 21.3 um | make spare-coverage in signoff-15 |
 | SLVT share | at most 32% | 1.5% (842 cells); LVT 11.6% | same | 0.8% | make vt-check |
 | Insertion delay at SS | at most 350 ps | clk_core 329.1, clk_hub 176.1 ps | same | 328.7, 176.1 ps | make clock-check |
 | Skew at SS | at most 80 ps | clk_core 69.8, clk_hub 19.5 ps | same | 69.6, 19.5 ps | make clock-check |
@@ -112,7 +116,7 @@ another run; the 1.1 figures are those of release-pfu-1.1.
 
 ### A1
 
-Figures of this work come from the A1 ECO a1-eco-06 on eco-07 (timing stage at
+Figures of release 1.2 come from the A1 ECO a1-eco-06 on eco-07 (timing stage at
 1,052 ps), the GDS XOR against eco-07 and the sign-off runs a1-sign-04
 (`pfu-a1`) and a1-sign-05 (`pfu-a1-950`).
 
@@ -131,11 +135,11 @@ Figures of this work come from the A1 ECO a1-eco-06 on eco-07 (timing stage at
 
 ### Margins
 
-The margins of this work are set beside those of release 1.1 below, at SS for
+The margins of release 1.2 are set beside those of release 1.1 below, at SS for
 setup, insertion and skew and at FF for hold (A0: signoff-16, signoff-17 and
 make clock-check on eco-07; A1: the a1-eco-06 timing stage).
 
-| Margin | Limit | 1.1 at 850 MHz | This work at 850 MHz | This work at 950 MHz |
+| Margin | Limit | 1.1 at 850 MHz | 1.2 at 850 MHz | 1.2 at 950 MHz |
 | --- | --- | --- | --- | --- |
 | Setup, clk_core | 0 ps | +6.5 ps | +128.7 ps | +4.7 ps |
 | Setup, clk_hub | 0 ps | +6.7 ps | +16.3 ps | +16.3 ps |
@@ -150,7 +154,7 @@ make clock-check on eco-07; A1: the a1-eco-06 timing stage).
 The 850 MHz figures of the core clock are the 950 MHz ones plus the 124 ps of the
 longer period, on the same delays.
 
-What is closed in this work: the release 1.1 layout timed at 1,052 ps by class,
+What is closed in release 1.2: the release 1.1 layout timed at 1,052 ps by class,
 with the twenty worst paths (`make timing-classes`); A0 closed at 1,052 ps in the
 ECO stage by threshold, with SLVT at 1.5% of cells and no RTL change; the
 threshold recovery redone by slack at 1,052 ps and keyed by the timer's names; a
@@ -164,9 +168,8 @@ breakdowns; the hand-off SDC for both grades; the A1 net mapping proved match by
 match; the one-session tree stage checked by equivalence.
 
 What is open:
-- Release 1.2 is not declared: `make signoff` in a clean clone at a commit that
-  holds the records of all four configurations, and `signoff run --release` on
-  each, have not run.
+- No single, uninterrupted `make signoff` of commit 8280701 has run: signoff-15
+  built the databases at 2e73c54 and ran the sign-off and checks at 8280701.
 - The margins at 950 MHz are thin: setup +4.7 ps at SS on the hash's compressor
   levels into H1, hold +2.8 ps at FF (release 1.1: +6.5 and +4.1 ps at 850 MHz).
   The extraction after the ECO's reroute takes about 5 ps from the stage's own
