@@ -21,9 +21,9 @@ keeps run4's placement and wires and differs in the threshold of 7,483 cells and
 ## Status
 
 Release 1.2 is commit c1bbad2. It adds the 950 MHz grade on the layout of
-release 1.1, and its build inputs are those of commit 8280701, and its figures come from the runs named in
-each table below, on the databases of the ECO stage eco-07 and the A1 ECO
-a1-eco-06. `make signoff` from a clean clone rebuilt A0 and A1 with final layouts
+release 1.1, with the build inputs of commit 8280701. Its figures come from the
+runs named in each table below, on the databases of the ECO stage eco-07 and the
+A1 ECO a1-eco-06. `make signoff` from a clean clone rebuilt A0 and A1 with final layouts
 identical to those and passed every part (run signoff-15, `runs/release-1.2.rst`),
 and `signoff run --release` gives SIGNOFF PASS on all four configurations, none
 open:
