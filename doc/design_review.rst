@@ -323,3 +323,84 @@ Its findings are listed below.
      - Each step's saving and cost is taken from that step's own log line (the
        ECO stage prints one after each step).
      - The step table of record timing-950-02.
+
+-----------------------------------
+5 Review of the compact outline
+-----------------------------------
+
+The plan for the compact outline (a die of at most 23,500 um2 at 1.5:1 with the
+same RTL, macros, clocks, grades and revisions, release 1.2 kept buildable) was
+reviewed once from the requirements, the plan, the new limits and the released
+floorplan, flow scripts and records. The review found no failing case for the pin
+pitch on the shorter edges, the IR drop, the trees, the spares, the SLVT share, the
+power goals or the A1 reserves. Its findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - serious
+     - Release 1.2's 14,684 um2 fills 64.3% of the compact core, while the
+       floorplan and utilization checks hold 54%, so every compact run would
+       fail them. At 54% the die would be about 28,200 um2.
+     - The compact outline replaces the outline target by its die goal (at most
+       23,500 um2 at 1.5:1) and a bar of its own, at most 66% with spares. The
+       first outline keeps 54%. Each outline's checks read its own bar.
+     - ``make check-floorplan`` and ``make utilization-check`` with
+       ``OUTLINE=compact``, each with the bad cases ``floorplan_over_bar`` and
+       ``utilization_over_bar`` at the outline's own bar; the ``pfu-c`` die
+       goal.
+   * - C2
+     - serious
+     - A trial judged at global route on timing at 1,052 ps can't pass, since
+       stages up to routing run at 1,176 ps and release 1.2 itself stood at
+       -121.8 ps at 1,052 ps before its ECO stage.
+     - The trial is judged at global route on overflow and on timing at
+       1,176 ps, then taken through the ECO stage and judged on extracted
+       timing at 1,052 ps against release 1.2 before the outline is fixed.
+     - Record compact-01 (trial) with both tables; the compact ECO stage's
+       step lines.
+   * - C3
+     - serious
+     - The floorplan script requires the table rows to fit in 50.5% of the core
+       width and holds the frozen outline, so it stops below a 198 um die.
+       Scaled bands leave the ranker 8 to 10 um beside the queue macros, against
+       18 um released. Edited shared scripts rebuild the released stages,
+       which stay unchanged only if the rebuild is exact.
+     - The outline, west band, queue position and strap pitch are parameters
+       of each outline with the released values as defaults. Least band widths
+       from each band's placed area replace the least-width rule. The
+       released outline is rebuilt at head and its final DEFs are compared
+       with release 1.2's.
+     - The first outline rebuilt at head (floorplan and grid checkpoints equal
+       byte for byte, final DEFs against release 1.2's); ``make
+       check-floorplan OUTLINE=compact``.
+   * - C4
+     - minor
+     - CI took 1,449 s in release 1.2, above its 20-minute aim, and the compact
+       outline adds a floorplan, placement, checks and two early runs.
+     - Synthesis and the A1 early run on the synthesised netlist are shared by
+       both outlines, and the compact steps are timed.
+     - The CI run of release 1.3 with its time.
+   * - C5
+     - minor
+     - The committed pin lists hold positions, so on shorter edges every
+       position moves and equality of the lists can't show that release 1.0's
+       order was kept.
+     - The compact outline has its own committed pin lists. A check compares
+       every list's order along each edge, direction, layer, pin shape and
+       pitch with release 1.0's.
+     - ``make pin-order-check`` and its bad cases ``pins_order_swapped`` and
+       ``pins_pitch_closed``.
+   * - C6
+     - minor
+     - The centre band was given as 49 to 39 um, but the released band is
+       53.9 um, so the lanes' band loses 27%, not a fifth.
+     - Figure corrected. The lanes' density is taken from the trial.
+     - The trial's density by region (record compact-01).

@@ -516,6 +516,97 @@ The cell count includes the cluster's tie cell. The 42 clusters hold 1,543 cells
 the cell area at placement, and every placed cell lies within 21.3 um of a spare flop
 (``make spare-coverage``).
 
+7.7 Compact outline
+~~~~~~~~~~~~~~~~~~~
+
+A derivative of the GPU places the block in a smaller slot of each memory
+partition. The compact outline keeps the RTL, the ten macros, both clocks, both
+grades, both revisions, the pin order along each edge and every other target. Its
+die is at most 23,500 um2 at 1.5:1, a fifth below the first outline's 29,307 um2,
+and its utilization bar is its own, at most 66% with spares, since release 1.2's
+cells, taps, spares and macros (14,684 um2) fill about 64% of such a core. The
+first outline keeps 54%. Both outlines are built from one synthesised netlist with
+one set of scripts, and the compact outline sets its own parameters (``OUTLINE=compact``
+in the make files). The outline is derived below.
+
+================================  =========================================
+Item                              Value
+================================  =========================================
+Die at 23,500 um2 and 1.5:1       187.75 x 125.17 um
+Core rows                         455 x 0.27 = 122.850 um (456 rows give a
+                                  die of 23,543 um2)
+Core sites                        3,432 x 0.054 = 185.328 um
+Core area                         22,767.5 um2
+Die, 1.08 um margin on each side  187.488 x 125.010 um (23,437.9 um2,
+                                  1.4998:1)
+Release 1.2's occupied area       14,684 / 22,767.5 = 64.5%
+================================  =========================================
+
+The floorplan keeps the first outline's structure and is set again for the
+narrower core rather than scaled. The table rows keep their facing pairs, their 14
+um pin channels and their place against the north and south core edges, so they
+take 98.88 um of the width, and the centre band between them falls from 53.9 to
+38.8 um. The remaining 86.45 um are split between the west and east bands so that
+both reach about the block's average density. The split was taken from the first
+outline's global placement, whose west band held 3,214 um2 of cells and whose east
+band 1,884 um2 (784 um2 in the ranker strip west of the queue macros, 130 um2 beside
+them and 970 um2 in the ring strip east of them). Equal density over the compact
+core's height gives a west band of 52.1 um, set to 52.0 um, and leaves 34.45 um for
+the east band. Within it the queue macros stand 14.0 um from the east core edge,
+which leaves the ranker strip 12.09 um wide. The floorplan script requires least
+band widths that hold each band's cells at 60% over the compact core's height: 44
+um in the west and 34 um in the east, queue column included. The compact regions
+are listed below (x from the core's west edge).
+
+==============================  =====================================================
+Region                          Contents
+==============================  =====================================================
+West, x 0 to 52.0               Sampler pins, ingress, four hash units, ``clk_core``
+                                and ``rst_core_n`` at mid edge, scan pins
+Table rows, x 52.0 to 150.88,   Four table macros each, flush with the north and
+y 80.8 to 122.85 and 0 to 42.0  south core edges, 14 um pin channels
+Centre band, x 52.0 to 150.88,  Lanes, half queues, walker
+y 42.05 to 80.81
+East, x 150.88 to 185.33        Hand-off buffer and ranker (x 150.88 to 162.97), queue
+                                macros (x 162.97 to 171.33), ring writer and
+                                configuration (x 171.33 to 185.33), hub pins,
+                                ``clk_hub`` and ``rst_hub_n`` at mid edge
+==============================  =====================================================
+
+The macros are placed as below (lower-left corner from the core origin, after grid
+snapping).
+
+===============  ============  =============  ============  ==============
+Macro            Half, way     Lower left     Orientation   Pins face
+===============  ============  =============  ============  ==============
+table north 0    0, 0          52.00, 80.81   MY            east
+table north 1    0, 1          82.72, 80.81   R0            west
+table north 2    0, 2          103.44, 80.81  MY            east
+table north 3    0, 3          134.16, 80.81  R0            west
+table south 0    1, 0          52.00, 0.05    R180          east
+table south 1    1, 1          82.72, 0.05    MX            west
+table south 2    1, 2          103.44, 0.05   R180          east
+table south 3    1, 3          134.16, 0.05   MX            west
+queue low        bits 63:0     162.97, 32.47  MY            east
+queue high       bits 127:64   162.97, 62.47  MY            east
+===============  ============  =============  ============  ==============
+
+Pins keep release 1.0's order along each edge, their layer (M4), their shape and the
+pitch of at least 0.144 um. Each group takes the same share of its edge as in
+section 7.4, so on the 125.0 um edges every group moves south, and the committed
+lists of the compact outline give the positions. ``make pin-order-check`` holds
+every list of both outlines to release 1.0's order, layer, shape and pitch.
+
+The power grid keeps the layers, widths and pitches of section 7.5 (M5 and M6 at
+5.4 um, M7 at 10.8 um, M8 and M9 at 20.0 um) over a core 20% smaller, so the same
+current flows through fewer straps. The pitches are outline parameters, and the
+drop of the compact outline is measured by sign-off on its routed database.
+
+Taps and spares follow section 7.6. The 30 um grid gives the same 7 columns and 5
+rows over the smaller core, and with the four channel clusters and the three A1
+clusters the compact outline holds 42 clusters. At placement they take 2.04% of the
+cell area, and every placed cell lies within 19.3 um of a spare flop.
+
 -------------------
 8 Timing budgets
 -------------------

@@ -10,6 +10,15 @@ link_design pfu
 set_wire_parasitics
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
+# Outline parameters come from the environment, with the first outline's
+# values as defaults
+proc outline_setting {name default} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
+}
+
 # --------------------------------------------------------------------------
 # Outline
 # --------------------------------------------------------------------------
@@ -17,7 +26,7 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set site_width  0.054
 set row_height  0.270
 set core_margin 1.08
-set target_util 0.54
+set target_util [outline_setting UTIL_TARGET 0.54]
 set aspect      1.5
 
 set table_master [[ord::get_db] findMaster fakeram_256x64]
@@ -48,24 +57,18 @@ foreach inst [[ord::get_db_block] getInsts] {
 set grown_area   [expr {(1.25 * $flop_area + 1.18 * $logic_area) * 1.02}]
 set sized_width  [expr {sqrt(($grown_area + $macro_area) / $target_util * $aspect) + 2 * $core_margin}]
 
-# The macro rows need two pairs and their channels in the middle half of
-# the width, which sets a least width.
-set least_width  [expr {(4 * $table_width + 2 * $pin_channel + 2 * $halo) / 0.505 + 2 * $core_margin}]
-
-# The outline is fixed at RTL freeze (review row R9). The routed trial run
-# eco-01 held 15,288 um2 of cells, taps and macros with scan, trees, hold
-# buffers, repair and spares in, 54.47% of its 205.85 x 136.35 um core. The
-# frozen core is 3,833 sites by 511 rows (206.982 x 137.970 um, aspect
-# 1.5002:1, 28,557 um2), where the same cells fill 53.5%: half a point is
-# left for the run-to-run spread of hold and repair buffers. The width from
-# synthesis is still reported, to show how far the netlist has moved.
-set frozen_sites 3833
-set frozen_rows  511
+# The first outline is fixed at RTL freeze (review row R9). The routed
+# trial run eco-01 held 15,288 um2 of cells, taps and macros with scan,
+# trees, hold buffers, repair and spares in, 54.47% of its 205.85 x 136.35
+# um core. The frozen core is 3,833 sites by 511 rows (206.982 x 137.970
+# um, aspect 1.5002:1, 28,557 um2), where the same cells fill 53.5%: half a
+# point is left for the run-to-run spread of hold and repair buffers. The
+# compact outline gives its own counts. The width from synthesis is still
+# reported, to show how far the netlist has moved.
+set frozen_sites [outline_setting CORE_SITES 3833]
+set frozen_rows  [outline_setting CORE_ROWS 511]
 set die_width   [expr {$frozen_sites * $site_width + 2 * $core_margin}]
 set die_height  [expr {$frozen_rows * $row_height + 2 * $core_margin}]
-if {$die_width < $least_width} {
-  error [format "frozen width %.3f um is below the macro rows' least width %.3f um" $die_width $least_width]
-}
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
@@ -83,8 +86,7 @@ puts $sizing [format "%-36s %10.1f um2" "synthesised flops"                $flop
 puts $sizing [format "%-36s %10.1f um2" "synthesised logic"                $logic_area]
 puts $sizing [format "%-36s %10.1f um2" "macros"                           $macro_area]
 puts $sizing [format "%-36s %10.1f um2" "cells with scan, trees and spares" $grown_area]
-puts $sizing [format "%-36s %10.1f um"  "width from synthesis at 54%"      $sized_width]
-puts $sizing [format "%-36s %10.1f um"  "least width for the macro rows"   $least_width]
+puts $sizing [format "%-36s %10.1f um"  "width from synthesis at [expr {round(100 * $target_util)}]%" $sized_width]
 puts $sizing [format "%-36s %.3f x %.3f um" "frozen outline (die)"        $die_width $die_height]
 puts $sizing [format "%-36s %.3f x %.3f um" "frozen core"                 [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
 puts $sizing [format "%-36s %10.1f %%"  "synthesised utilization"          [expr {100 * ($flop_area + $logic_area + $macro_area) / $core_area}]]
@@ -130,6 +132,24 @@ set west_edge  [expr {$core_x0 + 0.275 * ($core_x1 - $core_x0)}]
 set east_edge  [expr {$core_x0 + 0.78 * ($core_x1 - $core_x0)}]
 set row_x0     [expr {($west_edge + $east_edge - $row_width) / 2}]
 
+# The compact outline sets the west band's width from the placed area of
+# each band. The least widths hold that area at 60% over the compact core's
+# height: 3,214 um2 of ingress and hash logic in the west band, 1,884 um2 of
+# hand-off buffer, ranker, ring writer and configuration beside the queue
+# macros in the east band (plan, section on the compact floorplan).
+set west_band_least 44.0
+set east_band_least 34.0
+if {[info exists ::env(WEST_BAND)]} {
+  set row_x0 [expr {$core_x0 + $::env(WEST_BAND)}]
+}
+set west_band [expr {$row_x0 - $core_x0}]
+set east_band [expr {$core_x1 - $row_x0 - $row_width}]
+foreach {band width least} [list west $west_band $west_band_least east $east_band $east_band_least] {
+  if {$width < $least} {
+    error [format "%s band %.2f um is narrower than its least width %.1f um" $band $width $least]
+  }
+}
+
 foreach entry $table_macros {
   lassign $entry lane way name
   set pair   [expr {$way / 2}]
@@ -150,7 +170,7 @@ foreach entry $table_macros {
 
 # The queue halves stand one above the other at mid height in the east
 # region, pins east towards the ring writer and the hub pins.
-set queue_x [expr {$core_x1 - 22.0 - $queue_width}]
+set queue_x [expr {$core_x1 - [outline_setting QUEUE_EAST_GAP 22.0] - $queue_width}]
 set middle  [expr {($core_y0 + $core_y1) / 2}]
 set queue_y [list [expr {$middle + $halo / 2}] [expr {$middle - $halo / 2 - $queue_height}]]
 foreach name $queue_macros y $queue_y {

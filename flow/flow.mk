@@ -3,7 +3,6 @@
 # ==========================================================================
 
 BUILD          ?= build
-FLOW_DIR       ?= $(BUILD)/pfu
 FLOW_RTL       ?= $(sort $(wildcard rtl/*.v))
 PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
 NUM_CORES      ?= 8
@@ -14,6 +13,38 @@ YOSYS          ?= yosys
 OPENROAD       ?= openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 export PLATFORM_DIR NUM_CORES
+
+# --------------------------------------------------------------------------
+# Outlines
+# --------------------------------------------------------------------------
+
+# Both outlines start from one synthesised netlist. The first outline is
+# built in build/pfu and the compact outline in build/pfu-c, each from its
+# own floorplan parameters (plan, sections on the floorplan and on the
+# compact outline).
+OUTLINE   ?= first
+SYNTH_DIR := $(BUILD)/pfu
+
+# Compact bands from the placed area of each band (plan, section on the
+# compact floorplan)
+COMPACT_WEST_BAND ?= 52.0
+COMPACT_QUEUE_GAP ?= 14.0
+
+ifeq ($(OUTLINE),first)
+CONFIG           := pfu
+FLOW_DIR         ?= $(BUILD)/pfu
+OUTLINE_SETTINGS :=
+UTIL_MAX         ?= 54
+else ifeq ($(OUTLINE),compact)
+CONFIG           := pfu-c
+FLOW_DIR         ?= $(BUILD)/pfu-c
+OUTLINE_SETTINGS := CORE_SITES=3432 CORE_ROWS=455 UTIL_TARGET=0.64 WEST_BAND=$(COMPACT_WEST_BAND) \
+                    QUEUE_EAST_GAP=$(COMPACT_QUEUE_GAP) STRAP_PITCH=5.4 MESH_PITCH=20.0
+UTIL_MAX         ?= 66
+else
+$(error OUTLINE must be first or compact, not $(OUTLINE))
+endif
+
 
 # Run one OpenROAD script into a log, showing the log's end on a failure
 # (script, log)
@@ -57,12 +88,22 @@ KEEP_MIN_COST    ?= 2000
 export KEEP_MIN_COST
 LAYOUT_SETTINGS  := CORE_PERIOD_PS=$(LAYOUT_PERIOD_PS)
 
-$(eval $(call content_stamp,synth,$(FLOW_RTL) $(FLOW_SCRIPTS)/synth.tcl,CORE_PERIOD_PS=$(LAYOUT_PERIOD_PS) $(KEEP_MIN_COST) $(KEEP_UNITS)))
+$(SYNTH_DIR)/stamps/synth.sha: FORCE $(FLOW_RTL) $(FLOW_SCRIPTS)/synth.tcl
+	@mkdir -p $(@D)
+	@{ cat $(FLOW_RTL) $(FLOW_SCRIPTS)/synth.tcl; echo "CORE_PERIOD_PS=$(LAYOUT_PERIOD_PS) $(KEEP_MIN_COST) $(KEEP_UNITS)"; } \
+	  | sha1sum >$@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
-$(FLOW_DIR)/synth.v: $(FLOW_DIR)/stamps/synth.sha
+$(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/stamps/synth.sha
+	mkdir -p $(SYNTH_DIR)
+	CORE_PERIOD_PS=$(LAYOUT_PERIOD_PS) STAGE_DIR=$(SYNTH_DIR) RTL_FILES="$(FLOW_RTL)" \
+	  $(YOSYS) -q -l $(SYNTH_DIR)/synth.log -c $(FLOW_SCRIPTS)/synth.tcl >/dev/null
+
+ifneq ($(FLOW_DIR),$(SYNTH_DIR))
+$(FLOW_DIR)/synth.v: $(SYNTH_DIR)/synth.v
 	mkdir -p $(FLOW_DIR)
-	CORE_PERIOD_PS=$(LAYOUT_PERIOD_PS) STAGE_DIR=$(FLOW_DIR) RTL_FILES="$(FLOW_RTL)" \
-	  $(YOSYS) -q -l $(FLOW_DIR)/synth.log -c $(FLOW_SCRIPTS)/synth.tcl >/dev/null
+	cp $< $@
+endif
 
 synth: $(FLOW_DIR)/synth.v
 
@@ -70,10 +111,10 @@ synth: $(FLOW_DIR)/synth.v
 # Floorplan, scan swap, taps, power grid, spares
 # --------------------------------------------------------------------------
 
-$(eval $(call openroad_stage,floorplan,synth.v,floorplan.tcl,,2_1_floorplan.odb,$(LAYOUT_SETTINGS)))
+$(eval $(call openroad_stage,floorplan,synth.v,floorplan.tcl,,2_1_floorplan.odb,$(strip $(LAYOUT_SETTINGS) $(OUTLINE_SETTINGS))))
 $(eval $(call openroad_stage,scan_swap,2_1_floorplan.odb,scan_swap.tcl,,2_2_scan.odb,$(LAYOUT_SETTINGS)))
 $(eval $(call openroad_stage,tap,2_2_scan.odb,tap.tcl,,2_3_tap.odb,$(LAYOUT_SETTINGS)))
-$(eval $(call openroad_stage,pdn,2_3_tap.odb,pdn.tcl,,2_4_pdn.odb,$(LAYOUT_SETTINGS)))
+$(eval $(call openroad_stage,pdn,2_3_tap.odb,pdn.tcl,,2_4_pdn.odb,$(strip $(LAYOUT_SETTINGS) $(OUTLINE_SETTINGS))))
 $(eval $(call openroad_stage,spares,2_4_pdn.odb,spares.tcl,$(FLOW_SCRIPTS)/spare_cells.tcl,2_5_spares.odb,$(LAYOUT_SETTINGS)))
 
 floorplan: $(FLOW_DIR)/2_5_spares.odb
@@ -154,7 +195,6 @@ final: $(FLOW_DIR)/6_final.gds
 # Floorplan, scan and spare checks
 # --------------------------------------------------------------------------
 
-UTIL_MAX ?= 54
 export UTIL_MAX
 
 check-floorplan: $(FLOW_DIR)/3_place.odb
@@ -199,7 +239,8 @@ test-spare-coverage: $(FLOW_DIR)/3_place.odb
 	  echo "$$name: rejected as expected"; grep FAIL $$log; \
 	done
 
-flow-checks: check-floorplan spare-coverage test-floorplan-check test-spare-coverage grade-check test-grade-check
+flow-checks: check-floorplan spare-coverage test-floorplan-check test-spare-coverage grade-check test-grade-check \
+             pin-order-check test-pin-order-check
 
 # --------------------------------------------------------------------------
 # Design descriptions of the two grades
@@ -304,6 +345,29 @@ $(FLOW_DIR)/reports/layout.png: $(FLOW_DIR)/stamps/layout_picture.sha
 	rm -f $(FLOW_DIR)/layout.def
 
 layout-picture: $(FLOW_DIR)/reports/layout.png
+
+# --------------------------------------------------------------------------
+# Density by region and route usage by tile
+# --------------------------------------------------------------------------
+
+DENSITY_DB ?= $(FLOW_DIR)/3_place.odb
+USAGE_DB   ?= $(FLOW_DIR)/5_1_global_route.odb
+USAGE_TILE ?= 10
+
+.PHONY: region-density route-usage
+
+region-density:
+	@test -f $(DENSITY_DB) || { echo "$(DENSITY_DB) is missing"; exit 1; }
+	mkdir -p $(FLOW_DIR)/reports
+	INPUT_DB=$(DENSITY_DB) $(call run_openroad,$(FLOW_SCRIPTS)/region_density.tcl,$(FLOW_DIR)/region_density.log)
+	@grep "^region_density:" $(FLOW_DIR)/region_density.log | tee $(FLOW_DIR)/reports/region_density.txt
+
+route-usage:
+	@test -f $(USAGE_DB) || { echo "$(USAGE_DB) is missing"; exit 1; }
+	mkdir -p $(FLOW_DIR)/reports
+	INPUT_DB=$(USAGE_DB) TILE_UM=$(USAGE_TILE) \
+	  $(call run_openroad,$(FLOW_SCRIPTS)/route_usage.tcl,$(FLOW_DIR)/route_usage.log)
+	@grep "^route_usage:" $(FLOW_DIR)/route_usage.log | tee $(FLOW_DIR)/reports/route_usage.txt
 
 # --------------------------------------------------------------------------
 # Clock, threshold, layer and utilization checks of the routed design

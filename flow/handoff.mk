@@ -4,6 +4,7 @@
 
 # Every rule reads a finished database or GDS and never builds one.
 # FLOW_DIR chooses the revision (build/pfu for A0, build/a1/pfu for A1),
+# and OUTLINE the outline (build/pfu-c and build/a1-c/pfu when compact),
 # and HANDOFF_DIR moves the outputs out of a build folder that must stay
 # as it is.
 
@@ -45,6 +46,34 @@ spare-map:
 	@grep "^spare_map:" $(HANDOFF_DIR)/spare_map.log
 
 # --------------------------------------------------------------------------
+# Pin order of every committed list
+# --------------------------------------------------------------------------
+
+# Release 1.0's A0 list is the reference. Its first-outline copy is still
+# the committed A0 list, which sign-off holds equal to each rebuild. Every
+# list of both outlines and revisions must keep its order along each edge,
+# its layers and shapes, and the pitch rule.
+PIN_REFERENCE := doc/handoff/pfu_a0_pins.tsv
+PIN_LISTS     := $(sort $(wildcard doc/handoff/*_pins.tsv doc/handoff/*/*_pins.tsv))
+PIN_CHECK     := $(PYTHON_EXE) $(FLOW_SCRIPTS)/check_pin_order.py $(PIN_REFERENCE)
+
+.PHONY: pin-order-check test-pin-order-check
+
+pin-order-check:
+	$(PIN_CHECK) $(PIN_LISTS)
+
+# Each case edits a copy of the reference, which must then fail
+test-pin-order-check:
+	@mkdir -p $(BUILD)/pin_cases
+	@for case in $(wildcard tests/cases/pins_*); do \
+	  name=$$(basename $$case); bad=$(BUILD)/pin_cases/$$name.tsv; log=$(BUILD)/pin_cases/$$name.log; \
+	  $(PYTHON_EXE) $$case/mutate.py $(PIN_REFERENCE) $$bad || exit 1; \
+	  if $(PIN_CHECK) $$bad >$$log 2>&1; then echo "$$name: check passed a bad list"; exit 1; fi; \
+	  grep -q -F -f $$case/expected.txt $$log || { echo "$$name: check failed for another reason"; cat $$log; exit 1; }; \
+	  echo "$$name: rejected as expected"; grep FAIL $$log | head -1; \
+	done
+
+# --------------------------------------------------------------------------
 # Worst paths
 # --------------------------------------------------------------------------
 
@@ -64,7 +93,7 @@ worst-paths:
 # GDS XOR
 # --------------------------------------------------------------------------
 
-XOR_REFERENCE   ?= $(BUILD)/pfu/6_final.gds
+XOR_REFERENCE   ?= $(FLOW_DIR)/6_final.gds
 XOR_REVISED     ?= $(FLOW_DIR)/6_final.gds
 XOR_REPORT      ?= $(HANDOFF_DIR)/gds_xor.txt
 XOR_CASE_DIR    ?= $(HANDOFF_DIR)/xor_cases

@@ -18,15 +18,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # --------------------------------------------------------------------------
 
+# Strap pitches are outline parameters, set from each outline's drop
+# analysis. The defaults are the first outline's.
+set strap_pitch [expr {[info exists ::env(STRAP_PITCH)] ? $::env(STRAP_PITCH) : 5.4}]
+set mesh_pitch  [expr {[info exists ::env(MESH_PITCH)]  ? $::env(MESH_PITCH)  : 20.0}]
+
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.56  -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 2.0   -pitch 20.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 2.0   -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $strap_pitch -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.56  -pitch [expr {2 * $strap_pitch}] -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 2.0   -pitch $mesh_pitch -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 2.0   -pitch $mesh_pitch -offset 4.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -2,7 +2,7 @@
 # power.mk  Power breakdown of the sign-off workload
 # ==========================================================================
 
-SIGNOFF_DIR     ?= $(BUILD)/signoff/pfu
+SIGNOFF_DIR     ?= $(BUILD)/signoff/$(CONFIG)
 POWER_DB        ?= $(FLOW_DIR)/6_final.odb
 POWER_STEM      ?= $(FLOW_DIR)/power_breakdown
 POWER_REPORT    ?= $(FLOW_DIR)/reports/power_breakdown.txt
@@ -39,7 +39,7 @@ power-breakdown:
 
 # The 950 MHz grade's workload, from its own sign-off run
 power-breakdown-950:
-	@$(MAKE) --no-print-directory power-breakdown SIGNOFF_DIR=$(BUILD)/signoff/pfu-950 \
+	@$(MAKE) --no-print-directory power-breakdown SIGNOFF_DIR=$(BUILD)/signoff/$(CONFIG)-950 \
 	  POWER_STEM=$(FLOW_DIR)/power_breakdown_950 POWER_REPORT=$(FLOW_DIR)/reports/power_breakdown_950.txt
 
 # Each case edits a copy of the sign-off run's power files into a known bad

@@ -186,10 +186,19 @@ proc output_net {inst} {
 # Stitching
 # --------------------------------------------------------------------------
 
+# Every head and tail is found before any chain moves. A flop at the head
+# of one old chain can join another new chain, and once its scan input is
+# moved the old head net reaches no scan input.
+set ends {}
+foreach {chain flops} $orders {
+  dict set ends $chain [list [chain_head [$block findBTerm "scan_in\[$chain\]"]] \
+                             [chain_tail [$block findBTerm "scan_out\[$chain\]"]]]
+}
+
 set report [open $::env(STAGE_DIR)/scan_chains.txt w]
 foreach {chain flops} $orders {
-  set previous [chain_head [$block findBTerm "scan_in\[$chain\]"]]
-  lassign [chain_tail [$block findBTerm "scan_out\[$chain\]"]] kind tail
+  lassign [dict get $ends $chain] previous tail_end
+  lassign $tail_end kind tail
   foreach flop $flops {
     set si [[lindex $flop 2] findITerm SI]
     if {[$si getNet] ne "NULL"} {

@@ -3,6 +3,7 @@
 # ==========================================================================
 
 include = ["signoff/pfu-950.limits.toml", "signoff/pfu.common.toml",
-           "signoff/pfu.grade-950.toml", "signoff/pfu.a0.toml"]
+           "signoff/pfu.grade-950.toml", "signoff/pfu.first.toml",
+           "signoff/pfu.a0.toml"]
 name    = "pfu-950"
 design  = "design-950.json"

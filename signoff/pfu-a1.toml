@@ -3,6 +3,7 @@
 # ==========================================================================
 
 include = ["signoff/pfu.limits.toml", "signoff/pfu.common.toml",
-           "signoff/pfu.grade-850.toml", "signoff/pfu.a1.toml"]
+           "signoff/pfu.grade-850.toml", "signoff/pfu.first.toml",
+           "signoff/pfu.a1.toml"]
 name    = "pfu-a1"
 design  = "eco/a1/design.json"

@@ -1,9 +1,6 @@
 # ==========================================================================
-# pfu.a0.toml  Files of revision A0, shared by both grades
+# pfu.a0.toml  Files of revision A0, shared by both grades and outlines
 # ==========================================================================
-
-[vars]
-flow_dir = "build/pfu"
 
 [files]
 synth = "$flow_dir/synth.v"
@@ -15,9 +12,9 @@ gds   = "$flow_dir/6_final.gds"
 # --------------------------------------------------------------------------
 
 [[rebuilt]]
-committed = "doc/handoff/pfu_a0_pins.tsv"
+committed = "$handoff_dir/pfu_a0_pins.tsv"
 built     = "$flow_dir/reports/pin_order.tsv"
 
 [[rebuilt]]
-committed = "doc/handoff/pfu_a0_spares.tsv"
+committed = "$handoff_dir/pfu_a0_spares.tsv"
 built     = "$flow_dir/reports/spare_map.tsv"

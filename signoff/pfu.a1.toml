@@ -1,15 +1,11 @@
 # ==========================================================================
-# pfu.a1.toml  Files and targets of revision A1, shared by both grades
+# pfu.a1.toml  Files and targets of revision A1, shared by both grades and outlines
 # ==========================================================================
-
-[vars]
-flow_dir = "build/a1/pfu"
-start_db = "build/pfu/6_final.odb"
 
 [files]
 synth = "build/a1/synth/synth.v"
-odb   = "$flow_dir/6_final.odb"
-gds   = "$flow_dir/6_final.gds"
+odb   = "$a1_dir/6_final.odb"
+gds   = "$a1_dir/6_final.gds"
 
 # --------------------------------------------------------------------------
 # Metal-only change
@@ -19,7 +15,7 @@ gds   = "$flow_dir/6_final.gds"
 # vias may change on M1 to M7. The power mesh on M8 and M9 and every cell,
 # fill and tap stay as they are.
 [frozen]
-start  = "$start_db"
+start  = "$flow_dir/6_final.odb"
 keep   = ["placement", "base_layers", "ports", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
 reason = "revision A1 is a metal-only change on the spare cells of A0"
@@ -62,9 +58,9 @@ plusargs = ["+test=handoff", "+test=link", "+test=core_reset"]
 # --------------------------------------------------------------------------
 
 [[rebuilt]]
-committed = "doc/handoff/pfu_a1_pins.tsv"
-built     = "$flow_dir/reports/pin_order.tsv"
+committed = "$handoff_dir/pfu_a1_pins.tsv"
+built     = "$a1_dir/reports/pin_order.tsv"
 
 [[rebuilt]]
-committed = "doc/handoff/pfu_a1_spares.tsv"
-built     = "$flow_dir/reports/spare_map.tsv"
+committed = "$handoff_dir/pfu_a1_spares.tsv"
+built     = "$a1_dir/reports/spare_map.tsv"

@@ -3,5 +3,6 @@
 # ==========================================================================
 
 include = ["signoff/pfu.limits.toml", "signoff/pfu.common.toml",
-           "signoff/pfu.grade-850.toml", "signoff/pfu.a0.toml"]
+           "signoff/pfu.grade-850.toml", "signoff/pfu.first.toml",
+           "signoff/pfu.a0.toml"]
 design  = "design.json"

@@ -2,9 +2,12 @@
 # eco.mk  Revision A1 metal-only ECO on the routed A0 database
 # ==========================================================================
 
-A1_ECO_DIR    := $(BUILD)/a1/eco
-A1_FLOW_DIR   := $(BUILD)/a1/pfu
-A1_ECO_INPUT  ?= $(BUILD)/pfu/6_final.odb
+# Each outline's A1 is built from its own A0 database, in its own folder.
+# The patched RTL, bench and netlist are shared.
+A1_OUTLINE_DIR := $(if $(filter compact,$(OUTLINE)),$(BUILD)/a1-c,$(BUILD)/a1)
+A1_ECO_DIR    := $(A1_OUTLINE_DIR)/eco
+A1_FLOW_DIR   := $(A1_OUTLINE_DIR)/pfu
+A1_ECO_INPUT  ?= $(FLOW_DIR)/6_final.odb
 A1_SPARE_PLAN ?= targeted
 A1_THREADS    := 4
 A1_OPENROAD   := openroad -no_init -no_splash -threads $(A1_THREADS) -exit

@@ -5,9 +5,9 @@
 # A1_MAP_OLD is the routed A0 database (or its netlist) that the tables of
 # eco/a1/eco.tcl and flow/victim_paths.tcl were written for, A1_MAP_NEW the
 # rebuilt one. A synthesis netlist can stand for either.
-A1_MAP_DIR      := $(BUILD)/a1/map
+A1_MAP_DIR      := $(A1_OUTLINE_DIR)/map
 A1_MAP_OLD      ?=
-A1_MAP_NEW      ?= $(BUILD)/pfu/6_final.odb
+A1_MAP_NEW      ?= $(FLOW_DIR)/6_final.odb
 A1_MAP_OPENROAD := openroad -no_init -no_splash -threads 2 -exit
 A1_MAP          := $(PYTHON) eco/a1/map_nets.py --eco eco/a1/eco.tcl --taps flow/victim_paths.tcl
 
