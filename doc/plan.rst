@@ -309,6 +309,15 @@ from the input of the nearest free register leaf of the deepest level, so that t
 macros are clocked at the registers' level. The repair stage gives a leaf one size
 more where a register clock pin exceeds 60 ps of slew at SS.
 
+On the compact outline the tree builder legalises some branch points into the
+macro channels, because the spots it chooses lie over the table macros. The tree
+stage of that outline therefore moves each register that the builder left on a
+trunk net to the leaf of its nearest register below the same gate or port, and
+moves each gate's root buffer beside its gate (record compact-01, section 5). It
+also feeds the free registers from an earlier delay buffer while their median
+arrival lies more than 8 ps after the gated registers'. The first outline keeps
+its trees as released.
+
 The 350 ps cap leaves no useful skew to borrow. Every path is met by logic and
 placement, and the trees are balanced, not skewed. Hold on the SRAM input pins is
 met within the 80 ps skew by buffers in the macro channels.

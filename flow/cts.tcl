@@ -92,6 +92,106 @@ set_placement_padding -global -left 0 -right 0
 detailed_placement
 
 # --------------------------------------------------------------------------
+# Trunk sinks and gated roots
+# --------------------------------------------------------------------------
+
+# On the compact outline the builder left a few registers on trunk nets,
+# clocked 25 to 35 ps ahead of every leaf, and legalised the root buffer
+# of a lane's read tree 30 um from its gate, beside a macro that covered
+# the spot it chose. That read tree's registers then arrived last, at the
+# insertion limit (trial compact-01). Each register on a trunk net moves
+# to the nearest leaf below the same gate or port, and each gate's root
+# buffer moves beside its gate. The first outline keeps its trees.
+proc tree_source {net} {
+  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return [expr {$driver eq "" ? "" : [$driver getName]}]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+if {[info exists ::env(CTS_TRUNK_REPAIR)] && $::env(CTS_TRUNK_REPAIR)} {
+  set leaf_nets {}
+  set trunk_pins {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    set buffers 0
+    set registers {}
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set master [[$load getInst] getMaster]
+      if {[regexp {^(BUF|ICG)} [$master getName]]} {
+        incr buffers
+      } elseif {![string match clkload* [[$load getInst] getName]] && ![$master isBlock]} {
+        lappend registers $load
+      }
+    }
+    lassign [$inst getLocation] x y
+    if {$buffers == 0} {
+      dict lappend leaf_nets [tree_source $net] [list $net $x $y]
+    } else {
+      lappend trunk_pins {*}$registers
+    }
+  }
+  # A register joins the leaf with the nearest register of its own, so
+  # that it adds no long branch to that leaf
+  foreach pin $trunk_pins {
+    set source [tree_source [$pin getNet]]
+    lassign [[$pin getInst] getLocation] pin_x pin_y
+    set best ""
+    set best_distance 1e30
+    foreach leaf [expr {[dict exists $leaf_nets $source] ? [dict get $leaf_nets $source] : {}}] {
+      lassign $leaf net x y
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        lassign [[$load getInst] getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best eq ""} continue
+    set trunk [[$pin getNet] getName]
+    $pin disconnect
+    $pin connect $best
+    puts [format "cts: %s from trunk %s to leaf %s, %.1f um from its nearest register" [[$pin getInst] getName] $trunk [$best getName] \
+      [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  }
+
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set net [[$gate findITerm GCLK] getNet]
+    set root ""
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [string match clkbuf* [[$load getInst] getName]]} {
+        set root [$load getInst]
+      }
+    }
+    if {$root eq "" || [llength [$net getITerms]] != 2} continue
+    lassign [$gate getLocation] gate_x gate_y
+    lassign [$root getLocation] x y
+    set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double([$block getDbUnitsPerMicron])}]
+    if {$distance < 10.0} continue
+    $root setLocation $gate_x $gate_y
+    puts [format "cts: %s moved %.1f um to its gate %s" [$root getName] $distance [$gate getName]]
+  }
+}
+
+# --------------------------------------------------------------------------
 # Macro clock pins onto the leaves
 # --------------------------------------------------------------------------
 

@@ -27,18 +27,13 @@ estimate_parasitics -placement
 report_stage 4_1_tree {slow fast}
 
 # --------------------------------------------------------------------------
-# Gated branches moved down the tree
+# Register clock pins below the trees
 # --------------------------------------------------------------------------
 
-# The builder hangs the large gates (a lane's 475 read registers) three
-# levels below the root and their registers arrive 40 to 60 ps ahead of
-# the rest (run cts6). Such a gate gets a trunk buffer ahead of its clock
-# pin, one at a time, until its registers lie within 8 ps of the domain's
-# median arrival at SS. The free registers then need no delay of their own.
-# Register clock pins below a gate, through its buffers
-proc gate_sinks {inst} {
+# Through buffers, below a net or a gate
+proc net_sinks {net} {
   set sinks {}
-  set nets [list [[$inst findITerm GCLK] getNet]]
+  set nets [list $net]
   while {[llength $nets]} {
     set nets [lassign $nets net]
     foreach iterm [$net getITerms] {
@@ -48,7 +43,7 @@ proc gate_sinks {inst} {
       set master [[$load getMaster] getName]
       if {[regexp {^(BUF|INV)} $master]} {
         lappend nets [[$load findITerm Y] getNet]
-      } elseif {![string match ICG* $master]} {
+      } elseif {![string match ICG* $master] && ![[$load getMaster] isBlock]} {
         lappend sinks [sta::find_pin "[$load getName]/[[$iterm getMTerm] getName]"]
       }
     }
@@ -56,11 +51,76 @@ proc gate_sinks {inst} {
   return $sinks
 }
 
+proc gate_sinks {inst} {
+  return [net_sinks [[$inst findITerm GCLK] getNet]]
+}
+
 proc median_arrival {pins} {
   set times [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
   return [lindex $times [expr {[llength $times] / 2}]]
 }
 
+# --------------------------------------------------------------------------
+# Free registers fed earlier
+# --------------------------------------------------------------------------
+
+# The builder delays the free registers' tree to meet its slowest gated
+# branch. Once the compact outline's gated roots sit beside their gates
+# (cts.tcl), that delay is too long, and the free registers in the macro
+# channels set the insertion delay. The free tree is then fed from one
+# delay buffer earlier at a time while its median arrival lies more than
+# 8 ps after the gated registers' median. The first outline keeps its
+# trees.
+set free_net [$block findNet clk_core_regs]
+if {[info exists ::env(CTS_TRUNK_REPAIR)] && $::env(CTS_TRUNK_REPAIR) && $free_net ne "NULL"} {
+  set free_pins [net_sinks $free_net]
+  set free_names {}
+  foreach pin $free_pins {
+    dict set free_names [get_full_name $pin] 1
+  }
+  set gated_pins {}
+  foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
+    if {![dict exists $free_names [get_full_name $pin]]} {
+      lappend gated_pins $pin
+    }
+  }
+  set free_root ""
+  foreach iterm [$free_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set free_root [$iterm getInst]
+    }
+  }
+  for {set removed 0} {$removed < 8} {incr removed} {
+    set free_median  [median_arrival $free_pins]
+    set gated_median [median_arrival $gated_pins]
+    set feed [[$free_root findITerm A] getNet]
+    set delay ""
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isOutputSignal] && [string match delaybuf* [[$iterm getInst] getName]]} {
+        set delay [$iterm getInst]
+      }
+    }
+    if {$free_median - $gated_median < 8 || $delay eq "" || [llength [$feed getITerms]] != 2} break
+    set earlier [[$delay findITerm A] getNet]
+    [$free_root findITerm A] disconnect
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $feed
+    [$free_root findITerm A] connect $earlier
+    estimate_parasitics -placement
+    puts [format "cts: free registers fed before %s, median %.1f ps, gated median %.1f ps" \
+      [$earlier getName] [median_arrival $free_pins] $gated_median]
+  }
+}
+
+# --------------------------------------------------------------------------
+# Gated branches moved down the tree
+# --------------------------------------------------------------------------
+
+# The builder hangs the large gates (a lane's 475 read registers) three
+# levels below the root and their registers arrive 40 to 60 ps ahead of
+# the rest (run cts6). Such a gate gets a trunk buffer ahead of its clock
+# pin, one at a time, until its registers lie within 8 ps of the domain's
+# median arrival at SS. The free registers then need no delay of their own.
 set medians {}
 foreach clock {clk_core clk_hub} {
   dict set medians $clock [median_arrival [all_registers -clock [get_clocks $clock] -clock_pins]]

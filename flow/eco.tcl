@@ -233,7 +233,28 @@ global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestio
 # Detailed route of the changed nets
 # --------------------------------------------------------------------------
 
-detailed_route -output_drc $reports/5_3_eco_drc.rpt -save_guide_updates -verbose 1
+# The router can stop on a pin that a new neighbour left without access
+# points, on a net that the ECO did not touch (DRT-1231, compact trial).
+# That net's wires are removed too and the routing runs again.
+set route_log $reports/5_3_eco_detailed_route.log
+for {set attempt 1} {1} {incr attempt} {
+  set failed [catch {tee -file $route_log {detailed_route -output_drc $reports/5_3_eco_drc.rpt -save_guide_updates -verbose 1}} message]
+  if {!$failed} break
+  set file [open $route_log]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
+  close $file
+  if {![string match *DRT-1231* $message] || ![llength $pins] || $attempt == 3} {
+    error $message
+  }
+  foreach {line pin} $pins {
+    regexp {^(.*)/([^/]+)$} $pin -> inst_name terminal
+    set net [[[$block findInst $inst_name] findITerm $terminal] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: wires of [$net getName] removed, $pin had no access point"
+  }
+}
 
 set violations 0
 if {[file exists $reports/5_3_eco_drc.rpt]} {

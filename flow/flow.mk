@@ -34,13 +34,17 @@ ifeq ($(OUTLINE),first)
 CONFIG           := pfu
 FLOW_DIR         ?= $(BUILD)/pfu
 OUTLINE_SETTINGS :=
+CTS_SETTINGS     :=
 UTIL_MAX         ?= 54
+SPEEDUP_TARGET_PS ?= 10
 else ifeq ($(OUTLINE),compact)
 CONFIG           := pfu-c
 FLOW_DIR         ?= $(BUILD)/pfu-c
 OUTLINE_SETTINGS := CORE_SITES=3432 CORE_ROWS=455 UTIL_TARGET=0.64 WEST_BAND=$(COMPACT_WEST_BAND) \
                     QUEUE_EAST_GAP=$(COMPACT_QUEUE_GAP) STRAP_PITCH=5.4 MESH_PITCH=20.0
+CTS_SETTINGS     := CTS_TRUNK_REPAIR=1
 UTIL_MAX         ?= 66
+SPEEDUP_TARGET_PS ?= 10
 else
 $(error OUTLINE must be first or compact, not $(OUTLINE))
 endif
@@ -148,7 +152,7 @@ ROUTE_SETUP_FLOOR_PS ?= -25
 ROUTE_HOLD_FLOOR_PS  ?= -5
 export ROUTE_SETUP_FLOOR_PS ROUTE_HOLD_FLOOR_PS
 
-$(eval $(call openroad_stage,cts,3_place.odb,cts.tcl,$(CORNER_SCRIPTS) $(FLOW_SCRIPTS)/scan_restitch.tcl,4_1_tree.odb,$(LAYOUT_SETTINGS)))
+$(eval $(call openroad_stage,cts,3_place.odb,cts.tcl,$(CORNER_SCRIPTS) $(FLOW_SCRIPTS)/scan_restitch.tcl,4_1_tree.odb,$(strip $(LAYOUT_SETTINGS) $(CTS_SETTINGS))))
 $(eval $(call openroad_stage,cts_repair,4_1_tree.odb,cts_repair.tcl,$(CORNER_SCRIPTS),4_cts.odb,$(LAYOUT_SETTINGS)))
 $(eval $(call openroad_stage,route,4_cts.odb,route.tcl,$(CORNER_SCRIPTS),5_route.odb,$(LAYOUT_SETTINGS)))
 # Nets that a sign-off routing report marked and the router's own rules
@@ -170,7 +174,8 @@ SLVT_MAX          ?= 32
 RESERVE_SETTINGS  := VICTIM_RESERVE_PS=$(VICTIM_RESERVE_PS) TAP_RESERVE_PS=$(TAP_RESERVE_PS) \
                      STATUS_RESERVE_PS=$(STATUS_RESERVE_PS) CONFIG_RESERVE_PS=$(CONFIG_RESERVE_PS) \
                      DROP_RESERVE_PS=$(DROP_RESERVE_PS)
-ECO_SETTINGS      := CORE_PERIOD_PS=$(ECO_PERIOD_PS) SLVT_MAX=$(SLVT_MAX) $(RESERVE_SETTINGS)
+ECO_SETTINGS      := CORE_PERIOD_PS=$(ECO_PERIOD_PS) SLVT_MAX=$(SLVT_MAX) SPEEDUP_TARGET_PS=$(SPEEDUP_TARGET_PS) \
+                     $(RESERVE_SETTINGS)
 ECO_SCRIPTS       := $(CORNER_SCRIPTS) $(addprefix $(FLOW_SCRIPTS)/,eco_steps.tcl thresholds.tcl vt_speedup.tcl \
                      vt_recovery.tcl victim_reserve.tcl victim_sets.tcl) eco/a1/eco.tcl
 
@@ -560,6 +565,30 @@ timing-classes:
 	  OUTPUT_DIR=$(CLASS_DIR) $(call run_openroad,$(FLOW_SCRIPTS)/timing_classes.tcl,$(CLASS_DIR)/timing_classes.log)
 	$(PYTHON) $(FLOW_SCRIPTS)/timing_classes.py $(CLASS_DIR)/endpoints.tsv --paths $(CLASS_DIR)/worst_paths.rpt \
 	  >$(CLASS_DIR)/classes.txt 2>&1; status=$$?; cat $(CLASS_DIR)/classes.txt; exit $$status
+
+# --------------------------------------------------------------------------
+# Port slack by group
+# --------------------------------------------------------------------------
+
+# Setup at SS and hold at FF, each in a session of its own, on a sign-off
+# run's exported layout and extraction at the period of its grade
+PORT_CONFIG    ?= $(CONFIG)
+PORT_SIGNOFF   := $(BUILD)/signoff/$(PORT_CONFIG)
+PORT_PERIOD_PS ?= $(if $(filter %-950,$(PORT_CONFIG)),$(ECO_PERIOD_PS),$(LAYOUT_PERIOD_PS))
+
+.PHONY: port-slack
+
+port-slack:
+	@test -f $(PORT_SIGNOFF)/layout/final.odb || { echo "$(PORT_SIGNOFF) holds no sign-off layout"; exit 1; }
+	mkdir -p $(FLOW_DIR)/reports
+	for corner in slow fast; do \
+	  spef=$(PORT_SIGNOFF)/parasitics/$$([ $$corner = slow ] && echo SS || echo FF).spef; \
+	  CORNER=$$corner CORE_PERIOD_PS=$(PORT_PERIOD_PS) INPUT_DB=$(PORT_SIGNOFF)/layout/final.odb INPUT_SPEF=$$spef \
+	    $(OPENROAD) $(FLOW_SCRIPTS)/port_slack.tcl >$(FLOW_DIR)/port_slack_$$corner.log 2>&1 \
+	    || { grep -v STA-1212 $(FLOW_DIR)/port_slack_$$corner.log | tail -8; exit 1; }; \
+	done
+	@grep -h "^port_slack:" $(FLOW_DIR)/port_slack_slow.log $(FLOW_DIR)/port_slack_fast.log \
+	  | tee $(FLOW_DIR)/reports/port_slack_$(PORT_CONFIG).txt
 
 # --------------------------------------------------------------------------
 # Power breakdown of the sign-off workload

@@ -10,7 +10,9 @@
 # cells, clock gates, spares and tie cells keep their masters, and SLVT
 # stays under SLVT_MAX percent of the cells.
 
-set speedup_target_ps 10
+# The target is the margin wanted at sign-off plus what the reroute and
+# extraction after these steps take on the outline (plan, section 8.4)
+set speedup_target_ps $::env(SPEEDUP_TARGET_PS)
 set speedup_rounds    8
 
 source flow/thresholds.tcl
