@@ -96,20 +96,23 @@ The external delays are the same at both grades, so at 950 MHz a sampler input
 leaves 377 ps and a sampler output 417 ps inside the block. The budgets were closed
 with a ``BUFx2_ASAP7_75t_R`` driving each input, a ``BUFx4_ASAP7_75t_R`` driving
 each clock pin and a load of 4 fF on each output. The slack of each group in
-functional mode at 850 MHz, measured on the database of run eco-04 of release 1.0,
-is listed below; it was not tabulated again for later databases, whose port budgets
-sign-off checks at both grades.
+functional mode is listed below for the first outline at each grade, measured by
+``make port-slack`` (setup at SS and hold at FF, one corner a session) on the
+exported layouts and extractions of sign-off runs signoff-19 (``pfu``, 850 MHz)
+and signoff-18 (``pfu-950``, 950 MHz), whose database equals release 1.2's. Hold
+does not depend on the grade. The compact outline's table is not measured yet.
 
-=========================================  ================  ===============
-Ports                                      Setup at SS       Hold at FF
-=========================================  ================  ===============
-Sampler inputs                             +110.9 ps         +29.2 ps
-Sampler ready outputs                      +147.2 ps         +115.9 ps
-Hub inputs                                 +201.8 ps         +26.6 ps
-Hub outputs                                +233.2 ps         +52.0 ps
-Scan inputs                                +224.6 ps         +29.9 ps
-Scan outputs                               +102.8 ps         +72.2 ps
-=========================================  ================  ===============
+=========================================  ============  ============  ============
+Ports                                      Setup at SS,  Setup at SS,  Hold at FF
+                                           850 MHz       950 MHz
+=========================================  ============  ============  ============
+Sampler inputs                             +134.6 ps     +10.6 ps      +12.3 ps
+Sampler ready outputs                      +183.2 ps     +59.2 ps      +130.6 ps
+Hub inputs                                 +200.2 ps     +200.2 ps     +27.9 ps
+Hub outputs                                +261.5 ps     +261.5 ps     +52.2 ps
+Scan inputs                                +245.4 ps     +233.6 ps     +20.8 ps
+Scan outputs                               +50.0 ps      +50.0 ps      +53.4 ps
+=========================================  ============  ============  ============
 
 The reset pins are asynchronous. Inside the block the assertion reaches every flop
 within 1,000 ps of the pin (785.6 ps to spare at SS), and the release is

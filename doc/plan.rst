@@ -707,6 +707,15 @@ below +10 ps one threshold faster, round by round, before timing and hold repair
 and the threshold recovery then runs by slack at 1,052 ps. The record pipeline of
 section 3.2 is unchanged, and the seventh edge stays in reserve.
 
+The speed-up target is a setting of each outline (``SPEEDUP_TARGET_PS``): the setup
+margin wanted at sign-off plus what the reroute and extraction at the end of the
+stage take. That loss is measured as the stage's slack after its last repair step
+less its slack on its own extraction, which equals sign-off's. On the first
+outline it is 5.3 ps (+10.0 to +4.7 ps, eco-07 and its rebuild eco-08) and on the
+compact outline 1.7 ps (+10.1 to +8.4 ps, compact-02). Both outlines keep the
+10 ps target: on the first it leaves about 5 ps at sign-off and keeps release
+1.2's database, and on the compact outline it leaves 8.4 ps.
+
 The power budget of the 950 MHz grade is 9.08 mW at that grade's workload: the
 core-clock share of the 850 MHz budget (about 7.5 mW) scaled by 950/850 and the hub
 share (about 0.7 mW) kept.

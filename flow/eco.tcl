@@ -238,7 +238,8 @@ global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestio
 # That net's wires are removed too and the routing runs again.
 set route_log $reports/5_3_eco_detailed_route.log
 for {set attempt 1} {1} {incr attempt} {
-  set failed [catch {tee -file $route_log {detailed_route -output_drc $reports/5_3_eco_drc.rpt -save_guide_updates -verbose 1}} message]
+  set route_command [list detailed_route -output_drc $reports/5_3_eco_drc.rpt -save_guide_updates -verbose 1]
+  set failed [catch {tee -file $route_log $route_command} message]
   if {!$failed} break
   set file [open $route_log]
   set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]

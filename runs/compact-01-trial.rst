@@ -176,8 +176,89 @@ the error, so its database is unchanged. At 1,052 ps the compact layout started
 5.8 ps closer to closure than the first outline (-116.0 against -121.8 ps), and
 the speed-up closed it with the same SLVT share (1.5%).
 
-7 What follows
-==============
+7 Compact A0 at 1,052 ps (compact-02)
+======================================
 
-The compact A0 database is built again from the kept tree (run compact-02), taken
-through the ECO stage, and judged on sign-off's extraction at 1,052 ps.
+The compact A0 database was built again from the kept tree (run compact-02, flow
+of commit aac1c9f with the ECO stage's routing command as committed next, 8
+threads). The routed design met 1,176 ps by +1.9 ps (clk_core) and +30.1 ps
+(clk_hub), with hold at FF -0.5 ps on one endpoint before the ECO stage. Its tree
+at the routed stage gave an insertion delay of 338.0 ps and a skew of 58.5 ps
+(compact-01: 349.7 and 83.9 ps). The ECO stage's own lines are below.
+
+::
+
+   eco step: routed                 setup  -122.1 ps  hold   -0.5 ps  cells  122.451 mW (leakage 0.0221 mW)
+   vt speedup: setup -122.1 -> 13.2 ps at 1052 ps, 10473 swaps, SLVT 854 of 56877 cells (1.5%)
+   eco step: hold repair            setup    13.2 ps  hold    3.1 ps  cells  127.139 mW (leakage 0.0394 mW)
+   vt recovery: 4205 cells kept RVT, 6287 restored, setup 10.1 ps
+   reserve: victim choice 79.6 -> 153.4 ps (target 145 ps), taps 8.1 -> 36.2 ps over their targets, 18 cells faster, ...
+   eco step: A1 reserves            setup    10.1 ps  hold    3.9 ps  cells  126.509 mW (leakage 0.0339 mW)
+   eco: 0 violations after detailed route
+   eco step: extracted              setup     8.4 ps  hold    3.3 ps  cells  126.444 mW (leakage 0.0339 mW)
+
+The reroute and extraction took 1.7 ps from the stage's last repair step, against
+5.3 ps on the first outline (plan, section 8.4). The tool's power estimate at its
+default activity is 7.5% below the first outline's (126.4 against 136.6 mW), for
+the shorter wires.
+
+The project's checks on the final database all passed:
+
+::
+
+   check_clocks: clk_core insertion  338.8 ps (limit 350), 7010 sinks, latest spare_0_flop/CLK
+   check_clocks: clk_core skew        58.7 ps (limit 80), earliest handoff0_entry[233]_reg/CLK
+   check_vt: SLVT    794    1.4% (limit 32%)
+   check_layers: nets wired above M7 0
+   check_utilization: utilization  64.63% (limit 66%)
+   check_utilization: core aspect  1.5086:1, 0.57% from 1.5:1 (limit 2%)
+   victim_paths: PASSED (victim choice 152.3 of 135 ps, victim nets 179.6 of 135 ps, lane tap fan-out
+     112.8 of 65 ps, STATUS read taps 420.3 of 110 ps, configuration taps 151.6 of 45 ps, lane 0 drop
+     453.4 of 355 ps, lane 1 drop 359.4 of 355 ps; clk_core 1052 ps)
+
+The utilization check's bad cases failed at the compact bar, as the floorplan
+check's did at placement (``utilization_over_bar`` at 67% of a 66% bar). The
+lane 1 drop budget holds with 4.4 ps over its reserve, the tightest class.
+
+8 Sign-off of the compact A0
+============================
+
+The whole sign-off ran on compact-02 at both grades, before the compact
+configurations had rows in ``runs/signoff.csv``. Their figures are below.
+
+=========================  ======================  ======================
+Figure                     c-sign-02 (``pfu-c``)   c-sign-01 (``pfu-c-950``)
+=========================  ======================  ======================
+Setup, worst clock         +16.7 ps (clk_hub)      +8.4 ps (clk_core)
+Hold                       +3.3 ps                 +3.3 ps
+Standard-cell power        7.62 mW (goal 8.2)      8.46 mW (goal 9.08)
+Block power with macros    65.31 mW                68.86 mW
+Wire length                404,390 um              404,390 um
+Die, core                  23,438 and 22,768 um2   same
+Checks passed              29 of 30                28 of 30
+Failed                     record                  IR drop, record
+=========================  ======================  ======================
+
+The 950 MHz drop failed by a hair:
+
+::
+
+   FAIL  ir           1 of 2 items passed, 1005 s
+           fail drop/VDD: 3.0454 % (at most 3), 21.3 mV at ring_writer/queue_low.macro (168.228, 47.472)
+           note: static, with ideal supplies: VDD over its 9 pin shapes on M9; VSS over its 10 pin shapes on M9
+
+The compact die has nine VDD and ten VSS pin shapes on M9 at the first outline's
+20 um mesh pitch, against ten and eleven in the first outline, and carries the same
+macro current (28 mW) and nearly the same cell power over a fifth less area. The
+worst point is the lower queue macro, at the east end of the core. The strap pitch is a setting of each outline, so the next build sets
+the compact mesh from this analysis. Until then the miss stands in
+``signoff/pending``. The whole runs were started again with ``--record`` to write
+the configurations' rows.
+
+9 Not run
+=========
+
+The A1 ECO on the compact database, the compact A1 views and the sign-off of
+``pfu-c-a1`` and ``pfu-c-a1-950`` were not run in this work, so A1's cost on the
+compact layout is not measured yet. The timing table by class at 1,052 ps for the
+trial is given for compact-02 only (compact-01 stopped in its ECO stage).

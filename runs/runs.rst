@@ -63,6 +63,15 @@ a1-eco-06   2e73c54  A1 ECO     24     +4.7      0.0        +16.5    +2.8   0 / 
 a1-sign-04  2e73c54  sign-off   24     +128.7    0.0        +16.5    +2.8   0 / 0           8,468.0, 56,882
 a1-sign-05  2e73c54  sign-off   24     +4.7      0.0        +16.5    +2.8   0 / 0           8,468.0, 56,882
 signoff-15  8280701  release    24     +4.7      0.0        +16.3    +2.8   0 / 0           8,468.0, 56,882
+eco-08      8a50db8  routed     24     +4.7      0.0        +16.3    +2.8   0 / 0           8,468.0, 56,882
+a1-eco-07   1a2f8aa  A1 ECO     24     +4.7      0.0        +16.5    +2.8   0 / 0           8,468.0, 56,882
+signoff-18  aac1c9f  sign-off   24     +4.7      0.0        +16.3    +2.8   0 / 0           8,468.0, 56,882
+signoff-19  aac1c9f  sign-off   24     +128.7    0.0        +16.3    +2.8   0 / 0           8,468.0, 56,882
+a1-sign-06  aac1c9f  sign-off   24     +4.7      0.0        +16.5    +2.8   0 / 0           8,468.0, 56,882
+compact-01  1a2f8aa  routed     24     +8.0      0.0        +30.7    +1.2   0 / 0           8,506.9, 57,167
+compact-02  aac1c9f  routed     24     +8.4      0.0        +16.7    +3.3   0 / 0           8,511.6, 57,220
+c-sign-01   aac1c9f  sign-off   24     +8.4      0.0        +16.7    +3.3   0 / 0           8,511.6, 57,220
+c-sign-02   aac1c9f  sign-off   24     +132.4    0.0        +16.7    +3.3   0 / 0           8,511.6, 57,220
 ==========  =======  =========  =====  ========  =========  =======  =====  ==============  ======================
 
 From meas-950 on, the core's WNS and TNS are at 1,052 ps, the 950 MHz period.
@@ -79,6 +88,17 @@ a1-sign-04 (``pfu-a1``) and a1-sign-05 (``pfu-a1-950``) the whole runs on
 a1-eco-06. signoff-15 is ``make signoff`` from a clean clone, begun at 2e73c54
 and finished at 8280701 (runs/release-1.2.rst), whose final layouts equal those
 of eco-07 and a1-eco-06.
+
+eco-08 is the first outline rebuilt at 8 threads from an empty build folder with
+this work's scripts (floorplan and grid stages of commit 8a50db8, their
+checkpoints and the tree stage's checked byte for byte against the edited
+scripts), and a1-eco-07 the A1 ECO on it; their final DEFs equal those of eco-07
+and a1-eco-06. signoff-18 (``pfu-950``), signoff-19 (``pfu``) and a1-sign-06
+(``pfu-a1-950``) are whole runs on them with the configurations split by outline,
+each SIGNOFF PASS. compact-01 is the compact outline's trial to routing at 1,176
+ps, whose ECO stage stopped on DRT-1231, and compact-02 the compact A0 with the
+compact tree step, closed at 1,052 ps; c-sign-01 (``pfu-c-950``) and c-sign-02
+(``pfu-c``) are whole runs on compact-02 (runs/compact-01-trial.rst).
 
 Run r10 is release 1.0 rebuilt from an empty build folder on a new machine and
 signed off for timing and power, the base of the power breakdown. Run run4 is the
@@ -140,3 +160,6 @@ of eco-01 and SLVT clock buffers, a combination that no commit holds.
   and its cost by class, and the timing by class before and after.
 * release-1.2.rst: the sign-off records of the four configurations, the release
   runs, ``make signoff`` from a clean clone (signoff-15) and CI (ci-17).
+* compact-01-trial.rst: the compact outline, its bands from the placed area of each
+  band, density by region, route usage, the tree trials, the ECO stage's stop on
+  DRT-1231, the compact A0 closed at 1,052 ps (compact-02) and its sign-off.

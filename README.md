@@ -8,17 +8,26 @@ descriptors to the driver's ring over a credit-based hub link. It is one flat
 block, `pfu`, in ASAP7 with ten SRAM macros. One layout serves two core clock
 grades, 850 MHz and 950 MHz, with the hub clock at 1.0 GHz in both.
 
-![Routed design A0 of release 1.1, run run4](runs/run4-layout.png)
+![Final A0 of the first outline, run eco-08](runs/eco-08-layout.png)
 
-The picture is the filled and routed A0 design of run run4 (flow of commit
-94800e7): the eight table macros in two rows with their pins facing the
-channels, the two queue macros in the east, the spare clusters in red and the
-M8/M9 power mesh over the standard cells. The database of release 1.2, run eco-07,
-keeps run4's placement and wires and differs in the threshold of 7,483 cells and
-30 cells added or moved by the ECO stage, so the picture shows it too. Release
-1.0's picture is `runs/eco-04-layout.png`.
+![Final A0 of the compact outline, run compact-02](runs/compact-02-layout.png)
+
+The pictures are the filled and routed A0 designs of the two outlines: the first
+outline of run eco-08 (release 1.2's database eco-07 rebuilt at head with final DEFs
+equal to it, 209.142 x 140.130 um) and the compact outline of run compact-02
+(187.488 x 125.010 um, flow of commit aac1c9f). Each shows the eight table macros in
+two rows with their pins facing the channels, the two queue macros in the east, the
+spare clusters in red and the M8/M9 power mesh.
 
 ## Status
+
+Release 1.2 (commit c1bbad2) is the latest release. The work since adds a compact
+outline for a smaller slot, a die of 187.488 x 125.010 um (23,438 um2, at most
+23,500 um2 by its limits), built from the same RTL and synthesis, and keeps release
+1.2 buildable at head: the first outline's A0 and A1 rebuilt from the edited scripts
+at 8 threads with final DEFs equal to release 1.2's (A0 8085918b..., A1
+551db2c1..., `make release-defs`). The compact outline is not released: its A0 is
+built and checked, its A1 is not built yet (section "Compact outline" below).
 
 Release 1.2 is commit c1bbad2. It adds the 950 MHz grade on the layout of
 release 1.1, with the build inputs of commit 8280701. Its figures come from the
@@ -196,8 +205,61 @@ What is open:
 - The A1 route stage moves each changed net's pins to a new net and renames it
   back, because incremental global routing routes only the nets connected in its
   own session.
-- The port slack table of the integration notes is release 1.0's; sign-off checks
-  the port budgets at both grades.
+- The port slack by group in the integration notes is now measured for the first
+  outline at both grades (signoff-18, signoff-19), not yet for the compact outline.
+
+### Compact outline
+
+The compact outline places the block in a smaller slot: the same RTL, macros,
+clocks, grades and pin order along each edge, in a die of 187.488 x 125.010 um
+(23,438 um2, 1.4998:1) around a core of 185.328 x 122.850 um, with its own
+utilization bar of 66% (plan, section 7.7). Its bands were set from the placed area
+of each band, its tree stage moves registers off trunk nets and gate roots beside
+their gates, and it is built with `make OUTLINE=compact` in `build/pfu-c`
+(`runs/compact-01-trial.rst`). The figures below come from the compact A0 of run
+compact-02 (flow of commit aac1c9f with the ECO stage's routing command of the
+commit that adds this section) and its sign-off runs c-sign-01 (`pfu-c-950`) and
+c-sign-02 (`pfu-c`), beside release 1.2's first outline.
+
+| Target | Specification | Compact, 850 MHz | Compact, 950 MHz | Release 1.2, 850 / 950 MHz |
+| --- | --- | --- | --- | --- |
+| Die area | at most 23,500 um2 (compact) | 23,438 um2 | same | 29,307 um2 |
+| Utilization, spares in | at most 66% (compact), 54% (first) | 64.63%, aspect 1.5086:1 | same | 51.42% |
+| Core clock, setup at SS | 1,176 ps / 1,052 ps | +132.4 ps | +8.4 ps | +128.7 / +4.7 ps |
+| Hub clock, setup at SS | 1,000 ps | +16.7 ps | +16.7 ps | +16.3 ps |
+| Hold at FF | met | +3.3 ps | +3.3 ps | +2.8 ps |
+| Standard-cell power | at most 8.2 mW / 9.08 mW | 7.62 mW | 8.46 mW | 7.48 / 8.30 mW |
+| Static IR drop | 3% per rail | passed | VDD 3.05%, failed (pending) | 2.12% / 2.20% |
+| SLVT share | at most 32% | 1.4% (794 cells) | same | 1.5% |
+| Insertion and skew at SS, clk_core | at most 350 ps and 80 ps | 338.8 and 58.7 ps | same | 329.1 and 69.8 ps |
+| Spares | about 2%, within 25 um | 42 clusters, 2.04% at placement | same | 2.04%, 21.3 um |
+| A1 reserves at 1,052 ps | by class | victim choice +152.3 of 135, lane taps +112.8 of 65, STATUS +420.3 of 110, configuration +151.6 of 45, drops +453.4 and +359.4 of 355 ps | (checked at 1,052 ps) | tightest: lane taps +75.1 of 65 ps |
+| Pin order | release 1.0's along each edge | equal (`make pin-order-check`) | same | equal |
+| Whole sign-off run | SIGNOFF PASS | every check but the record passed (c-sign-02) | all but IR drop and the record (c-sign-01) | SIGNOFF PASS |
+
+The record check of c-sign-01 and c-sign-02 failed only because
+`runs/signoff.csv` had no rows for the new configurations yet. The drop of the
+950 MHz grade stands in `signoff/pending`: 3.05% (21.3 mV) on VDD at the lower
+queue macro, where the compact outline still uses the first outline's strap pitch.
+
+What is closed for the compact outline: the outline, bands and least band widths,
+the floorplan, grid and tree parameters of each outline in one set of scripts,
+with the first outline's checkpoints and final DEFs unchanged; the floorplan and
+utilization checks at each outline's bar with bad cases; the pin order check
+against release 1.0 with bad cases; density by region and route usage; the compact
+A0 closed at 1,052 ps with setup +8.4 ps and hold +3.3 ps; the ECO stage's loss
+measured on both outlines and its speed-up target as a setting (plan, section 8.4).
+
+What is open for the compact outline:
+- Static IR drop at 950 MHz is 3.05% on VDD (limit 3%); the strap pitch is to be
+  set from this analysis and the outline rebuilt from its grid stage.
+- A1 is not built on the compact database, so its metal-only check, XOR, bench,
+  proof, timing at 1,052 ps and reserve costs, and the `pfu-c-a1` and
+  `pfu-c-a1-950` sign-offs, are not run.
+- The compact views, the hand-off lists of A1, the timing table by class, the power
+  breakdown by group and the port slack of the compact outline are not made yet.
+- `make signoff` of both outlines and the release runs have not run; CI with the
+  compact steps has not run in a clean clone.
 
 ## Documents
 
@@ -219,7 +281,7 @@ is needed for `make model` only.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | The CI test: `signoff` lock, design, bench, coverage and mutants; the bench at 1,052 ps (`pfu-950`); the front_empty proof; the A1 bench on the patched RTL; the flow through placement; `signoff --early` on the placed database for `pfu` and `pfu-950` and, for `pfu-a1`, on the synthesised A1 netlist; the floorplan checks and the grade descriptions |
+| `make test` | The CI test: `signoff` lock, design, bench, coverage and mutants; the bench at 1,052 ps (`pfu-950`); the front_empty proof; the A1 bench on the patched RTL; the flow through placement; `signoff --early` on the placed database for `pfu` and `pfu-950` and, for `pfu-a1`, on the synthesised A1 netlist; the floorplan checks, the grade descriptions and the pin order check; beside them the compact outline's placement, `signoff --early` for `pfu-c` and `pfu-c-950` and its floorplan checks |
 | `make bench` | The twelve bench runs with Verilator |
 | `make proof`, `make proof-config-apply` | The k-induction proofs that the front_empty and config_apply mutants are equivalent, each with its case that must fail (SymbiYosys) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | The flow stages, each with its checkpoint under `build/pfu/`, built at 1,176 ps up to routing; `cts` builds the trees and the chain order and then repairs in a second session; `eco` closes the routed database at 1,052 ps: thresholds one step faster on every path below +10 ps, timing and hold repair, the threshold recovery by slack, the A1 reserves by class, and a reroute of only what changed, with a slack and power line after each step |
@@ -240,6 +302,10 @@ is needed for `make model` only.
 | `make pin-order`, `spare-map`, `worst-paths`, `gds-xor`, `test-gds-xor` | Pin order and spare map (committed in `doc/handoff` and compared by sign-off), the five worst paths of each clock, and the GDS XOR of A1 against A0 by layer with its bad cases |
 | `make victim-paths`, `test-victim-paths` | Setup slack at 1,052 ps of the A0 paths that A1 edits or loads (victim choice, every path through a tapped net, each lane's drop budget to the sticky flop) against each class's reserve, and three bad cases |
 | `make layout-picture` | `build/pfu/reports/layout.png` |
+| `make OUTLINE=compact ...` | Any flow, check or hand-off target on the compact outline, in `build/pfu-c` (A1 in `build/a1-c`), from the shared synthesis; `signoff run signoff/pfu-c.toml` and the other `pfu-c` configurations sign it off |
+| `make pin-order-check`, `test-pin-order-check` | Every committed pin list of both outlines against release 1.0's order, direction, layer, shape and pitch along each edge, with its bad cases |
+| `make region-density`, `route-usage`, `port-slack` | Cell density by floorplan region, global-route track usage by 10 um tile, and port slack by group from a sign-off run's layout (`PORT_CONFIG`) |
+| `make release-defs` | The first outline's final DEFs of A0 and A1 against release 1.2's |
 | `make model` | The Murphi models (outside CI, about seven minutes) |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
