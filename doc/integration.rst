@@ -100,7 +100,8 @@ functional mode is listed below for the first outline at each grade, measured by
 ``make port-slack`` (setup at SS and hold at FF, one corner a session) on the
 exported layouts and extractions of sign-off runs signoff-19 (``pfu``, 850 MHz)
 and signoff-18 (``pfu-950``, 950 MHz), whose database equals release 1.2's. Hold
-does not depend on the grade. The compact outline's table is not measured yet.
+does not depend on the grade. The compact outline's slack follows in a second
+table, from its sign-off runs c-sign-04 (``pfu-c``) and c-sign-03 (``pfu-c-950``).
 
 =========================================  ============  ============  ============
 Ports                                      Setup at SS,  Setup at SS,  Hold at FF
@@ -112,6 +113,20 @@ Hub inputs                                 +200.2 ps     +200.2 ps     +27.9 ps
 Hub outputs                                +261.5 ps     +261.5 ps     +52.2 ps
 Scan inputs                                +245.4 ps     +233.6 ps     +20.8 ps
 Scan outputs                               +50.0 ps      +50.0 ps      +53.4 ps
+=========================================  ============  ============  ============
+
+The compact outline's slack by group is listed below.
+
+=========================================  ============  ============  ============
+Ports                                      Setup at SS,  Setup at SS,  Hold at FF
+                                           850 MHz       950 MHz
+=========================================  ============  ============  ============
+Sampler inputs                             +134.8 ps     +10.8 ps      +17.9 ps
+Sampler ready outputs                      +177.6 ps     +53.6 ps      +129.1 ps
+Hub inputs                                 +235.0 ps     +235.0 ps     +24.7 ps
+Hub outputs                                +248.9 ps     +248.9 ps     +52.8 ps
+Scan inputs                                +240.4 ps     +178.4 ps     +23.1 ps
+Scan outputs                               +16.7 ps      +16.7 ps      +56.7 ps
 =========================================  ============  ============  ============
 
 The reset pins are asynchronous. Inside the block the assertion reaches every flop

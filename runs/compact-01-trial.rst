@@ -252,8 +252,17 @@ The compact die has nine VDD and ten VSS pin shapes on M9 at the first outline's
 macro current (28 mW) and nearly the same cell power over a fifth less area. The
 worst point is the lower queue macro, at the east end of the core. The strap pitch is a setting of each outline, so the next build sets
 the compact mesh from this analysis. Until then the miss stands in
-``signoff/pending``. The whole runs were started again with ``--record`` to write
-the configurations' rows.
+``signoff/pending``. The whole runs were then repeated with ``--record``, which
+wrote the configurations' rows to ``runs/signoff.csv``:
+
+::
+
+   SIGNOFF PASS pfu-c: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF OPEN pfu-c-950 (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, levels, faults, record
+
+The port slack by group of both grades, from these runs, is in the integration
+notes (section 3). The sampler inputs keep +10.8 ps at 950 MHz (first outline
++10.6 ps) and the scan outputs +16.7 ps (first outline +50.0 ps).
 
 9 Not run
 =========

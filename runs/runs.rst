@@ -72,6 +72,8 @@ compact-01  1a2f8aa  routed     24     +8.0      0.0        +30.7    +1.2   0 / 
 compact-02  aac1c9f  routed     24     +8.4      0.0        +16.7    +3.3   0 / 0           8,511.6, 57,220
 c-sign-01   aac1c9f  sign-off   24     +8.4      0.0        +16.7    +3.3   0 / 0           8,511.6, 57,220
 c-sign-02   aac1c9f  sign-off   24     +132.4    0.0        +16.7    +3.3   0 / 0           8,511.6, 57,220
+c-sign-03   9245928  sign-off   24     +8.4      0.0        +16.7    +3.3   0 / 0           8,511.6, 57,220
+c-sign-04   9245928  sign-off   24     +132.4    0.0        +16.7    +3.3   0 / 0           8,511.6, 57,220
 ==========  =======  =========  =====  ========  =========  =======  =====  ==============  ======================
 
 From meas-950 on, the core's WNS and TNS are at 1,052 ps, the 950 MHz period.
@@ -98,7 +100,9 @@ and a1-eco-06. signoff-18 (``pfu-950``), signoff-19 (``pfu``) and a1-sign-06
 each SIGNOFF PASS. compact-01 is the compact outline's trial to routing at 1,176
 ps, whose ECO stage stopped on DRT-1231, and compact-02 the compact A0 with the
 compact tree step, closed at 1,052 ps; c-sign-01 (``pfu-c-950``) and c-sign-02
-(``pfu-c``) are whole runs on compact-02 (runs/compact-01-trial.rst).
+(``pfu-c``) are whole runs on compact-02 (runs/compact-01-trial.rst), and
+c-sign-03 (``pfu-c-950``, SIGNOFF OPEN on the pending IR drop) and c-sign-04
+(``pfu-c``, SIGNOFF PASS) the same runs with ``--record``.
 
 Run r10 is release 1.0 rebuilt from an empty build folder on a new machine and
 signed off for timing and power, the base of the power breakdown. Run run4 is the

@@ -67,3 +67,37 @@ pfu-a1-950,setup_slack_ns,0.004662
 pfu-a1-950,synth_cells,52926
 pfu-a1-950,timed_endpoints,33926
 pfu-a1-950,wire_length_um,410161
+pfu-c,bench_descriptors_per_khcycle,1000
+pfu-c,bench_random_records_per_kcycle,836
+pfu-c,bench_records_per_kcycle,864
+pfu-c,cell_area_um2,8511.56
+pfu-c,core_area_um2,22767.5
+pfu-c,die_area_um2,23437.9
+pfu-c,excepted_endpoints,812
+pfu-c,exceptions,8
+pfu-c,hold_slack_ns,0.003286
+pfu-c,logic_power_mw,7.61925
+pfu-c,max_delays_ns,1
+pfu-c,period_ns,1.176
+pfu-c,power_mw,65.3085
+pfu-c,setup_slack_ns,0.016729
+pfu-c,synth_cells,53285
+pfu-c,timed_endpoints,33924
+pfu-c,wire_length_um,404386
+pfu-c-950,bench_descriptors_per_khcycle,1000
+pfu-c-950,bench_random_records_per_kcycle,836
+pfu-c-950,bench_records_per_kcycle,864
+pfu-c-950,cell_area_um2,8511.56
+pfu-c-950,core_area_um2,22767.5
+pfu-c-950,die_area_um2,23437.9
+pfu-c-950,excepted_endpoints,812
+pfu-c-950,exceptions,8
+pfu-c-950,hold_slack_ns,0.003286
+pfu-c-950,logic_power_mw,8.4579
+pfu-c-950,max_delays_ns,1
+pfu-c-950,period_ns,1.052
+pfu-c-950,power_mw,68.861
+pfu-c-950,setup_slack_ns,0.008378
+pfu-c-950,synth_cells,53285
+pfu-c-950,timed_endpoints,33924
+pfu-c-950,wire_length_um,404386

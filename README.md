@@ -205,8 +205,8 @@ What is open:
 - The A1 route stage moves each changed net's pins to a new net and renames it
   back, because incremental global routing routes only the nets connected in its
   own session.
-- The port slack by group in the integration notes is now measured for the first
-  outline at both grades (signoff-18, signoff-19), not yet for the compact outline.
+- The port slack by group in the integration notes is now measured for both
+  outlines at both grades (signoff-18, signoff-19, c-sign-03, c-sign-04).
 
 ### Compact outline
 
@@ -217,8 +217,8 @@ utilization bar of 66% (plan, section 7.7). Its bands were set from the placed a
 of each band, its tree stage moves registers off trunk nets and gate roots beside
 their gates, and it is built with `make OUTLINE=compact` in `build/pfu-c`
 (`runs/compact-01-trial.rst`). The figures below come from the compact A0 of run
-compact-02 (flow of commit aac1c9f with the ECO stage's routing command of the
-commit that adds this section) and its sign-off runs c-sign-01 (`pfu-c-950`) and
+compact-02 (flow of commit aac1c9f with the ECO stage's routing command of commit
+9245928) and its sign-off runs c-sign-01 (`pfu-c-950`) and
 c-sign-02 (`pfu-c`), beside release 1.2's first outline.
 
 | Target | Specification | Compact, 850 MHz | Compact, 950 MHz | Release 1.2, 850 / 950 MHz |
@@ -235,12 +235,13 @@ c-sign-02 (`pfu-c`), beside release 1.2's first outline.
 | Spares | about 2%, within 25 um | 42 clusters, 2.04% at placement | same | 2.04%, 21.3 um |
 | A1 reserves at 1,052 ps | by class | victim choice +152.3 of 135, lane taps +112.8 of 65, STATUS +420.3 of 110, configuration +151.6 of 45, drops +453.4 and +359.4 of 355 ps | (checked at 1,052 ps) | tightest: lane taps +75.1 of 65 ps |
 | Pin order | release 1.0's along each edge | equal (`make pin-order-check`) | same | equal |
-| Whole sign-off run | SIGNOFF PASS | every check but the record passed (c-sign-02) | all but IR drop and the record (c-sign-01) | SIGNOFF PASS |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 passed (c-sign-04) | SIGNOFF OPEN, 28 passed, IR drop open (c-sign-03) | SIGNOFF PASS |
 
-The record check of c-sign-01 and c-sign-02 failed only because
-`runs/signoff.csv` had no rows for the new configurations yet. The drop of the
-950 MHz grade stands in `signoff/pending`: 3.05% (21.3 mV) on VDD at the lower
-queue macro, where the compact outline still uses the first outline's strap pitch.
+The first runs c-sign-01 and c-sign-02 failed their record check only because
+`runs/signoff.csv` had no rows for the new configurations; the `--record` runs
+c-sign-03 and c-sign-04 wrote them. The drop of the 950 MHz grade stands in
+`signoff/pending`: 3.05% (21.3 mV) on VDD at the lower queue macro, where the
+compact outline still uses the first outline's strap pitch.
 
 What is closed for the compact outline: the outline, bands and least band widths,
 the floorplan, grid and tree parameters of each outline in one set of scripts,
@@ -256,8 +257,8 @@ What is open for the compact outline:
 - A1 is not built on the compact database, so its metal-only check, XOR, bench,
   proof, timing at 1,052 ps and reserve costs, and the `pfu-c-a1` and
   `pfu-c-a1-950` sign-offs, are not run.
-- The compact views, the hand-off lists of A1, the timing table by class, the power
-  breakdown by group and the port slack of the compact outline are not made yet.
+- The compact views, the hand-off lists of A1, the timing table by class and the
+  power breakdown by group of the compact outline are not made yet.
 - `make signoff` of both outlines and the release runs have not run; CI with the
   compact steps has not run in a clean clone.
 
