@@ -35,7 +35,7 @@ CONFIG           := pfu
 FLOW_DIR         ?= $(BUILD)/pfu
 OUTLINE_SETTINGS :=
 CTS_SETTINGS     :=
-UTIL_MAX         ?= 54
+UTIL_MAX         := 54
 SPEEDUP_TARGET_PS ?= 10
 else ifeq ($(OUTLINE),compact)
 CONFIG           := pfu-c
@@ -43,7 +43,7 @@ FLOW_DIR         ?= $(BUILD)/pfu-c
 OUTLINE_SETTINGS := CORE_SITES=3432 CORE_ROWS=455 UTIL_TARGET=0.64 WEST_BAND=$(COMPACT_WEST_BAND) \
                     QUEUE_EAST_GAP=$(COMPACT_QUEUE_GAP) STRAP_PITCH=5.4 MESH_PITCH=20.0
 CTS_SETTINGS     := CTS_TRUNK_REPAIR=1
-UTIL_MAX         ?= 66
+UTIL_MAX         := 66
 SPEEDUP_TARGET_PS ?= 10
 else
 $(error OUTLINE must be first or compact, not $(OUTLINE))
