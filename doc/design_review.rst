@@ -404,3 +404,9 @@ power goals or the A1 reserves. Its findings are listed below.
        53.9 um, so the lanes' band loses 27%, not a fifth.
      - Figure corrected. The lanes' density is taken from the trial.
      - The trial's density by region (record compact-01).
+
+The review found no failing case for the IR drop, but the first compact build did:
+run compact-02 dropped 3.05% on VDD at 950 MHz, at the lower queue macro, against
+the 3% limit. The cause and its fix (queue macros' own M5 straps at 2.7 um) are in
+the plan, section 7.7, and the drop of the rebuilt
+layout is in the records of the compact outline.

@@ -38,6 +38,15 @@ extraction, or come from its sign-off run signoff-10 where that is named. Timing
 was read with one corner loaded per session, as sign-off reads it. The A1 figures
 are given in the A1 run record.
 
+A second outline, the compact outline, fits the same block into a smaller slot: a
+die of 187.488 x 125.010 um (23,438 um2, 1.5:1). It keeps the RTL, the ten macros,
+both clocks and grades, both revisions, every pin's edge and order, the pin layer
+and shape, and every target of the interface specification. Its pin positions and
+supply straps are given in sections 4 and 5 beside the first outline's, and its
+figures are those of its own sign-off configurations (``signoff/pfu-c.toml``,
+``pfu-c-950.toml``, ``pfu-c-a1.toml`` and ``pfu-c-a1-950.toml``) and of its run
+records. A chip takes the views of one outline, built in that outline's own folder.
+
 -----------
 2 Clocks
 -----------
@@ -167,6 +176,28 @@ clk_hub                                           1      east    70.140
 hub_rx_valid, hub_rx_data, hub_rx_credit          130    east    50.268 to 31.692
 ================================================  =====  ======  ==================
 
+The compact outline keeps every pin's edge, order, layer, shape and the pitch rule,
+at new positions along its 125.010 um edges. Its lists are the compact outline's
+*pin order of A0* and *pin order of A1*, and ``make pin-order-check`` holds every
+list of both outlines to release 1.0's order, edge, direction, layer, shape and
+pitch. Its groups are listed below in the same way.
+
+================================================  =====  ======  ==================
+Group                                             Pins   Edge    y (um)
+================================================  =====  ======  ==================
+smp0_valid, smp0_ready, smp0_record               66     west    112.908 to 103.548
+smp1_valid, smp1_ready, smp1_record               66     west    82.956 to 73.596
+rst_core_n                                        1      west    62.508
+clk_core                                          1      west    62.364
+smp2_valid, smp2_ready, smp2_record               66     west    57.468 to 48.108
+smp3_valid, smp3_ready, smp3_record               66     west    29.964 to 20.604
+scan_en, scan_in, scan_out                        19     west    5.484 to 2.892
+hub_tx_valid, kind, index, data, hub_tx_credit    143    east    86.844 to 66.396
+rst_hub_n                                         1      east    62.652
+clk_hub                                           1      east    62.508
+hub_rx_valid, hub_rx_data, hub_rx_credit          130    east    49.980 to 31.404
+================================================  =====  ======  ==================
+
 ------------
 5 Power
 ------------
@@ -182,6 +213,17 @@ Net     Layer  Straps  Width   x of the left edges (um)               y (um)
 ======  =====  ======  ======  =====================================  ===================
 VDD     M9     10      1.6 um  7.88, then every 20 um to 187.88       1.071 to 139.059
 VSS     M9     11      1.6 um  4.28, then every 20 um to 204.28       1.071 to 139.059
+======  =====  ======  ======  =====================================  ===================
+
+The compact outline keeps the layers, widths and pitches, with its straps listed
+below. Over each of its two queue macros it adds M5 straps of its own at 2.7 um,
+three of each net, which lie inside the block and change nothing at its boundary.
+
+======  =====  ======  ======  =====================================  ===================
+Net     Layer  Straps  Width   x of the left edges (um)               y (um)
+======  =====  ======  ======  =====================================  ===================
+VDD     M9     9       1.6 um  7.88, then every 20 um to 167.88       1.071 to 123.939
+VSS     M9     10      1.6 um  4.28, then every 20 um to 184.28       1.071 to 123.939
 ======  =====  ======  ======  =====================================  ===================
 
 The chip's grid must reach every strap. The static drop inside the block, from

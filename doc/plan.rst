@@ -611,6 +611,34 @@ The power grid keeps the layers, widths and pitches of section 7.5 (M5 and M6 at
 current flows through fewer straps. The pitches are outline parameters, and the
 drop of the compact outline is measured by sign-off on its routed database.
 
+The first compact build (compact-02) dropped 21.3 mV (3.05%) on VDD at 950 MHz, over
+the 3% limit, and 20.7 mV at 850 MHz. The worst node of each rail lay at a queue
+macro; the worst node anywhere else lay 11.0 mV (1.57%) down. A queue macro is
+8.36 um wide and the M5 pitch is 5.4 um, so, as its place falls against the grid,
+one or two straps of each net cross its nineteen M4 supply bars: in the first
+outline two (36 V4 vias a net, 15.4 mV), in the compact outline one (18 vias). The
+drop is in that last step from M5 into the macro, not in the mesh. So the compact
+outline keeps the core's pitches and gives each queue macro M5 straps of its own at
+2.7 um (``QUEUE_STRAP_PITCH``), joined to the core's M6 straps: three straps a net
+and 54 V4 vias a net over each queue macro, in the grid stage of both queue macros.
+The table macros, 16.72 um wide, keep three straps a net under the core pitch, and
+the first outline, which leaves the parameter unset, keeps its grid byte for byte.
+Tighter core straps were not taken: they would cost M5 and M6 tracks over the
+whole core, where the compact outline routes at a peak tile of 50%, to mend a drop
+at two macros.
+
+The compact ECO stage on that grid (run compact-03) stopped its router twice on
+DRT-1231, a pin left without an access point on a net that the stage had not
+touched (a hash unit's ``stage2_tile[34]`` D pin, then a way-sum register's scan
+input). The stage's retry in the same session removed those nets' wires and routed
+again, but the router then stalled at 2,794 markers over 64 passes, mostly on M2
+end-of-line rules across the middle rows. Run from the start with the two nets in
+the outline's ``ECO_REROUTE_NETS``, so that their wires are removed before the
+first routing, the same stage routed with no marker. The list names nets of this
+build and is read again after any change ahead of the ECO stage. The flow deletes
+a checkpoint whose stage fails, since the ECO stage writes its database before it
+counts the markers.
+
 Taps and spares follow section 7.6. The 30 um grid gives the same 7 columns and 5
 rows over the smaller core, and with the four channel clusters and the three A1
 clusters the compact outline holds 42 clusters. At placement they take 2.04% of the

@@ -34,7 +34,10 @@ ifeq ($(OUTLINE),first)
 CONFIG           := pfu
 FLOW_DIR         ?= $(BUILD)/pfu
 OUTLINE_SETTINGS :=
+GRID_SETTINGS    :=
+PLACE_SETTINGS   :=
 CTS_SETTINGS     :=
+ECO_REROUTE_NETS :=
 UTIL_MAX         := 54
 SPEEDUP_TARGET_PS ?= 10
 else ifeq ($(OUTLINE),compact)
@@ -42,13 +45,27 @@ CONFIG           := pfu-c
 FLOW_DIR         ?= $(BUILD)/pfu-c
 OUTLINE_SETTINGS := CORE_SITES=3432 CORE_ROWS=455 UTIL_TARGET=0.64 WEST_BAND=$(COMPACT_WEST_BAND) \
                     QUEUE_EAST_GAP=$(COMPACT_QUEUE_GAP) STRAP_PITCH=5.4 MESH_PITCH=20.0
+# Queue macros' own M5 straps, from the drop analysis of compact-02 at
+# 950 MHz, and the lanes' A1 spares beside the logic that A1 taps, from the
+# A1 timing of compact-03 (plan, section 7.7)
+GRID_SETTINGS    := QUEUE_STRAP_PITCH=2.7
+PLACE_SETTINGS   := SPARE_LANE_ANCHOR=taps
 CTS_SETTINGS     := CTS_TRUNK_REPAIR=1
+# The nets of the two pins that stopped the ECO stage's router on DRT-1231
+# in compact-03 (a pin left without an access point). Routed again from the
+# start, they no longer stop it; routed again only after the failed
+# attempts, the router stalled at 2,794 markers (plan, section 7.7).
+ECO_REROUTE_NETS := {front.hash_unit\[2\].hash/stage1_tile\[34\]} _00386_
 UTIL_MAX         := 66
 SPEEDUP_TARGET_PS ?= 10
 else
 $(error OUTLINE must be first or compact, not $(OUTLINE))
 endif
 
+
+# A stage that fails after writing its checkpoint (the ECO stage checks its
+# routing markers last) must not leave it for the next make to take as built
+.DELETE_ON_ERROR:
 
 # Run one OpenROAD script into a log, showing the log's end on a failure
 # (script, log)
@@ -118,7 +135,7 @@ synth: $(FLOW_DIR)/synth.v
 $(eval $(call openroad_stage,floorplan,synth.v,floorplan.tcl,,2_1_floorplan.odb,$(strip $(LAYOUT_SETTINGS) $(OUTLINE_SETTINGS))))
 $(eval $(call openroad_stage,scan_swap,2_1_floorplan.odb,scan_swap.tcl,,2_2_scan.odb,$(LAYOUT_SETTINGS)))
 $(eval $(call openroad_stage,tap,2_2_scan.odb,tap.tcl,,2_3_tap.odb,$(LAYOUT_SETTINGS)))
-$(eval $(call openroad_stage,pdn,2_3_tap.odb,pdn.tcl,,2_4_pdn.odb,$(strip $(LAYOUT_SETTINGS) $(OUTLINE_SETTINGS))))
+$(eval $(call openroad_stage,pdn,2_3_tap.odb,pdn.tcl,,2_4_pdn.odb,$(strip $(LAYOUT_SETTINGS) $(OUTLINE_SETTINGS) $(GRID_SETTINGS))))
 $(eval $(call openroad_stage,spares,2_4_pdn.odb,spares.tcl,$(FLOW_SCRIPTS)/spare_cells.tcl,2_5_spares.odb,$(LAYOUT_SETTINGS)))
 
 floorplan: $(FLOW_DIR)/2_5_spares.odb
@@ -130,7 +147,7 @@ floorplan: $(FLOW_DIR)/2_5_spares.odb
 PLACE_DENSITY  ?= 0.65
 export PLACE_DENSITY
 
-$(eval $(call openroad_stage,place,2_5_spares.odb,place.tcl,$(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/spares_targeted.tcl $(FLOW_SCRIPTS)/spare_cells.tcl,3_place.odb,$(LAYOUT_SETTINGS)))
+$(eval $(call openroad_stage,place,2_5_spares.odb,place.tcl,$(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/spares_targeted.tcl $(FLOW_SCRIPTS)/spare_cells.tcl $(FLOW_SCRIPTS)/victim_sets.tcl eco/a1/eco.tcl,3_place.odb,$(strip $(LAYOUT_SETTINGS) $(PLACE_SETTINGS))))
 
 place: $(FLOW_DIR)/3_place.odb flow-timing
 
@@ -159,7 +176,8 @@ $(eval $(call openroad_stage,route,4_cts.odb,route.tcl,$(CORNER_SCRIPTS),5_route
 # did not, named for the routed design that the report read. Net names
 # change with any rebuild before routing, so the list is read again from
 # each new sign-off report (route-02's marker was on net7865).
-ECO_REROUTE_NETS ?=
+# Each outline sets its own list above. The list is not in the stage's
+# stamp: a new list reruns the stage only with the checkpoint removed.
 export ECO_REROUTE_NETS
 
 # Setup reserves that A0 keeps for A1, by path class, at the ECO period.

@@ -48,8 +48,25 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # The SRAM supplies are M4 bars across each macro. The core's M5 straps run
 # over the macros and drop vias onto every bar.
+#
+# A queue macro is 8.36 um wide, so the core's M5 pitch puts one or two
+# straps of each supply over it, as its place falls against the grid. Where
+# an outline sets QUEUE_STRAP_PITCH, the queue macros get M5 straps of
+# their own at that pitch, joined to the core's M6 straps (plan, section on
+# the compact power grid).
+set queue_pitch [expr {[info exists ::env(QUEUE_STRAP_PITCH)] ? $::env(QUEUE_STRAP_PITCH) : 0}]
+set sram_cells {fakeram_256x64 fakeregfile_64x64}
+if {$queue_pitch > 0} {
+  set sram_cells {fakeram_256x64}
+  define_pdn_grid -name queue_macros -voltage_domains CORE -macro \
+    -cells {fakeregfile_64x64} -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0}
+  add_pdn_stripe -grid queue_macros -layer M5 -width 0.12 -spacing 0.072 -pitch $queue_pitch \
+    -offset [expr {$queue_pitch / 2.0}]
+  add_pdn_connect -grid queue_macros -layers {M4 M5}
+  add_pdn_connect -grid queue_macros -layers {M5 M6}
+}
 define_pdn_grid -name macros -voltage_domains CORE -macro \
-  -cells {fakeram_256x64 fakeregfile_64x64} -orient {R0 R180 MX MY} \
+  -cells $sram_cells -orient {R0 R180 MX MY} \
   -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid macros -layers {M4 M5}
 

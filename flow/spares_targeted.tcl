@@ -27,18 +27,42 @@ proc centroid {insts} {
 # Lane victim and write-enable logic
 # --------------------------------------------------------------------------
 
-# The cells that drive a lane's four chip enables hold its victim choice.
+# A lane's cluster goes beside the cells that drive its four chip enables
+# (SPARE_LANE_ANCHOR unset or "enables", the first outline's rule), or
+# beside the cells that drive the lane's nets that A1 taps, read from the
+# A1 ECO's own table ("taps"). A lane's order logic can settle in the pin
+# channel of one pair of its ways and its enable drivers in the other's,
+# some 45 um apart; the A1 gates then belong beside the order logic, whose
+# nets they tap and whose loads they take over (plan, section 7.7).
+set lane_anchor [expr {[info exists ::env(SPARE_LANE_ANCHOR)] ? $::env(SPARE_LANE_ANCHOR) : "enables"}]
+if {$lane_anchor ni {enables taps}} {
+  error "spares: SPARE_LANE_ANCHOR must be enables or taps, not $lane_anchor"
+}
+if {$lane_anchor eq "taps"} {
+  source flow/victim_sets.tcl
+}
 set lane_gates {INVx1 6 AO22x1 12 NOR2x1 6 NAND2x1 3 AOI22x1 2 OAI22x1 2 BUFx4f 2}
 foreach lane {0 1} {
   set drivers {}
-  foreach way {0 1 2 3} {
-    set ram [$block findInst "table_unit.lane$lane.way\\\[$way\\\].ram.macro"]
-    if {$ram eq "NULL" || $ram eq ""} {
-      error "spares: lane $lane way $way table is missing"
+  if {$lane_anchor eq "taps"} {
+    foreach {role net driver} [a1_net_table] {
+      if {![string match lane$lane.* $role]} continue
+      set inst [$block findInst $driver]
+      if {$inst eq "NULL" || $inst eq ""} {
+        error "spares: $driver, the driver of $role, is missing"
+      }
+      lappend drivers $inst
     }
-    foreach iterm [[[$ram findITerm ce_in] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend drivers [$iterm getInst]
+  } else {
+    foreach way {0 1 2 3} {
+      set ram [$block findInst "table_unit.lane$lane.way\\\[$way\\\].ram.macro"]
+      if {$ram eq "NULL" || $ram eq ""} {
+        error "spares: lane $lane way $way table is missing"
+      }
+      foreach iterm [[[$ram findITerm ce_in] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend drivers [$iterm getInst]
+        }
       }
     }
   }

@@ -20,6 +20,18 @@ proc victim_enables {} {
   get_pins {table_unit.lane*.way[*].ram.macro/ce_in}
 }
 
+# The A1 ECO's own table of A0 nets, as a flat list of role, net and
+# driving cell
+proc a1_net_table {} {
+  set file [open eco/a1/eco.tcl]
+  set text [read $file]
+  close $file
+  if {![regexp {foreach \{name net driver\} \{([^\}]*(?:\{[^\}]*\}[^\}]*)*)\} \{\s*dict set nets} $text -> table]} {
+    error "a1_net_table: the A0 net table of eco/a1/eco.tcl was not found"
+  }
+  return $table
+}
+
 # The nets that A1 taps, read from the A1 ECO's own table of A0 nets so
 # that the two lists can't drift apart, in one class: "victim" (the order
 # fix-up that A1 rebuilds), "lane" (staged, hit and update nets, whose
@@ -28,15 +40,9 @@ proc victim_enables {} {
 # configuration and reset nets). Each tap loads its net with a wire to a
 # spare.
 proc a1_tap_nets {class} {
-  set file [open eco/a1/eco.tcl]
-  set text [read $file]
-  close $file
-  if {![regexp {foreach \{name net driver\} \{([^\}]*(?:\{[^\}]*\}[^\}]*)*)\} \{\s*dict set nets} $text -> table]} {
-    error "a1_tap_nets: the A0 net table of eco/a1/eco.tcl was not found"
-  }
   set names {}
   set count 0
-  foreach {role net driver} $table {
+  foreach {role net driver} [a1_net_table] {
     incr count
     if {[string match *fix_order* $role]} {
       set found victim

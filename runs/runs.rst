@@ -74,6 +74,7 @@ c-sign-01   aac1c9f  sign-off   24     +8.4      0.0        +16.7    +3.3   0 / 
 c-sign-02   aac1c9f  sign-off   24     +132.4    0.0        +16.7    +3.3   0 / 0           8,511.6, 57,220
 c-sign-03   9245928  sign-off   24     +8.4      0.0        +16.7    +3.3   0 / 0           8,511.6, 57,220
 c-sign-04   9245928  sign-off   24     +132.4    0.0        +16.7    +3.3   0 / 0           8,511.6, 57,220
+a1-sign-07  7fc80c4  sign-off   24     +128.7    0.0        +16.5    +2.8   0 / 0           8,468.0, 56,882
 ==========  =======  =========  =====  ========  =========  =======  =====  ==============  ======================
 
 From meas-950 on, the core's WNS and TNS are at 1,052 ps, the 950 MHz period.
@@ -103,6 +104,8 @@ compact tree step, closed at 1,052 ps; c-sign-01 (``pfu-c-950``) and c-sign-02
 (``pfu-c``) are whole runs on compact-02 (runs/compact-01-trial.rst), and
 c-sign-03 (``pfu-c-950``, SIGNOFF OPEN on the pending IR drop) and c-sign-04
 (``pfu-c``, SIGNOFF PASS) the same runs with ``--record``.
+a1-sign-07 (``pfu-a1``) is the whole run on a1-eco-07 at 850 MHz, SIGNOFF PASS
+with 31 items, the last of the first outline's four configurations at head.
 
 Run r10 is release 1.0 rebuilt from an empty build folder on a new machine and
 signed off for timing and power, the base of the power breakdown. Run run4 is the

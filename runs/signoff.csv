@@ -87,17 +87,17 @@ pfu-c,wire_length_um,404386
 pfu-c-950,bench_descriptors_per_khcycle,1000
 pfu-c-950,bench_random_records_per_kcycle,836
 pfu-c-950,bench_records_per_kcycle,864
-pfu-c-950,cell_area_um2,8511.56
+pfu-c-950,cell_area_um2,8512.5
 pfu-c-950,core_area_um2,22767.5
 pfu-c-950,die_area_um2,23437.9
 pfu-c-950,excepted_endpoints,812
 pfu-c-950,exceptions,8
-pfu-c-950,hold_slack_ns,0.003286
-pfu-c-950,logic_power_mw,8.4579
+pfu-c-950,hold_slack_ns,0.002613
+pfu-c-950,logic_power_mw,8.46106
 pfu-c-950,max_delays_ns,1
 pfu-c-950,period_ns,1.052
-pfu-c-950,power_mw,68.861
-pfu-c-950,setup_slack_ns,0.008378
+pfu-c-950,power_mw,68.8641
+pfu-c-950,setup_slack_ns,0.008947
 pfu-c-950,synth_cells,53285
 pfu-c-950,timed_endpoints,33924
-pfu-c-950,wire_length_um,404386
+pfu-c-950,wire_length_um,403682
