@@ -405,8 +405,10 @@ power goals or the A1 reserves. Its findings are listed below.
      - Figure corrected. The lanes' density is taken from the trial.
      - The trial's density by region (record compact-01).
 
-The review found no failing case for the IR drop, but the first compact build did:
-run compact-02 dropped 3.05% on VDD at 950 MHz, at the lower queue macro, against
-the 3% limit. The cause and its fix (queue macros' own M5 straps at 2.7 um) are in
-the plan, section 7.7, and the drop of the rebuilt
-layout is in the records of the compact outline.
+The review found no failing case for the IR drop or the A1 spares, but the compact
+builds did. Run compact-02 dropped 3.05% on VDD at 950 MHz, at the lower queue
+macro, against the 3% limit; with the queue macros' own M5 straps at 2.7 um,
+compact-03 dropped 1.78%. On compact-03, A1 missed 1,052 ps by 58.3 ps on lane 0's
+victim choice, whose spares lay in the other pin channel from the logic that A1
+taps; compact-05 places them beside that logic. The causes and fixes are in the
+plan, section 7.7, and the runs in the record of the compact outline's grid.

@@ -226,6 +226,11 @@ VDD     M9     9       1.6 um  7.88, then every 20 um to 167.88       1.071 to 1
 VSS     M9     10      1.6 um  4.28, then every 20 um to 184.28       1.071 to 123.939
 ======  =====  ======  ======  =====================================  ===================
 
+The compact outline's static drop, from its sign-off runs on the database of run
+compact-05 (``pfu-c`` and ``pfu-c-950``), is 12.0 mV (1.71%) on VDD and 11.1 mV
+(1.59%) on VSS at 850 MHz, and 12.4 mV (1.78%) and 12.2 mV (1.74%) at 950 MHz, at
+the queue macros, with the same macro power as the first outline.
+
 The chip's grid must reach every strap. The static drop inside the block, from
 these straps to any cell or macro, is held within 3% of the supply on each rail
 (21 mV at 0.70 V), and this is the block's share of the chip's drop. The chip's own

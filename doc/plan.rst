@@ -639,6 +639,21 @@ build and is read again after any change ahead of the ECO stage. The flow delete
 a checkpoint whose stage fails, since the ECO stage writes its database before it
 counts the markers.
 
+A lane's logic settles in the pin channels of its two pairs of ways, some 45 um
+apart, and placement chooses which channel holds the enable drivers and which the
+order logic. The first outline puts both in the east channel, so its rule, a
+lane's A1 cluster beside the drivers of the lane's chip enables, puts the spares
+beside the nets that A1 taps. On compact-03 the enable drivers settled in the west
+channel and the order logic in the east one, and A1 cost 202 ps on lane 0's
+victim choice against the 110 ps measured on the first outline (missing 1,052 ps
+by 58.3 ps). The placement stage therefore takes ``SPARE_LANE_ANCHOR``:
+``enables`` (the default) or ``taps``, which places each lane's cluster beside the
+drivers of the lane's nets in the A1 ECO's own table of A0 nets. The compact
+outline sets ``taps``; the first outline keeps ``enables`` and its placement byte
+for byte. The A1 reserve check measures A0's slack against a cost taken from the
+first outline, so it can't see a cluster in the wrong channel; A1's own timing
+stage at 1,052 ps does.
+
 Taps and spares follow section 7.6. The 30 um grid gives the same 7 columns and 5
 rows over the smaller core, and with the four channel clusters and the three A1
 clusters the compact outline holds 42 clusters. At placement they take 2.04% of the

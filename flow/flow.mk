@@ -51,11 +51,12 @@ OUTLINE_SETTINGS := CORE_SITES=3432 CORE_ROWS=455 UTIL_TARGET=0.64 WEST_BAND=$(C
 GRID_SETTINGS    := QUEUE_STRAP_PITCH=2.7
 PLACE_SETTINGS   := SPARE_LANE_ANCHOR=taps
 CTS_SETTINGS     := CTS_TRUNK_REPAIR=1
-# The nets of the two pins that stopped the ECO stage's router on DRT-1231
-# in compact-03 (a pin left without an access point). Routed again from the
-# start, they no longer stop it; routed again only after the failed
-# attempts, the router stalled at 2,794 markers (plan, section 7.7).
-ECO_REROUTE_NETS := {front.hash_unit\[2\].hash/stage1_tile\[34\]} _00386_
+# The nets of the pins that stopped the ECO stage's router on DRT-1231 (a
+# pin left without an access point): two in compact-03, one more in
+# compact-04. Their wires removed before the first routing, the stage
+# routes with no marker; routed again in the same session after the error,
+# the router stalled at 2,794 and 1,158 markers (plan, section 7.7).
+ECO_REROUTE_NETS := {front.hash_unit\[2\].hash/stage1_tile\[34\]} _00386_ {front.hash_unit\[2\].hash/_0274_}
 UTIL_MAX         := 66
 SPEEDUP_TARGET_PS ?= 10
 else

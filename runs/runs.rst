@@ -75,6 +75,17 @@ c-sign-02   aac1c9f  sign-off   24     +132.4    0.0        +16.7    +3.3   0 / 
 c-sign-03   9245928  sign-off   24     +8.4      0.0        +16.7    +3.3   0 / 0           8,511.6, 57,220
 c-sign-04   9245928  sign-off   24     +132.4    0.0        +16.7    +3.3   0 / 0           8,511.6, 57,220
 a1-sign-07  7fc80c4  sign-off   24     +128.7    0.0        +16.5    +2.8   0 / 0           8,468.0, 56,882
+compact-03  350058b  routed     24     +9.7      0.0        +23.1    +2.6   0 / 0           8,512.5, 57,228
+c-sign-05   350058b  sign-off   24     +8.9      0.0        +22.6    +2.6   0 / 0           8,512.5, 57,228
+c-sign-06   350058b  sign-off   24     +132.9    0.0        +22.6    +2.6   0 / 0           8,512.5, 57,228
+a1-c-01     350058b  A1 ECO     24     -58.3     n/a        +22.5    +18.4  0 / 0           8,512.5, 57,228
+compact-04  350058b  routed     24     +11.0*    0.0        +27.8*   +2.8   0 / 0           8,456.8, 56,689
+compact-05  350058b  routed     24     +9.8      0.0        +27.0    +2.8   0 / 0           8,511.4, 57,228
+c-sign-07   350058b  sign-off   24     +132.3    0.0        +27.0    +2.8   0 / 0           8,511.4, 57,228
+c-sign-08   350058b  sign-off   24     +8.3      0.0        +27.0    +2.8   0 / 0           8,511.4, 57,228
+a1-c-02     350058b  A1 ECO     24     +7.8      n/a        +27.0    +2.8   0 / 0           8,511.4, 57,228
+c-sign-09   350058b  sign-off   24     +7.8      0.0        +27.0    +2.8   0 / 0           8,511.4, 57,228
+c-sign-10   350058b  sign-off   24     +131.8    0.0        +27.0    +2.8   0 / 0           8,511.4, 57,228
 ==========  =======  =========  =====  ========  =========  =======  =====  ==============  ======================
 
 From meas-950 on, the core's WNS and TNS are at 1,052 ps, the 950 MHz period.
@@ -106,6 +117,23 @@ c-sign-03 (``pfu-c-950``, SIGNOFF OPEN on the pending IR drop) and c-sign-04
 (``pfu-c``, SIGNOFF PASS) the same runs with ``--record``.
 a1-sign-07 (``pfu-a1``) is the whole run on a1-eco-07 at 850 MHz, SIGNOFF PASS
 with 31 items, the last of the first outline's four configurations at head.
+compact-03 is the compact outline rebuilt from its grid stage with the queue
+macros' own straps, its ECO stage run from the start with the outline's reroute
+list, and c-sign-05 (``pfu-c-950``) and c-sign-06 (``pfu-c``) its whole runs with
+``--record``, each SIGNOFF PASS with 29 items; the 950 MHz drop is 1.78% on VDD
+(runs/compact-03-grid.rst).
+a1-c-01 is the A1 ECO on compact-03, whose timing stage stopped on lane 0's
+victim choice (hold there is at SS). compact-04 is the compact outline built again
+from placement with the lane spares beside the logic that A1 taps; its figures
+marked * are at 1,176 ps after routing, and its ECO stage stalled after DRT-1231.
+compact-05 is that ECO stage run again on compact-04's routed database with the
+outline's reroute list, and the final stage. c-sign-07 (``pfu-c``) and c-sign-08
+(``pfu-c-950``) are its whole runs with ``--record``, each SIGNOFF FAIL on one
+pin's slew (the scan output ``scan_out[8]``'s buffer, 0.336 ns at SS against
+0.32 ns); a1-c-02 is the A1 ECO on compact-05, which meets 1,052 ps. c-sign-09
+(``pfu-c-a1-950``) and c-sign-10 (``pfu-c-a1``) are the whole A1 runs with
+``--record``, each SIGNOFF FAIL on the same slew alone, with 29 passed. The flow
+of these runs is that of commit 350058b with the reroute list of the next commit.
 
 Run r10 is release 1.0 rebuilt from an empty build folder on a new machine and
 signed off for timing and power, the base of the power breakdown. Run run4 is the
@@ -170,3 +198,7 @@ of eco-01 and SLVT clock buffers, a combination that no commit holds.
 * compact-01-trial.rst: the compact outline, its bands from the placed area of each
   band, density by region, route usage, the tree trials, the ECO stage's stop on
   DRT-1231, the compact A0 closed at 1,052 ps (compact-02) and its sign-off.
+* compact-03-grid.rst: the drop at the queue macros and their own straps, the
+  compact outline rebuilt (compact-03) and its ECO stage's DRT-1231 stall and
+  remedy, A1's miss on lane 0's victim choice and its cause, and the lane spares
+  placed beside the logic that A1 taps (compact-04).

@@ -10,12 +10,12 @@ grades, 850 MHz and 950 MHz, with the hub clock at 1.0 GHz in both.
 
 ![Final A0 of the first outline, run eco-08](runs/eco-08-layout.png)
 
-![Final A0 of the compact outline, run compact-02](runs/compact-02-layout.png)
+![Final A0 of the compact outline, run compact-05](runs/compact-05-layout.png)
 
 The pictures are the filled and routed A0 designs of the two outlines: the first
 outline of run eco-08 (release 1.2's database eco-07 rebuilt at head with final DEFs
-equal to it, 209.142 x 140.130 um) and the compact outline of run compact-02
-(187.488 x 125.010 um, flow of commit aac1c9f). Each shows the eight table macros in
+equal to it, 209.142 x 140.130 um) and the compact outline of run compact-05
+(187.488 x 125.010 um, flow of this commit). Each shows the eight table macros in
 two rows with their pins facing the channels, the two queue macros in the east, the
 spare clusters in red and the M8/M9 power mesh.
 
@@ -26,8 +26,11 @@ outline for a smaller slot, a die of 187.488 x 125.010 um (23,438 um2, at most
 23,500 um2 by its limits), built from the same RTL and synthesis, and keeps release
 1.2 buildable at head: the first outline's A0 and A1 rebuilt from the edited scripts
 at 8 threads with final DEFs equal to release 1.2's (A0 8085918b..., A1
-551db2c1..., `make release-defs`). The compact outline is not released: its A0 is
-built and checked, its A1 is not built yet (section "Compact outline" below).
+551db2c1..., `make release-defs`), with all four configurations SIGNOFF PASS at
+head. The compact outline is not released: its A0 closed at both grades on one
+build (compact-03) whose A1 missed 1,052 ps, and the build that moved A1's lane
+spares (compact-05) meets A1 at 1,052 ps but misses the insertion limit, one A1
+reserve and one pin's slew by a little (section "Compact outline" below).
 
 Release 1.2 is commit c1bbad2. It adds the 950 MHz grade on the layout of
 release 1.1, with the build inputs of commit 8280701. Its figures come from the
@@ -215,52 +218,71 @@ clocks, grades and pin order along each edge, in a die of 187.488 x 125.010 um
 (23,438 um2, 1.4998:1) around a core of 185.328 x 122.850 um, with its own
 utilization bar of 66% (plan, section 7.7). Its bands were set from the placed area
 of each band, its tree stage moves registers off trunk nets and gate roots beside
-their gates, and it is built with `make OUTLINE=compact` in `build/pfu-c`
-(`runs/compact-01-trial.rst`). The figures below come from the compact A0 of run
-compact-02 (flow of commit aac1c9f with the ECO stage's routing command of commit
-9245928) and its sign-off runs c-sign-01 (`pfu-c-950`) and
-c-sign-02 (`pfu-c`), beside release 1.2's first outline.
+their gates, its queue macros have M5 straps of their own at 2.7 um, and its lanes'
+A1 spares sit beside the logic that A1 taps. It is built with `make
+OUTLINE=compact` in `build/pfu-c` (`runs/compact-01-trial.rst`,
+`runs/compact-03-grid.rst`).
 
-| Target | Specification | Compact, 850 MHz | Compact, 950 MHz | Release 1.2, 850 / 950 MHz |
+The figures below come from three builds of the flow of this work (8 threads):
+compact-03 (the queue straps; sign-off runs c-sign-05 for `pfu-c-950` and c-sign-06
+for `pfu-c`, both with `--record`), compact-05 (the lane spares moved beside the
+tapped logic; its ECO stage run from compact-04's routed database with a third net
+in the outline's reroute list) and the A1 ECO on each, beside release 1.2's first
+outline. compact-05 is the compact database of this commit.
+
+| Target | Specification | compact-03 | compact-05 | Release 1.2, 850 / 950 MHz |
 | --- | --- | --- | --- | --- |
 | Die area | at most 23,500 um2 (compact) | 23,438 um2 | same | 29,307 um2 |
 | Utilization, spares in | at most 66% (compact), 54% (first) | 64.63%, aspect 1.5086:1 | same | 51.42% |
-| Core clock, setup at SS | 1,176 ps / 1,052 ps | +132.4 ps | +8.4 ps | +128.7 / +4.7 ps |
-| Hub clock, setup at SS | 1,000 ps | +16.7 ps | +16.7 ps | +16.3 ps |
-| Hold at FF | met | +3.3 ps | +3.3 ps | +2.8 ps |
-| Standard-cell power | at most 8.2 mW / 9.08 mW | 7.62 mW | 8.46 mW | 7.48 / 8.30 mW |
-| Static IR drop | 3% per rail | passed | VDD 3.05%, failed (pending) | 2.12% / 2.20% |
-| SLVT share | at most 32% | 1.4% (794 cells) | same | 1.5% |
-| Insertion and skew at SS, clk_core | at most 350 ps and 80 ps | 338.8 and 58.7 ps | same | 329.1 and 69.8 ps |
-| Spares | about 2%, within 25 um | 42 clusters, 2.04% at placement | same | 2.04%, 21.3 um |
-| A1 reserves at 1,052 ps | by class | victim choice +152.3 of 135, lane taps +112.8 of 65, STATUS +420.3 of 110, configuration +151.6 of 45, drops +453.4 and +359.4 of 355 ps | (checked at 1,052 ps) | tightest: lane taps +75.1 of 65 ps |
+| Core clock, setup at SS, 1,052 ps | met | +8.9 ps (c-sign-05) | +8.3 ps (c-sign-08) | +4.7 ps |
+| Hub clock, setup at SS | met | +22.6 ps | +27.0 ps | +16.3 ps |
+| Hold at FF | met | +2.6 ps | +2.8 ps | +2.8 ps |
+| Standard-cell power, 850 / 950 MHz | at most 8.2 / 9.08 mW | 7.62 / 8.46 mW | 7.62 / 8.45 mW | 7.48 / 8.30 mW |
+| Static IR drop at 950 MHz | 3% per rail | VDD 1.78%, VSS 1.75% | VDD 1.78%, VSS 1.74% | 2.20% |
+| SLVT share | at most 32% | 1.4% (798 cells) | 1.3% (754 cells) | 1.5% |
+| Insertion and skew at SS, clk_core | at most 350 ps and 80 ps | 340.2 and 59.2 ps | 354.3 (missed) and 70.7 ps | 329.1 and 69.8 ps |
+| Spares | about 2%, within 25 um | 2.04%, 19.3 um | same | 2.04%, 21.3 um |
+| A0 reserves for A1, 1,052 ps | by class | met; tightest lane 1 drop 360.6 of 355 ps | lane 1 drop 353.4 of 355 ps (missed) | tightest: lane taps +75.1 of 65 ps |
+| A1 setup at 1,052 ps | met | -58.3 ps, lane 0 victim choice (a1-c-01) | +7.8 ps; victim choice +86.6 ps (a1-c-02) | +4.7 ps |
 | Pin order | release 1.0's along each edge | equal (`make pin-order-check`) | same | equal |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 passed (c-sign-04) | SIGNOFF OPEN, 28 passed, IR drop open (c-sign-03) | SIGNOFF PASS |
-
-The first runs c-sign-01 and c-sign-02 failed their record check only because
-`runs/signoff.csv` had no rows for the new configurations; the `--record` runs
-c-sign-03 and c-sign-04 wrote them. The drop of the 950 MHz grade stands in
-`signoff/pending`: 3.05% (21.3 mV) on VDD at the lower queue macro, where the
-compact outline still uses the first outline's strap pitch.
+| Slew at SS | at most 0.32 ns | met | 0.336 ns into `scan_out[8]`'s port buffer (missed) | met |
+| Whole sign-off run | SIGNOFF PASS | `pfu-c` and `pfu-c-950` SIGNOFF PASS, 29 passed each | `pfu-c` and `pfu-c-950` SIGNOFF FAIL on that slew, 28 passed each (c-sign-07, c-sign-08) | SIGNOFF PASS |
 
 What is closed for the compact outline: the outline, bands and least band widths,
-the floorplan, grid and tree parameters of each outline in one set of scripts,
-with the first outline's checkpoints and final DEFs unchanged; the floorplan and
-utilization checks at each outline's bar with bad cases; the pin order check
-against release 1.0 with bad cases; density by region and route usage; the compact
-A0 closed at 1,052 ps with setup +8.4 ps and hold +3.3 ps; the ECO stage's loss
-measured on both outlines and its speed-up target as a setting (plan, section 8.4).
+the floorplan, grid, placement and tree parameters of each outline in one set of
+scripts, with the first outline's floorplan, grid and placement checkpoints equal
+to release 1.2's byte for byte; the floorplan and utilization checks at each
+outline's bar with bad cases; the pin order check against release 1.0 with bad
+cases; density by region and route usage; the static drop at both grades, cured
+at its cause (one M5 strap a net over each queue macro) by the queue macros' own
+straps; the compact A0 closed at 1,052 ps on compact-03 with both grades SIGNOFF
+PASS; the A1 ECO run on the compact layout, with its cost on lane 0's victim choice
+traced to the spare cluster's place; a failed stage's checkpoint deleted.
 
 What is open for the compact outline:
-- Static IR drop at 950 MHz is 3.05% on VDD (limit 3%); the strap pitch is to be
-  set from this analysis and the outline rebuilt from its grid stage.
-- A1 is not built on the compact database, so its metal-only check, XOR, bench,
-  proof, timing at 1,052 ps and reserve costs, and the `pfu-c-a1` and
-  `pfu-c-a1-950` sign-offs, are not run.
-- The compact views, the hand-off lists of A1, the timing table by class and the
-  power breakdown by group of the compact outline are not made yet.
-- `make signoff` of both outlines and the release runs have not run; CI with the
-  compact steps has not run in a clean clone.
+- compact-05 misses three targets by a little: the insertion limit on three spare
+  flops of the east spare column (354.3 ps at most, limit 350 ps), the A1 reserve
+  of lane 1's drop budget by 1.6 ps (353.4 of 355 ps; A1 itself has +83.5 ps
+  there), and the slew into `scan_out[8]`'s port buffer (0.336 ns, limit 0.32 ns),
+  whose chain ends 150 um from its port. Sign-off fails on the slew; its limits
+  hold neither of the others, so the project's checks (`make clock-check`, `make
+  victim-paths`) fail on them. compact-03 met all three, but its A1 missed 1,052
+  ps by 58.3 ps on lane 0's victim choice. Each miss asks for a scripted step on
+  the routed database.
+- The ECO stage's retry after DRT-1231 in the same session stalled both times it
+  ran (2,794 and 1,158 markers). The outline's reroute list, which names nets of
+  the current build, is the remedy that worked; the retry should stop and name
+  the nets instead.
+- A1 on compact-05 meets 1,052 ps, changes metal and vias only (`make gds-xor`,
+  `make test-a1-eco-cells`), and its costs by class are recorded beside release
+  1.2's (`runs/compact-03-grid.rst`, section 6); its sign-off runs inherit A0's
+  slew miss: `pfu-c-a1` and `pfu-c-a1-950` SIGNOFF FAIL on electrical alone, 29
+  passed each, the frozen check among them (c-sign-10, c-sign-09). Its views are
+  not made.
+- The compact views, the timing table by class and the power breakdown by group of
+  the final compact database are not made.
+- `make signoff` of both outlines from a clean clone and the release runs have not
+  run, so release 1.3 is not made.
 
 ## Documents
 
