@@ -250,6 +250,25 @@ the design, and the same table form is kept.
        wait to be reported.
      - The lead passes on only when the lead half has issued.
      - Bench runs merge and handoff.
+   * - L5
+     - serious
+     - After a hub reset alone, RING_SIZE returned to 4,096 and descriptors were
+       sent as soon as the hub granted credits, before the driver could write its
+       size. A driver ring of 20 entries took descriptors at index 20 and above, and
+       a RING_SIZE write sent just after the link came up was REFUSED behind a
+       descriptor, so the overrun went on.
+     - After a hub reset descriptors are held until a RING_SIZE write has been
+       accepted. The write is a step of every bring-up.
+     - Bench run ring_hub_reset.
+   * - L6
+     - serious
+     - A RING_SIZE write below the producer index was accepted while the ring was
+       empty. The next descriptor went beyond the new size, the producer then
+       wrapped away from the consumer's wrap bit, and the ring never counted as full
+       again.
+     - An accepted RING_SIZE write sets both ring indices to 0 with wrap bit 0, and
+       no descriptor is sent in the cycle in which the write is taken.
+     - Bench run ring_resize.
 
 -----------------------------------
 4 Review of the 950 MHz grade

@@ -315,7 +315,9 @@ Configuration meanwhile           Core register accesses answered    A core acce
                                                                      discarded
 After release                     Ports ready once the sweep has     Four cycles of
                                   ended and ENABLE is written to 1   ``hub_rx_credit``, then the hub
-                                                                     grants its credits (section 8)
+                                                                     grants its credits, and
+                                                                     descriptors wait for a
+                                                                     RING_SIZE write (section 8)
 ================================  =================================  =================================
 
 Both pins together give the union of the two columns.
@@ -324,8 +326,8 @@ Both pins together give the union of the two columns.
 ~~~~~~~~~~~~~~~~~~~~
 
 Each domain tells the other of its reset and stays in reset after its pin rises
-until the other domain acknowledges. Neither domain leaves reset before both pins
-are high. At power-up both pins are held low with both clocks running, and they may
+until the other domain acknowledges. When both pins are low at the same time,
+neither domain leaves reset before both pins are high. At power-up both pins are held low with both clocks running, and they may
 be released in any order. The hub's own link end must be reset by the same
 ``rst_hub_n``, so that both ends restart their credits together. The minimum pulse
 on either pin is one period of its domain's clock. The sequence for one pin is
@@ -364,8 +366,9 @@ order:
    receive buffer depth, at most 31, by holding ``hub_tx_credit`` high one cycle per
    credit. A credit granted earlier can meet the block's hub domain still in reset
    and be lost. LINK_CREDITS can be read to check the count.
-4. Write RING_SIZE while the ring is empty, then RING_CONSUMER if the driver's ring
-   doesn't start at 0.
+4. Write RING_SIZE while the ring is empty. The ring starts at index 0. The write is
+   needed also for a ring of 4,096 entries, because after a hub reset descriptors
+   are held until it is accepted.
 5. Write HASH_MULT if another multiplier is wanted. ENABLE must still be 0, and the
    response comes after the 256-cycle sweep.
 6. Write CTRL with ENABLE = 1. The sampler ports become ready once the reset sweep

@@ -174,7 +174,8 @@ in the count of exactly one descriptor.
 Each half has a cursor that visits its sets in increasing order and wraps. Both
 cursors are 0 after a core reset. A pass visits sets until the ranker holds
 ``RANKER_DEPTH`` entries or each cursor has visited all 256 sets of its half since
-the pass began. The ranker then pops every entry, one per core cycle while the
+the pass began. A cursor that has visited all 256 sets of its half issues no visit
+until the next pass. The ranker then pops every entry, one per core cycle while the
 descriptor queue has space, and the next pass starts where the cursors stopped. The
 ranker is empty between passes. The walker runs whether ENABLE is 0 or 1.
 ``RANKER_DEPTH`` is 24 (set at first synthesis within 24 to 48).
@@ -255,16 +256,19 @@ Bits       Field
 =========  ======================================================================
 
 The timestamp counts ``clk_hub`` cycles. It is 0 in the first hub cycle after the hub
-domain leaves reset, increments by one every hub cycle and wraps at 2^32. A
-descriptor carries the value of the cycle in which its ``hub_tx_valid`` is 1, so two
-descriptors differ by exactly the number of hub cycles between them.
+domain leaves reset, increments by one every hub cycle and wraps at 2^32. The first
+cycle of ``hub_rx_credit`` after a hub reset has timestamp 1. A descriptor carries the
+value of the cycle in which its ``hub_tx_valid`` is 1, so two descriptors differ by
+exactly the number of hub cycles between them.
 
 6.2 Ring
 ~~~~~~~~
 
-RING_PRODUCER and RING_CONSUMER each hold a 12-bit index and a wrap bit. The producer
-index advances by one for each descriptor sent. On reaching RING_SIZE it returns to 0
-and the wrap bit toggles. The ring is full when the two indices are equal and the
+RING_PRODUCER and RING_CONSUMER each hold a 12-bit index and a wrap bit. The ring
+starts at index 0 with wrap bit 0, because an accepted RING_SIZE write sets both to
+that value (section 7.3). The producer index advances by one for each descriptor
+sent. On reaching RING_SIZE it returns to 0 and the wrap bit toggles, so no
+descriptor is written at an index at or above RING_SIZE. The ring is full when the two indices are equal and the
 wrap bits differ, and empty when both are equal. The driver writes RING_CONSUMER to
 the position it has consumed up to. The block checks only the full condition, so a
 consumer value that is ahead of the producer is outside the protocol.
@@ -287,7 +291,11 @@ unchanged. With no credit held, no flit is sent.
 
 The ring writer starts a pass only when the pass's last descriptor is visible in the
 hub domain. It then sends one descriptor per hub cycle while it holds a credit and
-the ring is not full, in the order the ranker popped them. A configuration response
+the ring is not full, in the order the ranker popped them. After a hub reset no
+descriptor is sent until a RING_SIZE write has been accepted, so that write is a
+step of every bring-up, also for a ring of 4,096 entries. Responses are not held.
+The response to an accepted RING_SIZE write is sent before any descriptor at the new
+size. A configuration response
 takes precedence over a descriptor in a cycle where both are ready. A response needs
 a credit but no ring space and doesn't advance RING_PRODUCER. ``hub_tx_valid`` is 1
 for one cycle per flit.
@@ -378,6 +386,8 @@ forced to 1. The reset value is floor(2^50 / golden ratio), made odd.
 
 RING_PRODUCER and LINK_CREDITS are read as they are in the cycle the packet is
 processed. Whether a flit or credit in that same cycle is included is free.
+LINK_CREDITS counts a credit from the second hub cycle after its cycle on
+``hub_tx_credit``, and a flit from its cycle on ``hub_tx_valid``.
 
 7.3 Write rules
 ~~~~~~~~~~~~~~~
@@ -395,7 +405,8 @@ RING_CONSUMER       the index is not below RING_SIZE
 ==================  ==============================================================
 
 A CTRL write with INVALIDATE = 0 is always accepted and sets ENABLE to the written
-bit. Writes to RING_PRODUCER and LINK_CREDITS return DECODE.
+bit. An accepted RING_SIZE write sets RING_PRODUCER and RING_CONSUMER to index 0 with
+wrap bit 0. Writes to RING_PRODUCER and LINK_CREDITS return DECODE.
 
 7.4 HASH_MULT change and invalidate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -470,9 +481,10 @@ Timestamp                           0
 Inbound buffer, packets in flight   Discarded, and the block announces four credits again
 Responses not yet sent              Discarded
 Descriptor queue                    Emptied on both sides. Queued descriptors are lost
-Fault table, ranker, buffer,        Kept. Ranker entries are pushed and sent once both
-pass number                         domains are out of reset, with the pass number and
-                                    ranks they would have had
+Descriptors                         Held until a RING_SIZE write is accepted
+Fault table, ranker, buffer,        Kept. Ranker entries are pushed once both domains are
+pass number                         out of reset and sent once RING_SIZE has been written,
+                                    with the pass number and ranks they would have had
 Core registers                      Kept
 Core access in progress             Completes in the core. Its response is discarded
 Sampler ports                       Keep taking records

@@ -180,6 +180,9 @@ at most one descriptor a cycle, and a 7-bit Gray write pointer and a Gray pass
 counter cross into the hub domain. The ring writer starts a pass only when the
 pass's last descriptor is visible there, then sends one per hub cycle while it holds
 a credit and the ring is not full. A 7-bit Gray read pointer returns to the core.
+The configuration unit holds descriptors after a hub reset until a RING_SIZE write
+is accepted, and in the cycle in which such a write is taken it restarts the ring at
+index 0 in both the producer and the consumer register.
 
 -------------------
 4 Configuration

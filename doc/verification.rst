@@ -17,7 +17,10 @@ builds with ``verilator --binary --timing``. ``clk_core`` runs at the period
 given by ``+period_ns`` (1.176 ns by default) and ``clk_hub`` at 1.0 ns, started
 0.377 ns apart so that the two clocks drift through every phase. Sign-off runs
 every bench run at each grade's core period: 1.176 ns for ``pfu`` and ``pfu-a1``,
-1.052 ns for ``pfu-950`` and ``pfu-a1-950``.
+1.052 ns for ``pfu-950`` and ``pfu-a1-950``. Its design check takes at most twelve
+runs from the design description, so ``ring_hub_reset`` and ``ring_resize`` are a
+second bench of the same top in the sign-off configurations. A release run leaves
+that bench out, and ``make bench`` runs all fourteen.
 
 The bench contains four parts:
 
@@ -27,7 +30,9 @@ The bench contains four parts:
 * Hub model. It has a 16-entry buffer and returns each outbound credit a few
   hub cycles after the flit that used it. It sends a configuration packet only
   while it holds an inbound credit, and it advances ``RING_CONSUMER`` whenever
-  half of the ring is in use.
+  half of the ring is in use. As the driver, it writes ``RING_SIZE`` after the
+  four inbound credits of every hub reset, before ENABLE at power-up, and it
+  keeps the size of its own ring across a hub reset.
 * Scoreboard. For every tile it counts accepted faults and reported counts, and
   it marks a table set as lossy once more than four tiles have been hashed into it.
 * Reference data. ``tb/pfu_tb_data.svh`` holds the first three multipliers,
@@ -72,7 +77,10 @@ Hub reset                     ``hub_tx_valid`` and ``hub_rx_credit`` low while `
 Outbound credits              Flits up to a hub edge never exceed credits returned before it
 Inbound credits               Hub count never above 4, and exactly 4 in a row after a hub reset
 Response                      In request order, tag, address, index, status, data, zero fields
-Ring                          Index is the producer with wrap, phase is its wrap bit, never full
+Ring                          Index is the producer with wrap, phase is its wrap bit, never full,
+                              never at or above the driver's ring size, and no descriptor after a
+                              hub reset before a RING_SIZE write is answered OK. An accepted write
+                              restarts the bench's indices at 0 and finds every descriptor read
 Timestamp                     Advances by exactly one per hub cycle, bounded by time since reset
 Pass                          Ranks 0 upward, numbers rise by one, first pass after core reset is 0
 Order                         Level and count never rise within a pass, equal priorities of one set in way order
@@ -172,6 +180,16 @@ Run                         What it shows
                             follow return their own tags, in order, with the new multiplier, no
                             other response appears, and traffic under the new multiplier is reported
                             exactly.
+``ring_hub_reset``          Twelve hub resets of 27 hub cycles with the core running and each port
+                            offering a new random tile in three core cycles of five. The driver's ring
+                            of 8 to 23 entries is written 0 to 300 hub cycles after the fourth inbound
+                            credit. No descriptor leaves before the write is taken, at least a third of
+                            the trials have descriptors waiting for it, and the accounts balance.
+``ring_resize``             About 840 descriptors sent and consumed, ENABLE cleared and the queue
+                            drained, then ``RING_SIZE`` 50. The next 50 descriptors take indices 0 to
+                            49 and the ring then stays full with nothing consumed. Released, every tile
+                            is reported once. Last, credits one to six hub cycles apart around the
+                            write's execute cycle, with both a refused and a taken write.
 ``evict``                   Eviction order, ranker ties, count saturation below, at and above 4,095
                             with ``STATUS``, write-one-to-clear, invalidate with the walker held, then
                             the old tile misses and is reported with its new faults only.
@@ -276,9 +294,6 @@ that any conforming design passes. These are the choices made.
 * After a hub reset the first pass may start at any rank and keeps or raises the
   pass number. Across a multiplier change a pass may use the old or the new
   multiplier, never both, and no old pass follows a new one.
-* ``RING_SIZE`` is written only while the producer index is below the new size,
-  because the specification does not say how an index beyond a reduced size
-  wraps.
 * The timestamp is checked for its step and for an upper bound since the pin
   rose, since the specification does not fix the cycle at which it starts.
 
@@ -371,6 +386,20 @@ full at the disable and a tile at a count of 4,094 or more caught in a port
 register. No such run was written, since the specification's clocks rule it
 out.
 
+The draw holds seven mutants of the configuration unit and the ring writer,
+all caught. Four mutants of the ring set-up logic were also made by hand and
+run against every run. The results are listed below.
+
+==================================================  ==========================================
+Mutant                                              Caught by
+==================================================  ==========================================
+Descriptors not held in a RING_SIZE execute cycle   ``ring_resize`` (credit gaps), which alone
+                                                    crossed that cycle
+``ring_open`` stuck at 1                            ``ring_hub_reset``
+Consumer index kept by an accepted RING_SIZE write  ``ring_resize``
+Producer index kept by an accepted RING_SIZE write  ``ring_resize``
+==================================================  ==========================================
+
 9 Core period of 1.5 ns
 =======================
 
@@ -412,7 +441,7 @@ against 5.2 s for the eleven runs before.
 The A1 RTL and bench changes are patches in ``eco/a1`` that make applies to
 copies under ``build/a1``. ``make a1-rtl`` lints the patched RTL, and
 ``make a1-bench`` builds the patched bench with ``PFU_A1`` defined on the
-patched RTL and runs the four A1 runs below and the twelve A0 runs. Without
+patched RTL and runs the four A1 runs below and the fourteen A0 runs. Without
 the define the patched bench is the A0 bench. The A1 runs are listed below.
 
 ==========================  ====================================================================

@@ -234,27 +234,27 @@ global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestio
 # --------------------------------------------------------------------------
 
 # The router can stop on a pin that a new neighbour left without access
-# points, on a net that the ECO did not touch (DRT-1231, compact trial).
-# That net's wires are removed too and the routing runs again.
+# points, on a net that the ECO did not touch (DRT-1231). Routed again in
+# the same session, such a design stalled with over a thousand markers,
+# so the stage stops and names the nets for the outline's ECO_REROUTE_NETS,
+# whose wires are removed before the first routing.
 set route_log $reports/5_3_eco_detailed_route.log
-for {set attempt 1} {1} {incr attempt} {
-  set route_command [list detailed_route -output_drc $reports/5_3_eco_drc.rpt -save_guide_updates -verbose 1]
-  set failed [catch {tee -file $route_log $route_command} message]
-  if {!$failed} break
+set route_command [list detailed_route -output_drc $reports/5_3_eco_drc.rpt -save_guide_updates -verbose 1]
+if {[catch {tee -file $route_log $route_command} message]} {
   set file [open $route_log]
   set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
   close $file
-  if {![string match *DRT-1231* $message] || ![llength $pins] || $attempt == 3} {
+  if {![string match *DRT-1231* $message] || ![llength $pins]} {
     error $message
   }
+  set blocked {}
   foreach {line pin} $pins {
     regexp {^(.*)/([^/]+)$} $pin -> inst_name terminal
     set net [[[$block findInst $inst_name] findITerm $terminal] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "eco: wires of [$net getName] removed, $pin had no access point"
+    lappend blocked [$net getName]
+    puts "eco: $pin has no access point, on net [$net getName]"
   }
+  error "DRT-1231: add [llength [lsort -unique $blocked]] nets to ECO_REROUTE_NETS: [lsort -unique $blocked]"
 }
 
 set violations 0

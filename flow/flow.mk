@@ -37,7 +37,9 @@ OUTLINE_SETTINGS :=
 GRID_SETTINGS    :=
 PLACE_SETTINGS   :=
 CTS_SETTINGS     :=
-ECO_REROUTE_NETS :=
+# A scan enable pin that stopped the ECO stage's router on DRT-1231 (a pin
+# left without an access point), eco-09
+ECO_REROUTE_NETS := net7952
 UTIL_MAX         := 54
 SPEEDUP_TARGET_PS ?= 10
 else ifeq ($(OUTLINE),compact)
@@ -51,12 +53,12 @@ OUTLINE_SETTINGS := CORE_SITES=3432 CORE_ROWS=455 UTIL_TARGET=0.64 WEST_BAND=$(C
 GRID_SETTINGS    := QUEUE_STRAP_PITCH=2.7
 PLACE_SETTINGS   := SPARE_LANE_ANCHOR=taps
 CTS_SETTINGS     := CTS_TRUNK_REPAIR=1
-# The nets of the pins that stopped the ECO stage's router on DRT-1231 (a
-# pin left without an access point): two in compact-03, one more in
-# compact-04. Their wires removed before the first routing, the stage
-# routes with no marker; routed again in the same session after the error,
-# the router stalled at 2,794 and 1,158 markers (plan, section 7.7).
-ECO_REROUTE_NETS := {front.hash_unit\[2\].hash/stage1_tile\[34\]} _00386_ {front.hash_unit\[2\].hash/_0274_}
+# Nets whose wires the ECO stage removes before its first routing, for pins
+# that stopped its router on DRT-1231 (a pin left without an access point).
+# The layout of commit e8412f1 needed three, named in that netlist:
+# {front.hash_unit\[2\].hash/stage1_tile\[34\]} _00386_ and
+# {front.hash_unit\[2\].hash/_0274_} (plan, section 7.7).
+ECO_REROUTE_NETS :=
 UTIL_MAX         := 66
 SPEEDUP_TARGET_PS ?= 10
 else

@@ -218,6 +218,17 @@ class Config:
         self.consumer = 0
         self.credits = 0
         self.core_in_reset = False
+        self.ring_open = False
+
+    def hub_reset(self):
+        self.ring_size = 4096
+        self.producer = 0
+        self.consumer = 0
+        self.credits = 0
+        self.ring_open = False
+
+    def may_send_descriptor(self):
+        return self.ring_open and not self.ring_full()
 
     def ring_used(self):
         if (self.producer >> 12) == (self.consumer >> 12):
@@ -272,6 +283,9 @@ class Config:
             if size == 0 or size > 4096 or self.producer != self.consumer:
                 return STATUS_REFUSED, 0
             self.ring_size = size
+            self.producer = 0
+            self.consumer = 0
+            self.ring_open = True
         elif name == "RING_CONSUMER":
             if (data & 0xFFF) >= self.ring_size:
                 return STATUS_REFUSED, 0
@@ -530,12 +544,19 @@ def self_check():
     assert config.access(2, 0x00, 3)[0] == STATUS_REFUSED
     assert config.access(2, 0x11, 0)[0] == STATUS_DECODE
     assert config.access(3, 0x00)[0] == STATUS_DECODE
+    assert not config.may_send_descriptor()
     assert config.access(2, 0x10, 5) == (STATUS_OK, 0)
     for _ in range(5):
+        assert config.may_send_descriptor()
         config.send_descriptor()
     assert config.ring_full() and config.producer == 1 << 12
     assert config.access(2, 0x10, 8)[0] == STATUS_REFUSED
     assert config.access(2, 0x12, 5)[0] == STATUS_REFUSED
+    assert config.access(2, 0x12, 1 << 12) == (STATUS_OK, 0)
+    assert config.access(2, 0x10, 50) == (STATUS_OK, 0)
+    assert config.producer == 0 and config.consumer == 0 and config.ring_size == 50
+    config.hub_reset()
+    assert not config.may_send_descriptor() and config.ring_size == 4096
     config.core_in_reset = True
     assert config.access(1, 0x00)[0] == STATUS_RESET
     word = descriptor((tiles[0], 3, 0, 3, 2), 7, 1, 1 << 12, 99)

@@ -210,6 +210,8 @@ module pfu #(
   wire [12:0]  ring_consumer;
   wire [12:0]  ring_producer;
   wire [4:0]   link_credits;
+  wire         ring_restart;
+  wire         descriptor_hold;
 
   pfu_ring_writer ring_writer (
     .clk_core         (clk_core),
@@ -235,6 +237,8 @@ module pfu #(
     .ring_size        (ring_size),
     .ring_consumer    (ring_consumer),
     .ring_producer    (ring_producer),
+    .ring_restart     (ring_restart),
+    .descriptor_hold  (descriptor_hold),
     .link_credits     (link_credits)
   );
 
@@ -258,6 +262,8 @@ module pfu #(
     .ring_consumer    (ring_consumer),
     .ring_producer    (ring_producer),
     .link_credits     (link_credits),
+    .ring_restart     (ring_restart),
+    .descriptor_hold  (descriptor_hold),
     .clk_core         (clk_core),
     .core_rst         (core_rst),
     .cfg_valid        (cfg_valid),

@@ -22,6 +22,8 @@ module pfu_config (
   output [12:0]  ring_consumer,
   input  [12:0]  ring_producer,
   input  [4:0]   link_credits,
+  output         ring_restart,
+  output         descriptor_hold,
   input          clk_core,
   input          core_rst,
   output         cfg_valid,
@@ -176,6 +178,9 @@ module pfu_config (
   wire        core_register;
   wire        ring_empty;
   wire [12:0] size_value;
+  wire        size_write;
+  wire        size_accept;
+  reg         ring_open;
   reg  [1:0]  core_status_held;
   reg  [49:0] core_data_held;
 
@@ -184,6 +189,13 @@ module pfu_config (
   assign core_register = address == 8'h00 || address == 8'h01 || address == 8'h02;
   assign ring_empty    = ring_producer == consumer;
   assign size_value    = write_data[12:0];
+
+  // A RING_SIZE write is taken in its execute cycle, while the ring is
+  // empty, and restarts the ring: both indices return to 0 with wrap bit 0
+  // in the same edge that loads the size. No descriptor is sent in that
+  // cycle, so the emptiness that the write sees is the one it applies to.
+  assign size_write  = state == STATE_EXECUTE && is_write && address == 8'h10;
+  assign size_accept = size_write && size_value != 13'd0 && size_value <= 13'd4096 && ring_empty;
 
   // An idle machine with nothing to pop changes no register of this group.
   wire packet_clock;
@@ -227,11 +239,12 @@ module pfu_config (
                 if (is_read) begin
                   status    <= STATUS_OK;
                   read_data <= {37'd0, size};
-                end else if (size_value == 13'd0 || size_value > 13'd4096 || !ring_empty) begin
+                end else if (!size_accept) begin
                   status <= STATUS_REFUSED;
                 end else begin
-                  status <= STATUS_OK;
-                  size   <= size_value;
+                  status   <= STATUS_OK;
+                  size     <= size_value;
+                  consumer <= 13'd0;
                 end
               end
               8'h11: begin
@@ -327,6 +340,21 @@ module pfu_config (
     end
   end
 
+  // ------------------------------------------------------------------------
+  // Ring set-up
+  // ------------------------------------------------------------------------
+  // A hub reset forgets the driver's ring, so descriptors wait until a
+  // RING_SIZE write has been taken after it. Responses are not held.
+  always @(posedge clk_hub) begin
+    if (hub_rst) begin
+      ring_open <= 1'b0;
+    end else if (size_accept) begin
+      ring_open <= 1'b1;
+    end
+  end
+
+  assign ring_restart     = size_accept;
+  assign descriptor_hold  = !ring_open || size_write;
   assign ring_size        = size;
   assign ring_consumer    = consumer;
   assign response_valid   = state == STATE_RESPOND;

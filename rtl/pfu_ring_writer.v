@@ -25,6 +25,8 @@ module pfu_ring_writer (
   output         response_taken,
   input  [12:0]  ring_size,
   input  [12:0]  ring_consumer,
+  input          ring_restart,
+  input          descriptor_hold,
   output [12:0]  ring_producer,
   output [4:0]   link_credits
 );
@@ -241,7 +243,7 @@ module pfu_ring_writer (
   assign pass_ready      = pass_count_hub != passes_sent;
   assign send_response   = !hub_rst && response_valid && have_credit;
   assign send_descriptor = !hub_rst && !hub_queue_rst && !send_response && have_credit && !ring_full
-                         && pass_ready && (buffer_count != 2'd0);
+                         && !descriptor_hold && pass_ready && (buffer_count != 2'd0);
   assign producer_step   = {1'b0, producer[11:0]} + 13'd1;
   assign descriptor_due  = have_credit && pass_ready && (buffer_count != 2'd0);
 
@@ -259,7 +261,11 @@ module pfu_ring_writer (
       end else if (!credit_in && (send_response || send_descriptor)) begin
         credits <= credits - 5'd1;
       end
-      if (send_descriptor) begin
+      // A taken RING_SIZE write holds descriptors in its cycle and restarts
+      // the ring at index 0
+      if (ring_restart) begin
+        producer <= 13'd0;
+      end else if (send_descriptor) begin
         if (producer_step >= ring_size) begin
           producer <= {~producer[12], 12'd0};
         end else begin

@@ -51,7 +51,8 @@ top      = "pfu_tb"
 files    = ["build/a1/tb/pfu_tb.sv"]
 inc      = ["build/a1/tb"]
 defines  = ["PFU_A1"]
-plusargs = ["+test=handoff", "+test=link", "+test=core_reset"]
+plusargs = ["+test=handoff", "+test=link", "+test=core_reset", "+test=ring_hub_reset",
+            "+test=ring_resize"]
 
 # --------------------------------------------------------------------------
 # Committed hand-off files

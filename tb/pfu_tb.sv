@@ -372,6 +372,7 @@ module pfu_tb;
   bit          rx_packet_since_reset;
   longint      return_due [$];
   bit          credit_hold;
+  int          credit_pulses;
   int          credit_delay_min;
   int          credit_delay_max;
   longint      granted_total;
@@ -415,7 +416,13 @@ module pfu_tb;
   logic [12:0] consumer_acked;
   longint      consumer_acked_cycle;
   bit          ring_auto;
+  bit          ring_eager;
   bit          consumer_write_busy;
+
+  // The driver's ring outlives a hub reset, which returns RING_SIZE to
+  // 4096. Descriptors wait until the driver has written its size again.
+  int          driver_ring_size;
+  bit          ring_unset;
 
   function automatic int ring_used(input logic [12:0] prod, input logic [12:0] cons, input int size);
     if (prod[12] == cons[12])
@@ -494,9 +501,11 @@ module pfu_tb;
       hub_rx_data <= {64'd0, 40'd0, A_CTRL, 8'hEE, 6'd0, OP_READ};
       stray_pending <= 1'b0;
     end else if (link_up && rst_hub_n) begin
-      if (!credit_hold && return_due.size() > 0 && return_due[0] <= hub_cycle) begin
+      if ((!credit_hold || credit_pulses > 0) && return_due.size() > 0 && return_due[0] <= hub_cycle) begin
         hub_tx_credit <= 1'b1;
         void'(return_due.pop_front());
+        if (credit_hold)
+          credit_pulses = credit_pulses - 1;
       end
       if (send_q.size() > 0 && rx_credits > 0 && rx_credits_since_reset >= 4) begin
         request_t item;
@@ -526,6 +535,7 @@ module pfu_tb;
     for (int index = 0; index < 64; index++)
       granted_at[index] = 0;
     ring_size = 4096;
+    ring_unset = 1'b1;
     producer = 13'd0;
     consumer_sent = 13'd0;
     consumer_acked = 13'd0;
@@ -533,6 +543,13 @@ module pfu_tb;
     pass_open = 1'b0;
     after_hub_reset = 1'b1;
     timestamp_known = 1'b0;
+
+    // The driver drops its queued RING_CONSUMER writes, since they point into
+    // the ring as it stood before the reset and would leave the new one not
+    // empty for its RING_SIZE write.
+    for (int index = send_q.size() - 1; index >= 0; index--)
+      if (send_q[index].address == A_CONSUMER && send_q[index].op == OP_WRITE)
+        send_q.delete(index);
   end
 
   always @(posedge rst_hub_n)
@@ -583,8 +600,21 @@ module pfu_tb;
         consumer_acked_cycle = hub_cycle;
       end
     end
-    if (item.address == A_RING_SIZE && item.op == OP_WRITE && status == ST_OK)
+    // An accepted RING_SIZE restarts the ring at index 0. No descriptor may
+    // leave between its execute cycle and its response, so the driver has
+    // read every descriptor on the link before it.
+    if (item.address == A_RING_SIZE && item.op == OP_WRITE && status == ST_OK) begin
+      if (producer != consumer_sent)
+        fail($sformatf("RING_SIZE %0d taken with %0d descriptors unread (producer %0h consumer %0h)",
+                       item.data[12:0], ring_used(producer, consumer_sent, ring_size), producer, consumer_sent));
       ring_size = int'(item.data[12:0]);
+      driver_ring_size = ring_size;
+      ring_unset = 1'b0;
+      producer = 13'd0;
+      consumer_sent = 13'd0;
+      consumer_acked = 13'd0;
+      consumer_acked_cycle = hub_cycle;
+    end
     done_status[item.id] = status;
     done_data[item.id] = data[127:64];
     done_flag[item.id] = 1'b1;
@@ -621,6 +651,12 @@ module pfu_tb;
     if ($test$plusargs("trace")) $display("desc %0t tile %h count %0d half %0d set %h way %0d pass %0d rank %0d idx %0d", $realtime, tile, count, where[8], where[7:0], way, pass, rank, index);
 
     // ring position and phase
+    if (ring_unset)
+      fail($sformatf("descriptor at ring index %0d sent after a hub reset before a RING_SIZE write was taken",
+                     index));
+    if (int'(index) >= driver_ring_size)
+      fail($sformatf("descriptor at ring index %0d, outside the driver's ring of %0d entries",
+                     index, driver_ring_size));
     if (index != producer[11:0] || data[95] != producer[12])
       fail($sformatf("descriptor ring index %0d phase %0d, expected %0d phase %0d",
                      index, data[95], producer[11:0], producer[12]));
@@ -793,7 +829,8 @@ module pfu_tb;
           check_response(hub_tx_data, hub_tx_index);
         end else begin
           check_descriptor(hub_tx_data, hub_tx_index);
-          if (ring_auto && !consumer_write_busy && ring_used(producer, consumer_sent, ring_size) * 2 >= ring_size) begin
+          if (ring_auto && !consumer_write_busy &&
+              (ring_eager || ring_used(producer, consumer_sent, ring_size) * 2 >= ring_size)) begin
             int id;
             consumer_write_busy = 1'b1;
             cfg_post(OP_WRITE, A_CONSUMER, {51'd0, producer}, 4'b0001, 1'b0, 64'd0, id);
@@ -866,10 +903,18 @@ module pfu_tb;
     #0.13;
     rst_core_n = 1'b1;
     wait_link();
+    write_ring_size();
     set_enable(1'b1);
     wait_ready();
   endtask
 
+  // Both after power-up and after each hub reset
+  task automatic write_ring_size();
+    cfg_expect(OP_WRITE, A_RING_SIZE, 64'(driver_ring_size), ST_OK);
+  endtask
+
+  // The consumer write empties the ring, so the RING_SIZE write is taken and
+  // restarts both indices at 0.
   task automatic set_ring_size(input int size);
     wait_cfg_idle();
     cfg_expect(OP_WRITE, A_CONSUMER, {51'd0, producer}, ST_OK);
@@ -1766,6 +1811,7 @@ module pfu_tb;
     if (rx_credits_since_reset != 4)
       fail($sformatf("%0d inbound credits after hub reset", rx_credits_since_reset));
     check_hub_registers();
+    write_ring_size();
     check_link_credits();
     wait_quiet();
     cfg_read_expect(A_PRODUCER, {51'd0, producer});
@@ -1789,6 +1835,7 @@ module pfu_tb;
       push_group(4'hF, with_reserved(again[index]), with_reserved(again[index + 1]),
                  with_reserved(again[index + 2]), with_reserved(again[index + 3]));
     check_hub_registers();
+    write_ring_size();
     wait_quiet();
     check_accounts("after one-cycle hub reset");
     check_link_credits();
@@ -1798,6 +1845,7 @@ module pfu_tb;
     wait_core(500);
     reset_hub_pulse(3.1, 1'b0);
     wait_link();
+    write_ring_size();
     wait_quiet();
     check_accounts("after hub reset in traffic");
 
@@ -1827,6 +1875,7 @@ module pfu_tb;
     cfg_post(OP_READ, A_CTRL, 64'd0, 4'b0001, 1'b1, 64'd0, id);
     cfg_post(OP_READ, A_HASH_MULT, 64'd0, 4'b0001, 1'b1, {14'd0, HASH_MULT_THIRD}, id);
     wait_cfg_idle();
+    write_ring_size();
     wait_hub(200);
     set_enable(1'b1);
     wait_ready();
@@ -1835,6 +1884,235 @@ module pfu_tb;
     wait_quiet();
     check_accounts("after hub reset with a multiplier write in the core");
     old_mult_allowed = 1'b0;
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Ring set-up
+  // ------------------------------------------------------------------------
+
+  bit random_offers;
+
+  // Each port offers a new random tile in three core cycles of five.
+  task automatic offer_random_tiles();
+    random_offers = 1'b1;
+    fork
+      begin : offers
+        logic [63:0] r [4];
+        logic [3:0]  valid;
+        while (random_offers) begin
+          if (groups_q.size() < 2) begin
+            for (int port = 0; port < 4; port++) begin
+              valid[port] = rnd_range(1, 5) <= 3;
+              r[port] = valid[port] ? with_reserved(rnd50()) : 64'd0;
+            end
+            push_group(valid, r[0], r[1], r[2], r[3]);
+          end
+          @(posedge clk_core);
+        end
+      end
+    join_none
+  endtask
+
+  // The core runs on through each hub reset, so passes wait in the
+  // descriptor queue when the link comes back. The driver keeps its ring of
+  // 8 to 23 entries and writes its size 0 to 300 hub cycles after the fourth
+  // inbound credit; no descriptor may go out before that write is taken.
+  task automatic test_ring_hub_reset();
+    localparam int TRIALS   = 12;
+    localparam int PROMPT   = 8;
+    int          sizes [TRIALS];
+    int          delay;
+    int          waited;
+    int          prompt_trials;
+    longint      taken_total;
+    longint      taken_cycle;
+    logic [63:0] value;
+    logic [1:0]  status;
+    credit_delay_min = 2;
+    credit_delay_max = 5;
+    sizes = '{20, 8, 23, 20, 13, 16, 20, 9, 21, 12, 20, 18};
+    driver_ring_size = sizes[0];
+    ring_auto = 1'b1;
+    ring_eager = 1'b1;
+    bring_up();
+    offer_random_tiles();
+    wait_core(1000);
+
+    prompt_trials = 0;
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      reset_hub_pulse(27.0 * hub_period, 1'b0);
+      driver_ring_size = sizes[trial];
+      if (trial < 4)
+        delay = trial;
+      else if (trial == 4)
+        delay = 300;
+      else if (trial < 8)
+        delay = rnd_range(4, 40);
+      else
+        delay = rnd_range(0, 300);
+      wait_link();
+      wait_hub(delay);
+      cfg(OP_WRITE, A_RING_SIZE, 64'(driver_ring_size), 4'b0001, 1'b0, 64'd0, status, value);
+      taken_total = descriptors_total;
+      taken_cycle = hub_cycle;
+
+      // first descriptor after the write
+      while (descriptors_total == taken_total && hub_cycle - taken_cycle < 4000)
+        @(posedge clk_hub);
+      if (descriptors_total == taken_total)
+        fail($sformatf("trial %0d: no descriptor after RING_SIZE %0d was taken", trial, driver_ring_size));
+      waited = int'(hub_cycle - taken_cycle);
+      if (waited <= PROMPT)
+        prompt_trials++;
+      wait_core(rnd_range(600, 1200));
+      $display("ring_hub_reset trial %0d: ring of %0d written after %0d hub cycles, first descriptor %0d later, %0d sent",
+               trial, driver_ring_size, delay, waited, descriptors_total - taken_total);
+    end
+    if (prompt_trials < TRIALS / 3)
+      fail($sformatf("descriptors waited for the RING_SIZE write in only %0d of %0d trials", prompt_trials, TRIALS));
+
+    random_offers = 1'b0;
+    wait_quiet();
+    check_accounts("ring_hub_reset random tiles");
+
+    // an empty table, then tiles whose reports are owed exactly
+    set_enable(1'b0);
+    cfg_expect(OP_WRITE, A_CTRL, 64'h2, ST_OK);
+    lose_unreported();
+    forget_homes();
+    set_enable(1'b1);
+    wait_ready();
+    push_stream(150, MULT_INV_RESET);
+    wait_quiet();
+    check_accounts("ring_hub_reset");
+    check_link_credits();
+    ring_eager = 1'b0;
+  endtask
+
+  // The ring is empty and descriptors wait for credits. The first credit
+  // lets the RING_CONSUMER response out, so the RING_SIZE write executes a
+  // few cycles later, and the second follows after gap hub cycles. A credit
+  // before the execute cycle sends a descriptor first and the write is
+  // refused; one in that cycle must leave the descriptor behind the response.
+  task automatic resize_on_credit(input int gap, output logic [1:0] status);
+    logic [63:0] value;
+    longint      start;
+    int          id;
+    wait_hub(100);
+    wait_cfg_idle();
+    cfg_expect(OP_WRITE, A_CONSUMER, {51'd0, producer}, ST_OK);
+    credit_hold = 1'b1;
+    push_stream(8, MULT_INV_RESET);
+    wait_groups();
+    start = core_cycle;
+    while (flits_total < granted_total && core_cycle - start < QUIET_CORE)
+      @(posedge clk_hub);
+    if (flits_total < granted_total)
+      fail($sformatf("gap %0d: %0d held credits left unused", gap, granted_total - flits_total));
+    wait_core(PASS_CORE);
+
+    cfg_post(OP_WRITE, A_CONSUMER, {51'd0, producer}, 4'b0001, 1'b0, 64'd0, id);
+    cfg_post(OP_WRITE, A_RING_SIZE, 64'(driver_ring_size), 4'b0011, 1'b0, 64'd0, id);
+    while (send_q.size() > 0)
+      @(posedge clk_hub);
+    wait_hub(20);
+    credit_pulses = 1;
+    wait_hub(gap);
+    credit_pulses = 1;
+
+    // A refused write has spent its credit on the descriptor.
+    wait_hub(16);
+    credit_hold = 1'b0;
+    cfg_wait(id, status, value);
+  endtask
+
+  // Some 840 descriptors are sent and consumed, so both indices stand far
+  // above 50 when the driver shrinks its ring to 50 entries. The ring must
+  // restart at index 0 and, with nothing consumed, stop after 50.
+  task automatic test_ring_resize();
+    localparam int NEW_SIZE = 50;
+    localparam int RECORDS  = 160;
+    logic [49:0] tiles [$];
+    logic [12:0] resized_at;
+    logic [1:0]  status;
+    longint      first;
+    longint      start;
+    int          refused;
+    int          taken;
+    credit_delay_min = 1;
+    credit_delay_max = 4;
+    bring_up();
+    ring_auto = 1'b0;
+
+    // indices far above the new size
+    push_stream(210, MULT_INV_RESET);
+    wait_quiet();
+    cfg_expect(OP_WRITE, A_CONSUMER, {51'd0, producer}, ST_OK);
+
+    // disabled, drained, every descriptor consumed
+    set_enable(1'b0);
+    wait_quiet();
+    cfg_expect(OP_WRITE, A_CONSUMER, {51'd0, producer}, ST_OK);
+    cfg_read_expect(A_PRODUCER, {51'd0, producer});
+    cfg_read_expect(A_CONSUMER, {51'd0, producer});
+    resized_at = producer;
+    if (int'(resized_at[11:0]) < 8 * NEW_SIZE)
+      fail($sformatf("ring index %0d before the resize, not far above %0d", resized_at[11:0], NEW_SIZE));
+    cfg_expect(OP_WRITE, A_RING_SIZE, 64'(NEW_SIZE), ST_OK);
+    $display("ring_resize: RING_SIZE %0d taken with RING_PRODUCER = RING_CONSUMER = %0h", NEW_SIZE, resized_at);
+
+    // records again with nothing consumed
+    set_enable(1'b1);
+    wait_ready();
+    for (int index = 0; index < RECORDS; index++)
+      tiles.push_back(tile_for(index[0], 8'(index / 2), 64'(50000 + index), MULT_INV_RESET));
+    for (int index = 0; index < RECORDS; index += 4)
+      push_group(4'hF, with_reserved(tiles[index]), with_reserved(tiles[index + 1]),
+                 with_reserved(tiles[index + 2]), with_reserved(tiles[index + 3]));
+    first = descriptors_total;
+    start = core_cycle;
+    wait_groups();
+    while (descriptors_total - first < NEW_SIZE && core_cycle - start < QUIET_CORE)
+      @(posedge clk_core);
+    wait_core(PASS_CORE);
+    if (descriptors_total - first != NEW_SIZE)
+      fail($sformatf("%0d descriptors into a ring of %0d with nothing consumed", descriptors_total - first,
+                     NEW_SIZE));
+    cfg_read_expect(A_PRODUCER, {51'd0, producer});
+    cfg_read_expect(A_CONSUMER, 64'd0);
+    wait_core(PASS_CORE);
+    if (descriptors_total - first != NEW_SIZE)
+      fail($sformatf("%0d descriptors into a full ring of %0d", descriptors_total - first, NEW_SIZE));
+
+    // the rest once the ring is released
+    ring_auto = 1'b1;
+    release_walker();
+    wait_quiet();
+    foreach (tiles[index])
+      if (!reports.exists(tiles[index]) || reports[tiles[index]] != 1 || reported[tiles[index]] != 1)
+        fail($sformatf("tile %0h reported %0d times after the resize, expected once", tiles[index],
+                       reports.exists(tiles[index]) ? reports[tiles[index]] : 0));
+    check_accounts("ring_resize");
+
+    // writes that meet a credit near their execute cycle
+    ring_auto = 1'b0;
+    refused = 0;
+    taken = 0;
+    for (int gap = 1; gap <= 6; gap++) begin
+      resize_on_credit(gap, status);
+      if (status == ST_OK)
+        taken++;
+      else
+        refused++;
+    end
+    $display("ring_resize: %0d RING_SIZE writes refused behind a descriptor, %0d taken", refused, taken);
+    if (refused == 0 || taken == 0)
+      fail("the credit gaps did not cross the RING_SIZE execute cycle");
+    ring_auto = 1'b1;
+    release_walker();
+    wait_quiet();
+    check_accounts("ring_resize after the credit gaps");
+    check_link_credits();
   endtask
 
   task automatic test_evict();
@@ -2022,8 +2300,12 @@ module pfu_tb;
     old_mult_allowed = 1'b0;
     old_epoch_until = 0.0;
     ring_size = 4096;
+    driver_ring_size = 4096;
+    ring_unset = 1'b1;
     ring_auto = 1'b1;
+    ring_eager = 1'b0;
     credit_hold = 1'b0;
+    credit_pulses = 0;
     credit_delay_min = 2;
     credit_delay_max = 4;
     next_tag = 8'h10;
@@ -2092,6 +2374,8 @@ module pfu_tb;
       "link":        test_link();
       "core_reset":  test_core_reset();
       "hub_reset":   test_hub_reset();
+      "ring_hub_reset": test_ring_hub_reset();
+      "ring_resize": test_ring_resize();
       "evict":       test_evict();
       "merge":       test_merge();
       "hash":        test_hash();

@@ -163,38 +163,38 @@ proc move_loads {old new} {
 # inverse polarity.
 set nets {}
 foreach {name net driver} {
-  lane0.n_fix_staged_0  _15894_  _21936_
-  lane0.n_fix_staged_1  _15903_  _21945_
-  lane0.n_fix_staged_2  _15882_  _21924_
-  lane0.n_fix_staged_3  _15934_  _21980_
-  lane0.n_fix_order_0   _15973_  _22025_
-  lane0.fix_order_1     _15960_  _22011_
-  lane0.fix_order_2     _15986_  _22039_
-  lane0.fix_order_3     _15957_  _22008_
-  lane0.fix_order_4     _15976_  _22028_
-  lane0.fix_order_5     _15953_  _22004_
-  lane0.any_hit         _15945_  _21996_
-  lane0.n_update_record _15943_  _21994_
-  lane1.n_fix_staged_0  _16968_  _23459_
-  lane1.n_fix_staged_1  _16976_  _23467_
-  lane1.n_fix_staged_2  _16955_  _23446_
-  lane1.n_fix_staged_3  _17012_  _23506_
-  lane1.n_fix_order_0   _17048_  _23549_
-  lane1.fix_order_0     _17059_  _23561_
-  lane1.fix_order_1     _17036_  _23536_
-  lane1.fix_order_2     _17062_  _23564_
-  lane1.fix_order_3     _17033_  _23533_
-  lane1.fix_order_4     _17051_  _23552_
-  lane1.fix_order_5     _17029_  _23529_
-  lane1.any_hit         _18635_  _25767_
-  lane1.n_update_record _17065_  _23567_
-  n_cfg_valid           _18196_  _25139_
-  n_cfg_write           _20119_  _27917_
-  cfg_write             cfg_write                  config_unit/_1888_
-  n_cfg_write_data_1    config_unit/_0183_         {config_unit/cfg_write_data\[1\]_reg}
-  n_is_status           _18326_  _25324_
-  n_core_rst            _05075_  _28171_
-  read_data_1_next      _04808_  _25322_
+  lane0.n_fix_staged_0  _15894_  _22040_
+  lane0.n_fix_staged_1  _15903_  _22049_
+  lane0.n_fix_staged_2  _15882_  _22028_
+  lane0.n_fix_staged_3  _15934_  _22084_
+  lane0.n_fix_order_0   _15973_  _22129_
+  lane0.fix_order_1     _15960_  _22115_
+  lane0.fix_order_2     _15986_  _22143_
+  lane0.fix_order_3     _15957_  _22112_
+  lane0.fix_order_4     _15976_  _22132_
+  lane0.fix_order_5     _15953_  _22108_
+  lane0.any_hit         _15945_  _22100_
+  lane0.n_update_record _15943_  _22098_
+  lane1.n_fix_staged_0  _16968_  _23563_
+  lane1.n_fix_staged_1  _16976_  _23571_
+  lane1.n_fix_staged_2  _16955_  _23550_
+  lane1.n_fix_staged_3  _17012_  _23610_
+  lane1.n_fix_order_0   _17048_  _23653_
+  lane1.fix_order_0     _17059_  _23665_
+  lane1.fix_order_1     _17036_  _23640_
+  lane1.fix_order_2     _17062_  _23668_
+  lane1.fix_order_3     _17033_  _23637_
+  lane1.fix_order_4     _17051_  _23656_
+  lane1.fix_order_5     _17029_  _23633_
+  lane1.any_hit         _18635_  _25871_
+  lane1.n_update_record _17065_  _23671_
+  n_cfg_valid           _18196_  _25243_
+  n_cfg_write           _20119_  _28021_
+  cfg_write             cfg_write                  config_unit/_1949_
+  n_cfg_write_data_1    config_unit/_0185_         {config_unit/cfg_write_data\[1\]_reg}
+  n_is_status           _18326_  _25428_
+  n_core_rst            _05075_  _28275_
+  read_data_1_next      _04808_  _25426_
 } {
   dict set nets $name [a0_net $net $driver]
 }

@@ -46,7 +46,7 @@
    logic [49:0] cur_mult;
    logic [49:0] old_mult;
    bit          old_mult_allowed;
-@@ -718,6 +757,16 @@
+@@ -754,6 +793,16 @@
          fail($sformatf("pass %0d mixes old and new multipliers", pass));
      end
      pass_tiles.push_back(tile);
@@ -63,7 +63,7 @@
      if (pass_size > largest_pass)
        largest_pass = pass_size;
      pass_priority = rank_key;
-@@ -958,6 +1007,17 @@
+@@ -1003,6 +1052,17 @@
          continue;
        if (reported[tile] > faults[tile])
          fail($sformatf("%s: tile %0h reported %0d of %0d faults", where, tile, reported[tile], faults[tile]));
@@ -81,7 +81,7 @@
        if (tile_home.exists(tile) && home_lossy.exists(tile_home[tile])) begin
          bounded++;
        end else if (reported[tile] < faults[tile] - lower_base[tile]) begin
-@@ -1650,7 +1710,18 @@
+@@ -1695,7 +1755,18 @@
  
      // Credits flow only for the read, then the ranker fills again behind them.
      credit_hold = 1'b0;
@@ -100,7 +100,7 @@
      credit_hold = 1'b1;
      while (groups_q.size() > 100)
        @(posedge clk_core);
-@@ -1988,6 +2059,540 @@
+@@ -2266,6 +2337,540 @@
      check_accounts("merge");
    endtask
  
@@ -641,7 +641,7 @@
    // ------------------------------------------------------------------------
    // Run selection
    // ------------------------------------------------------------------------
-@@ -2095,6 +2700,12 @@
+@@ -2379,6 +2984,12 @@
        "evict":       test_evict();
        "merge":       test_merge();
        "hash":        test_hash();
@@ -654,7 +654,7 @@
        default:       fail($sformatf("unknown test %s", test_name));
      endcase
      wait_hub(10);
-@@ -2107,3 +2718,34 @@
+@@ -2391,3 +3002,34 @@
    end
  
  endmodule

@@ -10,7 +10,7 @@ read_db $::env(INPUT_DB)
 
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-set driver [$block findInst _21994_]
+set driver [$block findInst _22098_]
 set location [$driver getLocation]
 
 set count 0
