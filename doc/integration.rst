@@ -17,24 +17,29 @@ listed below.
 ========  ==============================================  ==================================
 Revision  Difference                                      State
 ========  ==============================================  ==================================
-A0        As specified in the interface specification     Routed (run route-05), repaired
-                                                          (run eco-04) and signed off (run
-                                                          signoff-10), views built by
-                                                          ``make views``, sign-off
-                                                          configuration ``signoff/pfu.toml``
+A0        As specified in the interface specification     Routed and closed at 1,052 ps (run
+                                                          eco-09), signed off at both grades
+                                                          (runs signoff-20 and signoff-21),
+                                                          views built by ``make views``,
+                                                          sign-off configurations
+                                                          ``signoff/pfu.toml`` and
+                                                          ``pfu-950.toml``
 A1        A miss skips staged ways, and a miss that       Routed metal-only change (run
-          finds all four ways staged is dropped and       a1-eco-02), views built by
-          sets STATUS.RECORD_DROPPED (interface           ``make a1-views``, sign-off
-          specification, section 10)                      configuration
-                                                          ``signoff/pfu-a1.toml``
+          finds all four ways staged is dropped and       a1-eco-08), signed off at both
+          sets STATUS.RECORD_DROPPED (interface           grades (runs a1-sign-08 and
+          specification, section 10)                      a1-sign-09), views built by
+                                                          ``make a1-views``, sign-off
+                                                          configurations
+                                                          ``signoff/pfu-a1.toml`` and
+                                                          ``pfu-a1-950.toml``
 ========  ==============================================  ==================================
 
 A1 is a metal-only change. It rewires spare cells of the routed A0 database and
 adds, moves or resizes no cell, so it differs from A0 only on metal and via
 layers.
 
-The A0 figures in these notes were measured on the database of run eco-04 and its
-extraction, or come from its sign-off run signoff-10 where that is named. Timing
+The A0 figures in these notes were measured on the database of run eco-09 and its
+extraction, or come from its sign-off runs where those are named. Timing
 was read with one corner loaded per session, as sign-off reads it. The A1 figures
 are given in the A1 run record.
 
@@ -55,7 +60,7 @@ The two functional clocks are asynchronous, and every path between them is a
 synchronised crossing inside the block. Both clocks must run while either reset is
 asserted. One layout serves two core clock grades, 850 MHz and 950 MHz. The clocks
 are listed below, with their arrival at the block's sinks at SS unless a corner is
-named, as measured on the database of run eco-07 (the ECO stage's report).
+named, as measured on the database of run eco-09 (the ECO stage's report).
 
 ==================================  ========================  ========================
 Figure                              ``clk_core``              ``clk_hub``
@@ -64,10 +69,10 @@ Functional frequency                850 MHz (1,176 ps) or     1.0 GHz (1,000 ps)
                                     950 MHz (1,052 ps)
 Shift frequency                     100 MHz                   100 MHz
 Pin                                 West edge, y 69.852 um    East edge, y 70.140 um
-Mean arrival at SS, TT, FF          297.6, 222.6, 183.7 ps    164.3, 120.7, 97.7 ps
-Latest arrival (limit 350 ps)       329.1 ps                  176.1 ps
-Skew (limit 80 ps)                  69.8 ps                   19.5 ps
-Sinks                               7,010                     1,036
+Mean arrival at SS, TT, FF          303.2, 227.5, 188.8 ps    160.4, 118.0, 95.7 ps
+Latest arrival (limit 350 ps)       341.1 ps                  177.2 ps
+Skew (limit 80 ps)                  65.2 ps                   30.4 ps
+Sinks                               7,010                     1,037
 ==================================  ========================  ========================
 
 The mean arrival is the insertion delay against which every port budget of
@@ -75,9 +80,10 @@ section 3 stands. A neighbour closes its paths to and from the block as if the
 block's registers were clocked that long after its clock pin. The chip's clock tree
 must therefore reach the block's clock pin earlier than the neighbour's registers by
 the mean arrival, or the difference must come out of the neighbour's own budget.
-The port registers lie within 22.0 ps (``clk_core``) and 10.4 ps (``clk_hub``) of
-the mean at SS. The latest arrival and the skew count every sink, macros included,
-while the mean counts the registers only.
+The compact outline's tree (run compact-06) has a mean arrival of 301.8 ps
+(``clk_core``) and 169.7 ps (``clk_hub``) at SS, with a latest arrival of 333.0 and
+182.8 ps. The port slack of section 3 is measured with each layout's own
+propagated clocks.
 
 -----------------
 3 Port timing
@@ -107,21 +113,22 @@ with a ``BUFx2_ASAP7_75t_R`` driving each input, a ``BUFx4_ASAP7_75t_R`` driving
 each clock pin and a load of 4 fF on each output. The slack of each group in
 functional mode is listed below for the first outline at each grade, measured by
 ``make port-slack`` (setup at SS and hold at FF, one corner a session) on the
-exported layouts and extractions of sign-off runs signoff-19 (``pfu``, 850 MHz)
-and signoff-18 (``pfu-950``, 950 MHz), whose database equals release 1.2's. Hold
-does not depend on the grade. The compact outline's slack follows in a second
-table, from its sign-off runs c-sign-04 (``pfu-c``) and c-sign-03 (``pfu-c-950``).
+exported layouts and extractions of sign-off runs signoff-20 (``pfu``, 850 MHz)
+and signoff-21 (``pfu-950``, 950 MHz), on the database of run eco-09. Hold does
+not depend on the grade. The compact outline's slack follows in a second table,
+from its sign-off runs c-sign-11 (``pfu-c``) and c-sign-12 (``pfu-c-950``) on the
+database of run compact-06.
 
 =========================================  ============  ============  ============
 Ports                                      Setup at SS,  Setup at SS,  Hold at FF
                                            850 MHz       950 MHz
 =========================================  ============  ============  ============
-Sampler inputs                             +134.6 ps     +10.6 ps      +12.3 ps
-Sampler ready outputs                      +183.2 ps     +59.2 ps      +130.6 ps
-Hub inputs                                 +200.2 ps     +200.2 ps     +27.9 ps
-Hub outputs                                +261.5 ps     +261.5 ps     +52.2 ps
-Scan inputs                                +245.4 ps     +233.6 ps     +20.8 ps
-Scan outputs                               +50.0 ps      +50.0 ps      +53.4 ps
+Sampler inputs                             +127.9 ps     +3.9 ps       +19.4 ps
+Sampler ready outputs                      +189.2 ps     +65.2 ps      +128.7 ps
+Hub inputs                                 +212.1 ps     +212.1 ps     +25.7 ps
+Hub outputs                                +268.6 ps     +268.6 ps     +47.4 ps
+Scan inputs                                +248.9 ps     +186.9 ps     +22.4 ps
+Scan outputs                               +56.6 ps      +56.6 ps      +59.3 ps
 =========================================  ============  ============  ============
 
 The compact outline's slack by group is listed below.
@@ -130,12 +137,12 @@ The compact outline's slack by group is listed below.
 Ports                                      Setup at SS,  Setup at SS,  Hold at FF
                                            850 MHz       950 MHz
 =========================================  ============  ============  ============
-Sampler inputs                             +134.8 ps     +10.8 ps      +17.9 ps
-Sampler ready outputs                      +177.6 ps     +53.6 ps      +129.1 ps
-Hub inputs                                 +235.0 ps     +235.0 ps     +24.7 ps
-Hub outputs                                +248.9 ps     +248.9 ps     +52.8 ps
-Scan inputs                                +240.4 ps     +178.4 ps     +23.1 ps
-Scan outputs                               +16.7 ps      +16.7 ps      +56.7 ps
+Sampler inputs                             +136.2 ps     +12.2 ps      +16.8 ps
+Sampler ready outputs                      +206.3 ps     +82.3 ps      +111.0 ps
+Hub inputs                                 +238.1 ps     +238.1 ps     +20.2 ps
+Hub outputs                                +233.2 ps     +233.2 ps     +55.1 ps
+Scan inputs                                +228.1 ps     +205.7 ps     +21.2 ps
+Scan outputs                               +131.9 ps     +131.9 ps     +52.7 ps
 =========================================  ============  ============  ============
 
 The reset pins are asynchronous. Inside the block the assertion reaches every flop
@@ -226,10 +233,14 @@ VDD     M9     9       1.6 um  7.88, then every 20 um to 167.88       1.071 to 1
 VSS     M9     10      1.6 um  4.28, then every 20 um to 184.28       1.071 to 123.939
 ======  =====  ======  ======  =====================================  ===================
 
-The compact outline's static drop, from its sign-off runs on the database of run
-compact-05 (``pfu-c`` and ``pfu-c-950``), is 12.0 mV (1.71%) on VDD and 11.1 mV
-(1.59%) on VSS at 850 MHz, and 12.4 mV (1.78%) and 12.2 mV (1.74%) at 950 MHz, at
-the queue macros, with the same macro power as the first outline.
+The compact outline's static drop, from its sign-off runs c-sign-11 (``pfu-c``)
+and c-sign-12 (``pfu-c-950``) on the database of run compact-06, is 12.0 mV
+(1.71%) on VDD and 11.7 mV (1.68%) on VSS at 850 MHz, and 12.5 mV (1.78%) and
+12.8 mV (1.83%) at 950 MHz, with the same macro power as the first outline. The
+worst VDD node is at the lower queue macro and the worst VSS node at a macro clock
+buffer on the north edge. The first outline's drop on the database of run eco-09
+is 2.13% (850 MHz, signoff-20) and 2.21% (950 MHz, signoff-21) on VDD, at the
+lower queue macro.
 
 The chip's grid must reach every strap. The static drop inside the block, from
 these straps to any cell or macro, is held within 3% of the supply on each rail

@@ -37,9 +37,9 @@ OUTLINE_SETTINGS :=
 GRID_SETTINGS    :=
 PLACE_SETTINGS   :=
 CTS_SETTINGS     :=
-# A scan enable pin that stopped the ECO stage's router on DRT-1231 (a pin
-# left without an access point), eco-09
-ECO_REROUTE_NETS := net7952
+# Pins that stopped the ECO stage's router on DRT-1231 (a pin left without
+# an access point), eco-09: a scan enable, then a lane spare flop's input
+ECO_REROUTE_NETS := net7952 spare_lane0_low
 UTIL_MAX         := 54
 SPEEDUP_TARGET_PS ?= 10
 else ifeq ($(OUTLINE),compact)

@@ -86,6 +86,18 @@ c-sign-08   350058b  sign-off   24     +8.3      0.0        +27.0    +2.8   0 / 
 a1-c-02     350058b  A1 ECO     24     +7.8      n/a        +27.0    +2.8   0 / 0           8,511.4, 57,228
 c-sign-09   350058b  sign-off   24     +7.8      0.0        +27.0    +2.8   0 / 0           8,511.4, 57,228
 c-sign-10   350058b  sign-off   24     +131.8    0.0        +27.0    +2.8   0 / 0           8,511.4, 57,228
+eco-09      57e9856  routed     24     +8.2      0.0        +16.0    +2.6   0 / 0           8,502.3, 57,153
+signoff-20  57e9856  sign-off   24     +127.9    0.0        +16.0    +2.6   0 / 0           8,502.3, 57,153
+signoff-21  57e9856  sign-off   24     +3.9      0.0        +16.0    +2.6   0 / 0           8,502.3, 57,153
+a1-eco-08   57e9856  A1 ECO     24     +4.2      n/a        +16.0    +2.6   0 / 0           8,502.3, 57,153
+a1-sign-08  57e9856  sign-off   24     +128.2    0.0        +16.0    +2.6   0 / 0           8,502.3, 57,153
+a1-sign-09  57e9856  sign-off   24     +4.2      0.0        +16.0    +2.6   0 / 0           8,502.3, 57,153
+compact-06  57e9856  routed     24     +5.1      0.0        +20.1    +2.6   0 / 0           8,529.1, 57,375
+c-sign-11   57e9856  sign-off   24     +129.1    0.0        +20.2    +2.6   0 / 0           8,529.1, 57,375
+c-sign-12   57e9856  sign-off   24     +5.1      0.0        +20.2    +2.6   0 / 0           8,529.1, 57,375
+a1-c-03     57e9856  A1 ECO     24     +5.0      n/a        +20.2    +2.6   0 / 0           8,529.1, 57,375
+c-sign-13   57e9856  sign-off   24     +129.0    0.0        +20.2    +2.6   0 / 0           8,529.1, 57,375
+c-sign-14   57e9856  sign-off   24     +5.0      0.0        +20.2    +2.6   0 / 0           8,529.1, 57,375
 ==========  =======  =========  =====  ========  =========  =======  =====  ==============  ======================
 
 From meas-950 on, the core's WNS and TNS are at 1,052 ps, the 950 MHz period.
@@ -134,6 +146,18 @@ pin's slew (the scan output ``scan_out[8]``'s buffer, 0.336 ns at SS against
 (``pfu-c-a1-950``) and c-sign-10 (``pfu-c-a1``) are the whole A1 runs with
 ``--record``, each SIGNOFF FAIL on the same slew alone, with 29 passed. The flow
 of these runs is that of commit 350058b with the reroute list of the next commit.
+
+eco-09 and compact-06 are both outlines laid out again from the RTL of commit
+57e9856, whose ring writer holds descriptors after a hub reset until RING_SIZE is
+written and restarts the ring on that write; both were built side by side at 8
+threads from an empty build folder (runs/ring-01-setup.rst). eco-09's ECO stage
+stopped twice on DRT-1231 and routed with two nets in the first outline's reroute
+list, which the next commit holds. a1-eco-08 and a1-c-03 are the A1 ECO on each,
+timed at 1,052 ps. signoff-20 (``pfu``), signoff-21 (``pfu-950``), a1-sign-08
+(``pfu-a1``), a1-sign-09 (``pfu-a1-950``), c-sign-11 (``pfu-c``), c-sign-12
+(``pfu-c-950``), c-sign-13 (``pfu-c-a1``) and c-sign-14 (``pfu-c-a1-950``) are the
+whole runs on them with ``--record``; each run at 850 MHz gives the worst of all
+clocks, so its core WNS is that of the same database at 1,052 ps plus 124 ps.
 
 Run r10 is release 1.0 rebuilt from an empty build folder on a new machine and
 signed off for timing and power, the base of the power breakdown. Run run4 is the
@@ -202,3 +226,6 @@ of eco-01 and SLVT clock buffers, a combination that no commit holds.
   compact outline rebuilt (compact-03) and its ECO stage's DRT-1231 stall and
   remedy, A1's miss on lane 0's victim choice and its cause, and the lane spares
   placed beside the logic that A1 taps (compact-04).
+* ring-01-setup.rst: the ring writer's set-up faults and fix, the bench runs that
+  fail on the earlier RTL, both outlines laid out again (eco-09, compact-06), A1 on
+  each and the eight sign-off runs.
