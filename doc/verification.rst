@@ -19,8 +19,9 @@ given by ``+period_ns`` (1.176 ns by default) and ``clk_hub`` at 1.0 ns, started
 every bench run at each grade's core period: 1.176 ns for ``pfu`` and ``pfu-a1``,
 1.052 ns for ``pfu-950`` and ``pfu-a1-950``. Its design check takes at most twelve
 runs from the design description, so ``ring_hub_reset`` and ``ring_resize`` are a
-second bench of the same top in the sign-off configurations. A release run leaves
-that bench out, and ``make bench`` runs all fourteen.
+second bench of the same top in the sign-off configurations. Sign-off runs that
+bench in its coverage and mutant checks, not in its bench check, and a release run
+leaves it out. ``make bench`` runs all fourteen.
 
 The bench contains four parts:
 

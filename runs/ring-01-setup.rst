@@ -49,8 +49,9 @@ Other runs         (not run)                                   14 of 14    18 of
 =================  ==========================================  ==========  ==========
 
 Sign-off's design check takes at most twelve runs, so the two new runs are a second
-bench in the A0 and A1 configurations. ``signoff run --only
-lock,design,bench,coverage,mutants`` passed on ``pfu`` and ``pfu-a1`` with them.
+bench in the A0 and A1 configurations, which sign-off runs in its coverage and
+mutant checks. ``signoff run --only lock,design,bench,coverage,mutants`` passed on
+``pfu`` and ``pfu-a1`` with them.
 The draw's seven mutants of the two changed modules were caught, and four mutants
 of the new logic made by hand were each caught (``doc/verification.rst``,
 section 8). One of them, descriptors not held in the write's execute cycle, passed
@@ -151,16 +152,48 @@ Configuration     Run         Verdict   Setup, worst clock (ps)  Hold (ps)  Logi
 
 Sign-off's extraction after the ECO's reroute takes 4.3 ps from the first outline's
 stage figure (+8.2 to +3.9 ps) and nothing from the compact outline's (+5.1 ps
-both). Each A0 run's bench holds the fourteen runs (twelve and the extra bench
-of two), each A1 run's the three A1 runs and the same fourteen, and the compact outline's electrical check, which failed on compact-05 on
-the slew into ``scan_out[8]``'s port buffer, passes on compact-06. The port slack
-by group of the four A0 runs is in the integration notes, section 3.
+both). Each run's bench check judged the twelve runs of its design description.
+The extra bench's runs, the two ring runs (A0) and those with handoff, link and
+core_reset (A1), ran in the coverage and mutant checks, and the logs of both ring
+runs end in BENCH PASS in all eight coverage runs. The compact
+outline's electrical check, which failed on compact-05 on the slew into
+``scan_out[8]``'s port buffer, passes on compact-06. The port slack by group of
+the four A0 runs is in the integration notes, section 3.
+
+The setup endpoints of both 950 MHz runs by class (``make timing-classes`` on each
+run's layout and SS extraction, WNS in ps) are listed below. On the first outline
+the worst path is a sampler valid input into its port register's clock gate
+(``smp1_valid``, 3 cells, 183.2 ps of capture latency), ahead of the hash's
+compressor levels that the ECO stage reported (+8.2 ps).
+
+==================================  ===================  ======================
+Class                               eco-09 (signoff-21)  compact-06 (c-sign-12)
+==================================  ===================  ======================
+hub side                            16.0                 20.1
+ranker entries and gates            42.4                 5.1
+hand-off slots                      21.1                 21.7
+walker counts and visits            22.7                 24.5
+hash multiplier                     54.9                 44.9
+hash stages                         8.2                  8.4
+issue queue slots and entries       31.5                 51.5
+port registers and ready            3.9                  12.2
+victim choice and table write data  87.1                 15.2
+L2 way sums and forwarding          19.0                 14.2
+other lane registers                27.8                 12.8
+output ports                        56.6                 -
+all                                 3.9                  5.1
+==================================  ===================  ======================
+
+The power breakdown of each A0 run (``make power-breakdown`` and
+``power-breakdown-950``) matches sign-off's groups to 0.0001 mW. It counts 879
+hold cells on the first outline, 115 of them on scan hops, and 1,199 on the
+compact outline, 128 on scan hops (release 1.2: 723 and 90). Leakage of the
+standard cells is 0.045 and 0.047 mW at TT.
 
 6 Not run
 =========
 
 ``make signoff`` from a clean clone was not run at this commit, and no release was
 made. The hand-off views of both outlines and both revisions were built
-(``make views a1-views``). The timing table by class and the power breakdown by
-group of the new databases were not made. The Murphi link model leaves the ring
-out and was not run again.
+(``make views a1-views``). The Murphi link model leaves the ring out and was not
+run again.

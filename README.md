@@ -25,11 +25,9 @@ set-up rules have changed the RTL. After a hub reset, descriptors now wait until
 a RING_SIZE write has been accepted, so that write is a step of every bring-up,
 also for a ring of 4,096 entries. An accepted RING_SIZE write restarts both ring
 indices at 0 with wrap bit 0 (interface specification, sections 6.2, 6.4, 7.3
-and 8.2; integration notes, section 8). Before the change a hub reset let
-descriptors out at the reset size before the driver could set its ring, and a
-RING_SIZE write below the producer index sent the next descriptor beyond the new
-size. Bench runs `ring_hub_reset` and `ring_resize` fail on the earlier RTL and
-pass on this one, on A0 and A1 at both grades (`runs/ring-01-setup.rst`).
+and 8.2; integration notes, section 8). Bench runs `ring_hub_reset` and
+`ring_resize` check both rules on A0 and A1 at both grades; the faults of the
+earlier RTL and the runs on it are in `runs/ring-01-setup.rst`.
 
 Both outlines were laid out again from the RTL of commit 57e9856 with the flow
 of the commit that follows it (which adds the first outline's second reroute
@@ -106,9 +104,11 @@ analysis (3 mW per table macro, 2 mW per queue macro), which sign-off adds.
 | Macros | 57.70 mW | 60.41 mW | 57.69 mW | 60.40 mW | 57.70 / 60.41 mW |
 | Total | 65.33 mW | 68.88 mW | 65.22 mW | 68.77 mW | 65.17 / 68.71 mW |
 
-The goals are at most 8.2 mW at 850 MHz and 9.08 mW at 950 MHz. The power
-breakdown by tree level, unit, clock gate and threshold (`make power-breakdown`)
-was not run on these databases.
+The goals are at most 8.2 mW at 850 MHz and 9.08 mW at 950 MHz. The breakdown by
+tree level, unit, clock gate, hold cell and threshold (`make power-breakdown` and
+`power-breakdown-950` on each outline) matches these groups, and counts 879 hold
+cells on the first outline and 1,199 on the compact outline (release 1.2: 723)
+(`runs/ring-01-setup.rst`, section 5).
 
 ### A0
 
@@ -134,7 +134,7 @@ the 950 MHz ones plus the 124 ps of the longer period, on the same delays.
 | Static IR drop, 850 / 950 MHz | 3% per rail | 2.13% / 2.21% | 1.71% / 1.83% | 2.12% / 2.20% | sign-off runs |
 | Clock pin slew at TT | at most 60 ps | 44.3 ps | 53.9 ps | 46.1 ps | sign-off runs |
 | DRC, LVS, gatesim, equivalence, electrical | pass | pass | pass | pass | sign-off runs |
-| Bench runs | all pass | 14 of 14 (12 and an extra bench of 2) | same | 12 of 12 | sign-off runs |
+| Bench runs | all pass | 12 of 12 in the bench check; the extra bench's 2 pass in the coverage and mutant runs | same | 12 of 12 | sign-off runs |
 | Mutants | 85% and 70% caught | 29 of 30 (96.7%), 19 of 20 (95%) | same | same | sign-off runs |
 | Coverage | 90% lines and branches | 98.18% lines, 98.43% branches | same | 98.15%, 98.41% | sign-off runs |
 | A1 reserves at SS, 1,052 ps | by class (plan, section 11) | victim choice 156.7 of 135, lane taps 152.3 of 65, STATUS taps 280.9 of 110, configuration taps 121.7 of 45, drop budgets 475.8 and 385.5 of 355 ps | 173.3, 100.2, 400.1, 83.7, 451.4 and 452.5 ps | victim choice 164.8, lane taps 75.1, drop 480.8 and 400.2 ps | make victim-paths |
@@ -166,16 +166,17 @@ What is open:
 - No release has been made from this RTL, and `make signoff` from a clean clone
   has not run at this commit.
 - Sign-off's design check takes at most twelve bench runs, so `ring_hub_reset`
-  and `ring_resize` run as an extra bench, which `signoff run --release` leaves
-  out. `make bench` and `make test` run all fourteen.
+  and `ring_resize` run as an extra bench. Sign-off runs that bench in its
+  coverage and mutant checks only, where both end in BENCH PASS in all eight runs
+  (read from their logs), and `signoff run --release` leaves it out. `make bench`
+  and `make test` run all fourteen.
 - The margins at 950 MHz are thin: setup +3.9 ps (first) and +5.1 ps (compact) at
-  SS, hold +2.6 ps at FF. The extraction after the ECO's reroute takes about 4 ps
-  from the stage's own +8.2 ps on the first outline.
+  SS, hold +2.6 ps at FF. On the first outline the worst path is a sampler valid
+  input into its port register's clock gate, which the ECO stage's own timing
+  put above its +8.2 ps on the hash's compressor levels; sign-off's extraction
+  gives it +3.9 ps (`make timing-classes`, `runs/ring-01-setup.rst`, section 5).
 - The first outline's ECO stage needs two nets in its reroute list (a scan enable
   and a lane spare flop's input), found by two stopped runs of eco-09.
-- The timing table by class and the power breakdown by group were not made on
-  the new databases; the port slack by group was measured on them (integration
-  notes, section 3).
 - The hash units' Booth digit registers (300 flops) change only with HASH_MULT
   but stay ungated; both power goals are met without them.
 - The tree stage stays split in two sessions (`runs/cts-01-power-tree.rst`,
@@ -241,6 +242,10 @@ is needed for `make model` only.
 | `make region-density`, `route-usage`, `port-slack` | Cell density by floorplan region, global-route track usage by 10 um tile, and port slack by group from a sign-off run's layout (`PORT_CONFIG`) |
 | `make release-defs` | The first outline's final DEFs of A0 and A1 against release 1.2's; it holds at commit e8412f1, before the ring set-up change, and is not part of `make signoff` |
 | `make model` | The Murphi models (outside CI, about seven minutes) |
+
+`.ci/run` installs what it needs and calls `make test`. In a clean clone of
+commit 80f6a7b beside the lock, with an empty HOME, it passed 12 of 12 steps in
+1,253 s.
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files.
