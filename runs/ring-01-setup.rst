@@ -194,6 +194,8 @@ standard cells is 0.045 and 0.047 mW at TT.
 =========
 
 ``make signoff`` from a clean clone was not run at this commit, and no release was
-made. The hand-off views of both outlines and both revisions were built
+made. Of the project's checks that it runs on each outline, ``test-victim-paths``,
+``scan-check``, ``xprop-check`` and ``test-a1-map-nets`` were run on eco-09 alone
+and passed; on compact-06 they were not run. The hand-off views of both outlines and both revisions were built
 (``make views a1-views``). The Murphi link model leaves the ring out and was not
 run again.
