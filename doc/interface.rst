@@ -291,7 +291,9 @@ unchanged. With no credit held, no flit is sent.
 
 The ring writer starts a pass only when the pass's last descriptor is visible in the
 hub domain. It then sends one descriptor per hub cycle while it holds a credit and
-the ring is not full, in the order the ranker popped them. After a hub reset no
+the ring is not full, in the order the ranker popped them. No descriptor is sent in
+the hub cycle in which a RING_SIZE write is processed, accepted or refused. With a
+credit held, that is the cycle before its response. After a hub reset no
 descriptor is sent until a RING_SIZE write has been accepted, so that write is a
 step of every bring-up, also for a ring of 4,096 entries. Responses are not held.
 The response to an accepted RING_SIZE write is sent before any descriptor at the new

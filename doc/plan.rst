@@ -181,8 +181,9 @@ counter cross into the hub domain. The ring writer starts a pass only when the
 pass's last descriptor is visible there, then sends one per hub cycle while it holds
 a credit and the ring is not full. A 7-bit Gray read pointer returns to the core.
 The configuration unit holds descriptors after a hub reset until a RING_SIZE write
-is accepted, and in the cycle in which such a write is taken it restarts the ring at
-index 0 in both the producer and the consumer register.
+is accepted, and in the hub cycle in which any RING_SIZE write is processed. In the
+cycle in which such a write is accepted it restarts the ring at index 0 in both the
+producer and the consumer register.
 
 -------------------
 4 Configuration
@@ -798,7 +799,8 @@ rises to one per cycle.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Within a pass the ring writer sends one descriptor per hub cycle, which is 1,000 per
-1,000 hub cycles while credits and ring space allow. The long-run rate is lower.
+1,000 hub cycles while credits and ring space allow and no RING_SIZE write is
+processed. The long-run rate is lower.
 A pass of D entries needs at least D core cycles to fill the ranker, because the
 hand-off buffer drains one entry a cycle, and D more to pop it, because the ranker
 is empty before the next pass starts. About eight more core cycles go to the visit
