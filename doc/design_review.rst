@@ -259,7 +259,8 @@ the design, and the same table form is kept.
        descriptor, so the overrun went on.
      - After a hub reset descriptors are held until a RING_SIZE write has been
        accepted. The write is a step of every bring-up.
-     - Bench run ring_hub_reset.
+     - Bench run ring_hub_reset; model link (the copy ``link_ring_free`` must
+       fail).
    * - L6
      - serious
      - A RING_SIZE write below the producer index was accepted while the ring was

@@ -7,14 +7,16 @@ Zydeco-PFU Model Checking
 
 Two Murphi models check the rules of the block where requests can meet. The
 link model (``model/murphi/link.m``) holds the hub link messages, the config
-toggle handshake and the reset handshake of both domains. The lane model
+toggle handshake, the reset handshake of both domains and the ring set-up rules.
+The lane model
 (``model/murphi/lane.m``) holds one half's read-modify-write pipeline cycle by
 cycle. Both are checked with rumur on 4 threads, with the generated C compiled
 at ``-O2 -mcx16``. ``make -C model/murphi all`` generates, compiles and runs
 both, writes the logs to ``build/murphi`` and fails on any error or on a run
-longer than 300 s. It also runs a copy of the lane model with the claims of
+longer than 1,200 s. It also runs a copy of the lane model with the claims of
 one edge counted separately, and that run passes only when it finds the
-overflow of section 3.5. Fields of idle registers are undefined so that they
+overflow of section 3.5, and two copies of the link model that each leave out
+one ring set-up rule, which pass only when they find the errors of section 2.5. Fields of idle registers are undefined so that they
 add no states.
 
 2 Link Model
@@ -29,6 +31,15 @@ present value, taken at any later step, and each synchronised signal is
 copied on its own, so signals of one direction can arrive in any order. The
 held request and answer of the toggle handshake travel with their toggle.
 
+A RING_SIZE write is taken in the block's hub domain, as a hub register read
+is, and whether it is accepted is chosen freely at each write, which stands for
+the size check and the empty ring. An accepted write opens the ring, which a
+hub reset closes, and the block sends no descriptor while the ring is closed. A
+response that waits for a credit goes before a descriptor. Each descriptor
+carries the ring epoch at which it was sent, which changes with each accepted
+write, and the hub end changes its own epoch when it receives the response to
+an accepted write.
+
 The sizes are listed below.
 
 =============================  ======  =======================================
@@ -39,7 +50,8 @@ Hub buffer, outbound credits    2       up to 31
 Descriptor queue                2       64
 Descriptors in one pass         1..2    up to ``RANKER_DEPTH``
 Packets open at the hub         2       not bounded
-Packet kinds                    2       hub register, HASH_MULT write
+Packet kinds                    3       hub register, HASH_MULT write,
+                                        RING_SIZE write
 =============================  ======  =======================================
 
 A HASH_MULT write keeps the core busy until a separate step finishes it, so a
@@ -67,9 +79,18 @@ Credits agree after reset                invariant on both credit loops while
 No descriptor of an incomplete pass      error when an entry not committed by
                                          its pass end is sent
 No overwrite of an unsent descriptor     error in the core on a full entry
+No descriptor before the ring is set     error at the hub on a descriptor
+                                         before the response to an accepted
+                                         RING_SIZE write since its reset
+No descriptor at a new size before its   error at the hub on a descriptor
+response                                 whose ring epoch differs from the
+                                         hub's
 No deadlock                              liveness: with resets stopped, the
                                          link returns to idle with every
-                                         credit home and the queue empty
+                                         credit home and the queue empty;
+                                         after a hub reset that needs an
+                                         accepted RING_SIZE write, which the
+                                         hub may send at any step
 =======================================  =======================================
 
 2.3 Results
@@ -77,11 +98,18 @@ No deadlock                              liveness: with resets stopped, the
 
 With the rules of section 2.4 the model passes every check.
 
-==========================  ============  ==========  ========
-Run                         States        Rules       Time
-==========================  ============  ==========  ========
-``link.m``                  5,892,232     37,779,730  103 s
-==========================  ============  ==========  ========
+==========================  ============  ===========  ========  ==========================
+Run                         States        Rules        Time      Status
+==========================  ============  ===========  ========  ==========================
+``link``                    24,204,634    157,396,174  501 s     pass
+``link_ring_free``          56,449        243,088      1 s       error found (section 2.5)
+``link_response_late``      43,142        178,737      0 s       error found (section 2.5)
+==========================  ============  ===========  ========  ==========================
+
+The runs are those of ``make -C model/murphi all`` on 4 threads, on a machine
+that also ran two layout flows at 8 threads each. Without the ring set-up rules
+the link model had 5,892,232 states and took 103 s. The state count at which a
+copy with a rule left out stops varies from run to run with the threads' order.
 
 2.4 Decisions
 -------------
@@ -110,13 +138,20 @@ of resets and of the hub link.
   answer toggle for it.
 * Outbound credits after a hub reset. The hub grants its buffer depth only
   after it has received the first inbound credit from the block.
+* Ring set-up. After a hub reset the block sends no descriptor until a
+  RING_SIZE write has been accepted, and a response waiting for a credit goes
+  before a descriptor, so the hub receives the response to an accepted write
+  before any descriptor at the new size.
 
 2.5 Counterexamples
 -------------------
 
-Both counterexamples below were found with the rules as written before the
-decisions of section 2.4, one rule at a time (``GRANT_AFTER_RX`` and
-``HOLD_PUBLISHED`` set false).
+The first two counterexamples below were found with the rules as written before
+the decisions of section 2.4, one rule at a time (``GRANT_AFTER_RX`` and
+``HOLD_PUBLISHED`` set false). The last two are found by the copies of the
+model that ``make -C model/murphi all`` runs with one ring set-up rule left out
+(``HOLD_RING`` or ``RESPONSE_FIRST`` set false), and each copy passes only when
+it finds its error.
 
 Outbound credits lost after a hub reset. Both pins rise. The hub grants a
 credit at once, and it arrives while the block's hub domain is still held in
@@ -137,12 +172,29 @@ values hold until the acknowledge must be added. Bench run:
 ``+test=hub_reset`` with ``rst_hub_n`` asserted while a HASH_MULT write waits
 for its sweep, then a register read that must return its own tag and data.
 
+Descriptor before the ring is set (``link_ring_free``). Both domains leave
+reset, the core writes a descriptor and ends its pass, the hub grants a credit,
+and the block sends the descriptor before the hub has sent any RING_SIZE write,
+so it lands in a ring that the driver has not set. This is case L5 of the design
+review (section 3). Bench run: ``+test=ring_hub_reset``.
+
+Descriptor ahead of its RING_SIZE response (``link_response_late``). Both
+domains leave reset, the hub sends a RING_SIZE write and grants one credit, and
+the block accepts the write. The core writes a descriptor and ends its pass, and
+the block sends the descriptor on that credit while the response still waits,
+so the hub receives a descriptor at the new size before it learns that the size
+was accepted. Bench run: ``+test=ring_resize``.
+
 2.6 Left Out
 ------------
 
-The model leaves out the ring (RING_SIZE and ring full), the register values
-and read data, the REFUSED and DECODE answers, the timestamp and the order of
-descriptors within a pass. The two-flop delay is not timed, so a value that
+The model leaves out the ring's indices, its size and the full condition, and
+chooses freely whether a RING_SIZE write is accepted. It also leaves out the
+register values and read data, the DECODE answer, REFUSED for registers other
+than RING_SIZE, the timestamp and the order of descriptors within a pass. The
+pause of descriptors in the hub cycle in which a RING_SIZE write is processed
+is not a separate step, since the model takes the write and queues its response
+in one step. The two-flop delay is not timed, so a value that
 the synchroniser can still hold for two cycles after the receiver acts is not
 modelled. The rule that a domain acknowledges only after its synchronisers
 show the peer's reset values covers it.
@@ -249,9 +301,9 @@ of ``make -C model/murphi all`` are listed below.
 ======================  ===========  ===========  =======  ========================
 Run                      States       Rules        Time     Status
 ======================  ===========  ===========  =======  ========================
-``lane_a0`` (A0)         1,050,906    6,513,256    153 s    pass
-``lane_a1`` (A1)         1,047,178    6,496,254    176 s    pass
-``lane_split_claim``     279          1,163        0 s      overflow (section 3.5)
+``lane_a0`` (A0)         1,050,906    6,513,256    181 s    pass
+``lane_a1`` (A1)         1,047,178    6,496,254    225 s    pass
+``lane_split_claim``     59           289          0 s      overflow (section 3.5)
 ======================  ===========  ===========  =======  ========================
 
 3.4 Decisions

@@ -960,7 +960,8 @@ to the chip enables (worst: lane 1
 ``fix_order_2``)
 Lane taps: every path through a staged,      39.1 ps      25 ps        65 ps
 hit or update net, the table write data
-among them (worst: lane 1 ``n_fix_staged_0``)
+among them (worst: lane 1
+``n_fix_staged_0``)
 STATUS read taps: every path through the     83.1 ps      25 ps        110 ps
 STATUS read data and request valid nets,
 whose read mux A1 rebuilds (worst:
@@ -1001,7 +1002,7 @@ timing-950-02, section 3).
 
 The specification and a Python reference model come before the RTL. Two Murphi
 models, run by ``make model`` outside CI, check the hub link messages with a reset
-of each domain ("model link") and one half's lane pipeline with the walker,
+of each domain and the ring set-up rules ("model link") and one half's lane pipeline with the walker,
 forwarding and the A0 and A1 victim rules ("model lane"). The self-checking bench
 ``tb/pfu_tb.sv`` is written from the specification. Its runs are listed below.
 

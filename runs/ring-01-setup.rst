@@ -36,17 +36,17 @@ The bench now writes RING_SIZE at every bring-up and after every hub reset, and
 checks each descriptor against the driver's own ring size and against a ring not
 yet set. The new runs on both RTLs are listed below (Verilator, both periods).
 
-=================  ==========================================  ==========  ==========
-Run                RTL of e8412f1 (A0 and A1, 1.176 and        This RTL,   This RTL,
-                   1.052 ns)                                   A0          A1
-=================  ==========================================  ==========  ==========
-``ring_hub_reset`` FAIL: descriptor at ring index 0 sent        PASS        PASS
-                   after a hub reset before a RING_SIZE write
-                   was taken
-``ring_resize``    FAIL: descriptor at ring index 840, outside  PASS        PASS
-                   the driver's ring of 50 entries
-Other runs         (not run)                                   14 of 14    18 of 18
-=================  ==========================================  ==========  ==========
+===================  ============================================  ==========  ==========
+Run                  RTL of e8412f1 (A0 and A1, 1.176 and          This RTL,   This RTL,
+                     1.052 ns)                                     A0          A1
+===================  ============================================  ==========  ==========
+``ring_hub_reset``   FAIL: descriptor at ring index 0 sent          PASS        PASS
+                     after a hub reset before a RING_SIZE write
+                     was taken
+``ring_resize``      FAIL: descriptor at ring index 840, outside    PASS        PASS
+                     the driver's ring of 50 entries
+Other runs           (not run)                                     14 of 14    18 of 18
+===================  ============================================  ==========  ==========
 
 Sign-off's design check takes at most twelve runs, so the two new runs are a second
 bench in the A0 and A1 configurations, which sign-off runs in its coverage and

@@ -67,20 +67,20 @@ extracted wires, after route-03 ended with clk_hub 0.1 ps short at SS.
 Both runs routed with no violation. Figures at the end of detailed routing,
 from the extraction, setup at SS and hold at FF, are listed below.
 
-=====================  ===================  ===================
-Figure                 route-03             route-04
-=====================  ===================  ===================
-Setup clk_core         +7.5 ps              +16.6 ps
-Setup clk_hub          -0.1 ps (1 endpoint) +14.9 ps
-Hold clk_core          +5.3 ps              +10.1 ps
-Hold clk_hub           +12.3 ps             +14.4 ps
-clk_core insertion     343.2 ps             314.3 ps
-clk_core skew          73.7 ps              58.1 ps
-clk_hub insertion      119.7 ps             121.3 ps
-clk_hub skew           16.4 ps              23.8 ps
-Cells                  61,382               61,232
-Cell area              9,049.7 um2          9,059.1 um2
-=====================  ===================  ===================
+=====================  =====================  ===================
+Figure                 route-03               route-04
+=====================  =====================  ===================
+Setup clk_core         +7.5 ps                +16.6 ps
+Setup clk_hub          -0.1 ps (1 endpoint)   +14.9 ps
+Hold clk_core          +5.3 ps                +10.1 ps
+Hold clk_hub           +12.3 ps               +14.4 ps
+clk_core insertion     343.2 ps               314.3 ps
+clk_core skew          73.7 ps                58.1 ps
+clk_hub insertion      119.7 ps               121.3 ps
+clk_hub skew           16.4 ps                23.8 ps
+Cells                  61,382                 61,232
+Cell area              9,049.7 um2            9,059.1 um2
+=====================  =====================  ===================
 
 route-03 was stopped in its ECO stage once route-04 was chosen. In route-04
 the stages took 1 minute to the spares, 5 for placement, 3 for the trees,

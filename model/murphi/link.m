@@ -12,12 +12,14 @@ const
   -- Rule choices under test (see the model checking document)
   HOLD_PUBLISHED : true;
   GRANT_AFTER_RX : true;
+  HOLD_RING      : true;  -- descriptors wait for an accepted RING_SIZE write
+  RESPONSE_FIRST : true;  -- a waiting response goes before a descriptor
 
 type
   Domain       : enum { CORE, HUB };
   ResetState   : enum { RUN, HELD_CLEAR, HELD, RELEASED };
-  Kind         : enum { HUB_READ, HASH_WRITE };
-  Status       : enum { STATUS_OK, STATUS_RESET };
+  Kind         : enum { HUB_READ, HASH_WRITE, RING_WRITE };
+  Status       : enum { STATUS_OK, STATUS_RESET, STATUS_REFUSED };
   ConfigState  : enum { IDLE, CORE_WAIT, ANSWER };
   EntryState   : enum { EMPTY, OPEN, COMMITTED };
   Sequence     : 0..SEQUENCES-1;
@@ -64,6 +66,8 @@ var
   rx_owed      : InCount;
   read_pointer : Pointer;
   seen_end     : Pointer;
+  ring_open    : boolean;  -- a RING_SIZE write accepted since the hub reset
+  ring_epoch   : boolean;  -- toggles on each accepted RING_SIZE write
 
   -- block, core domain
   core_busy     : boolean;
@@ -87,6 +91,8 @@ var
   tx_wire      : HubCount;
   grant_left   : HubCount;
   rx_seen      : boolean;
+  hub_ring_set : boolean;  -- an accepted RING_SIZE response seen since reset
+  hub_epoch    : boolean;  -- toggles on each accepted RING_SIZE response
 
 -- ==========================================================================
 -- Helpers
@@ -160,6 +166,8 @@ begin
   tx_wire      := 0;
   grant_left   := HUB_DEPTH;
   rx_seen      := false;
+  hub_ring_set := false;
+  hub_epoch    := false;
 end;
 
 -- The handshake flops are cleared only while both pins are low, which
@@ -195,6 +203,8 @@ begin
     tx_credits   := 0;
     rx_owed      := 0;
     seen_end     := 0;
+    ring_open    := false;
+    ring_epoch   := false;
     reset_hub_end();
   else
     core_busy     := false;
@@ -256,13 +266,28 @@ begin
   endif;
 end;
 
--- a flit lands in the hub receive buffer
-procedure hub_receive(is_response : boolean; sequence : Sequence);
+-- a flit lands in the hub receive buffer. A response to an accepted
+-- RING_SIZE write sets the hub's ring, and a descriptor carries the ring
+-- epoch at which the block sent it.
+procedure hub_receive(is_response : boolean; sequence : Sequence;
+                      ring_accepted : boolean; epoch : boolean);
 begin
   if hub_buffered = HUB_DEPTH then
     error "outbound overrun of the hub buffer";
   endif;
   hub_buffered := hub_buffered + 1;
+
+  if !is_response then
+    if epoch != hub_epoch then
+      error "descriptor at a new ring size before its RING_SIZE response";
+    endif;
+    if !hub_ring_set then
+      error "descriptor sent before the ring was set";
+    endif;
+  elsif ring_accepted then
+    hub_ring_set := true;
+    hub_epoch    := !hub_epoch;
+  endif;
 
   if is_response then
     if open_count = 0 then
@@ -452,9 +477,7 @@ begin
   rx_wire := rx_wire + 1;
 end;
 
-rule "pop packet"
-  running(HUB) & config_state = IDLE & in_count > 0
-==>
+procedure pop_packet();
 begin
   current := in_buffer[0];
   for i : 0..IN_DEPTH-2 do
@@ -463,6 +486,35 @@ begin
   undefine in_buffer[IN_DEPTH-1];
   in_count := in_count - 1;
   rx_owed  := rx_owed + 1;
+end;
+
+-- A RING_SIZE write is taken in the hub domain. Whether it is accepted
+-- (a valid size and an empty ring) is left free. An accepted write opens
+-- the ring and restarts it at a new size.
+ruleset accept : boolean do
+  rule "pop RING_SIZE write"
+    running(HUB) & config_state = IDLE & in_count > 0
+    & in_buffer[0].kind = RING_WRITE
+  ==>
+  begin
+    pop_packet();
+    config_state := ANSWER;
+    if accept then
+      status     := STATUS_OK;
+      ring_open  := true;
+      ring_epoch := !ring_epoch;
+    else
+      status     := STATUS_REFUSED;
+    endif;
+  end;
+endruleset;
+
+rule "pop packet"
+  running(HUB) & config_state = IDLE & in_count > 0
+  & in_buffer[0].kind != RING_WRITE
+==>
+begin
+  pop_packet();
 
   if current.kind = HUB_READ then
     config_state := ANSWER;
@@ -501,7 +553,8 @@ rule "send response"
 ==>
 begin
   tx_credits := tx_credits - 1;
-  hub_receive(true, current.sequence);
+  hub_receive(true, current.sequence,
+              current.kind = RING_WRITE & status = STATUS_OK, false);
   config_state := IDLE;
   undefine current;
   undefine status;
@@ -516,7 +569,8 @@ end;
 
 -- a response waiting for a credit goes first
 rule "send descriptor"
-  queue_usable(HUB) & config_state != ANSWER & tx_credits > 0
+  queue_usable(HUB) & (!RESPONSE_FIRST | config_state != ANSWER)
+  & (!HOLD_RING | ring_open) & tx_credits > 0
   & read_pointer != seen_end
 ==>
 begin
@@ -526,7 +580,7 @@ begin
   entry[read_pointer % QUEUE_DEPTH] := EMPTY;
   read_pointer := (read_pointer + 1) % (2*QUEUE_DEPTH);
   tx_credits   := tx_credits - 1;
-  hub_receive(false, 0);
+  hub_receive(false, 0, false, ring_epoch);
 end;
 
 -- ==========================================================================

@@ -160,7 +160,9 @@ every target met at both grades on A0 and A1; the A1 net table found again by
 function and proved; the ECO stage's stop on DRT-1231, which names the nets for
 the outline's reroute list; the compact outline's three misses of e8412f1
 (insertion, lane 1's drop reserve, the slew into `scan_out[8]`), none of which
-recurs on compact-06.
+recurs on compact-06; the Murphi link model with the ring set-up rules, which
+passes, and its two copies without one of them, which each find their error
+(`make model`, model checking, sections 2.3 and 2.5).
 
 What is open:
 - No release has been made from this RTL, and `make signoff` from a clean clone
@@ -193,7 +195,9 @@ What is open:
 - The A1 route stage moves each changed net's pins to a new net and renames it
   back, because incremental global routing routes only the nets connected in its
   own session.
-- The Murphi link model leaves the ring out and was not run again.
+- The Murphi link model leaves out the ring's indices, its size and the full
+  condition, and chooses freely whether a RING_SIZE write is accepted (model
+  checking, section 2.6).
 
 
 ## Documents
@@ -241,7 +245,7 @@ is needed for `make model` only.
 | `make pin-order-check`, `test-pin-order-check` | Every committed pin list of both outlines against release 1.0's order, direction, layer, shape and pitch along each edge, with its bad cases |
 | `make region-density`, `route-usage`, `port-slack` | Cell density by floorplan region, global-route track usage by 10 um tile, and port slack by group from a sign-off run's layout (`PORT_CONFIG`) |
 | `make release-defs` | The first outline's final DEFs of A0 and A1 against release 1.2's; it holds at commit e8412f1, before the ring set-up change, and is not part of `make signoff` |
-| `make model` | The Murphi models (outside CI, about seven minutes) |
+| `make model` | The Murphi models and the copies that must fail (outside CI, about fifteen minutes on 4 threads) |
 
 `.ci/run` installs what it needs and calls `make test`. In a clean clone of
 commit 80f6a7b beside the lock, with an empty HOME, it passed 12 of 12 steps in
