@@ -92,8 +92,10 @@ signoff-ci-950:
 # thread count. An outline runs every stage of A0 to GDS, the A1 ECO on its
 # routed database, the hand-off views and files of both revisions, the
 # command on its four configurations two at a time, and the project's own
-# scripts on its databases. The shared scripts run last. Every part runs,
-# and the target fails if any part failed.
+# scripts on its databases. The outlines take turns for their sign-off runs,
+# so that no more than two run at once: four at once (both outlines) ran out
+# of the machine's 48 GB and one was killed. The shared scripts run last.
+# Every part runs, and the target fails if any part failed.
 OUTLINE_CHECKS  := check-floorplan spare-coverage scan-check xprop-check clock-check vt-check layer-check \
                    utilization-check victim-paths test-victim-paths test-a1-eco-cells gds-xor test-gds-xor \
                    power-breakdown power-breakdown-950 test-power-breakdown test-a1-map-nets
@@ -143,7 +145,8 @@ signoff-configs:
 signoff-outline: views a1-eco a1-views
 	@failed=""; \
 	echo "=== handoff"; $(MAKE) --no-print-directory signoff-handoff || failed="$$failed handoff"; \
-	echo "=== signoff"; $(MAKE) --no-print-directory signoff-configs || failed="$$failed signoff"; \
+	echo "=== signoff"; flock $(BUILD)/signoff-configs.lock $(MAKE) --no-print-directory signoff-configs \
+	  || failed="$$failed signoff"; \
 	for check in $(OUTLINE_CHECKS); do \
 	  echo "=== $$check"; \
 	  $(MAKE) --no-print-directory $$check SCAN_DB=$(FLOW_DIR)/6_final.odb XPROP_DB=$(FLOW_DIR)/6_final.odb \
