@@ -98,6 +98,7 @@ c-sign-12   57e9856  sign-off   24     +5.1      0.0        +20.2    +2.6   0 / 
 a1-c-03     57e9856  A1 ECO     24     +5.0      n/a        +20.2    +2.6   0 / 0           8,529.1, 57,375
 c-sign-13   57e9856  sign-off   24     +129.0    0.0        +20.2    +2.6   0 / 0           8,529.1, 57,375
 c-sign-14   57e9856  sign-off   24     +5.0      0.0        +20.2    +2.6   0 / 0           8,529.1, 57,375
+signoff-22  7dd6b98  release    24     +3.9      0.0        +16.0    +2.6   0 / 0           8,502.3, 57,153
 ==========  =======  =========  =====  ========  =========  =======  =====  ==============  ======================
 
 From meas-950 on, the core's WNS and TNS are at 1,052 ps, the 950 MHz period.
@@ -158,6 +159,10 @@ timed at 1,052 ps. signoff-20 (``pfu``), signoff-21 (``pfu-950``), a1-sign-08
 (``pfu-c-950``), c-sign-13 (``pfu-c-a1``) and c-sign-14 (``pfu-c-a1-950``) are the
 whole runs on them with ``--record``; each run at 850 MHz gives the worst of all
 clocks, so its core WNS is that of the same database at 1,052 ps plus 124 ps.
+signoff-22 is ``make signoff`` from a clean clone of commit 7dd6b98, whose final
+DEFs of both outlines and both revisions equal those of eco-09, compact-06,
+a1-eco-08 and a1-c-03; its row gives the first outline at 1,052 ps, and the
+compact outline's figures equal compact-06's (runs/signoff-22-clean-clone.rst).
 
 Run r10 is release 1.0 rebuilt from an empty build folder on a new machine and
 signed off for timing and power, the base of the power breakdown. Run run4 is the
@@ -229,3 +234,6 @@ of eco-01 and SLVT clock buffers, a combination that no commit holds.
 * ring-01-setup.rst: the ring writer's set-up faults and fix, the bench runs that
   fail on the earlier RTL, both outlines laid out again (eco-09, compact-06), A1 on
   each and the eight sign-off runs.
+* signoff-22-clean-clone.rst: ``make signoff`` from a clean clone at the ring
+  set-up RTL (signoff-22), the sign-off run that ran out of memory and its run
+  alone, and the release runs of all eight configurations.

@@ -48,8 +48,16 @@ each run with `--record`:
 | `pfu-c-a1` | compact | A1 | 850 MHz | c-sign-13 | SIGNOFF PASS, 30 passed | 7.15 mW |
 | `pfu-c-a1-950` | compact | A1 | 950 MHz | c-sign-14 | SIGNOFF PASS, 30 passed | 7.93 mW |
 
-No release has been made from this RTL: `make signoff` from a clean clone and
-the `--release` runs have not run at this commit.
+`make signoff` from a clean clone of commit 7dd6b98 (run signoff-22,
+`runs/signoff-22-clean-clone.rst`) rebuilt both outlines to final DEFs of A0 and
+A1 equal byte for byte to those of eco-09, compact-06, a1-eco-08 and a1-c-03, and
+every part passed but one: with the sign-off runs of both outlines at once the machine
+ran out of memory and the kernel killed the `pfu-a1` run. That run, made alone in
+the clone, gave SIGNOFF PASS (31 passed), and since commit ce991e6 the outlines
+take turns for their sign-off runs; `make signoff` has not run whole since.
+`signoff run --release` gave SIGNOFF PASS on all eight configurations, with
+every goal met: 30 passed on each A0 configuration and 31 on each A1. A release
+run leaves out the extra bench. No release has been made from this RTL.
 
 Two revisions share each outline, its pins and its power grid. A0 is the block
 as specified. A1 changes the victim choice to skip staged ways, drops a record
@@ -160,13 +168,17 @@ every target met at both grades on A0 and A1; the A1 net table found again by
 function and proved; the ECO stage's stop on DRT-1231, which names the nets for
 the outline's reroute list; the compact outline's three misses of e8412f1
 (insertion, lane 1's drop reserve, the slew into `scan_out[8]`), none of which
-recurs on compact-06; the Murphi link model with the ring set-up rules, which
+recurs on compact-06; `make signoff` from a clean clone rebuilding both
+outlines to the same final DEFs, and `signoff run --release` on all eight
+configurations (signoff-22); the Murphi link model with the ring set-up rules, which
 passes, and its two copies without one of them, which each find their error
 (`make model`, model checking, sections 2.3 and 2.5).
 
 What is open:
-- No release has been made from this RTL, and `make signoff` from a clean clone
-  has not run at this commit.
+- No release has been made from this RTL. `make signoff` from a clean clone
+  (signoff-22) passed every part but the `pfu-a1` sign-off run, which ran out of
+  memory beside three others and passed when run alone; `make signoff` with the
+  outlines taking turns for their sign-off runs has not run whole.
 - Sign-off's design check takes at most twelve bench runs, so `ring_hub_reset`
   and `ring_resize` run as an extra bench. Sign-off runs that bench in its
   coverage and mutant checks only, where both end in BENCH PASS in all eight runs
@@ -228,7 +240,7 @@ is needed for `make model` only.
 | `make clock-check`, `vt-check`, `layer-check`, `utilization-check` | Insertion delay and skew, SLVT share, signal layers and utilization of the routed design, each with its `test-` bad case |
 | `signoff run signoff/pfu.toml`, `signoff/pfu-950.toml` | The whole sign-off run on `build/pfu/6_final.*` at 850 MHz and at 950 MHz |
 | `make views` | The hand-off views in `build/pfu/views/`: GDS, LEF, netlists, SPEF, Liberty at SS, TT and FF, SDC by mode and grade (`pfu_func.sdc` at 1,176 ps, `pfu_func_950.sdc` at 1,052 ps) |
-| `make signoff` | Both outlines side by side from a clean checkout, each with every A0 stage, the A1 ECO, the views, pin order and spare map of both revisions, the whole sign-off run of its four configurations two at a time, the GDS XOR and the project's own checks with their bad cases; then the shared checks and both proofs; fails if any part fails |
+| `make signoff` | Both outlines side by side from a clean checkout, each with every A0 stage, the A1 ECO, the views, pin order and spare map of both revisions, the whole sign-off run of its four configurations two at a time (the outlines take turns, so no more than two run at once), the GDS XOR and the project's own checks with their bad cases; then the shared checks and both proofs; fails if any part fails |
 | `make flow-checks` | Floorplan, supply and scan check, spare coverage, the grade descriptions (`grade-check`), and the checks' bad cases |
 | `make power-breakdown`, `power-breakdown-950`, `test-power-breakdown` | Power of the sign-off run of each grade by tree level, unit, clock gate, hold cell and threshold, with its bad cases |
 | `make timing-classes` | Setup endpoints of a sign-off run's layout and extraction grouped by path class, with the twenty worst core paths in full |
