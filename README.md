@@ -260,8 +260,8 @@ is needed for `make model` only.
 | `make model` | The Murphi models and the copies that must fail (outside CI, about fifteen minutes on 4 threads) |
 
 `.ci/run` installs what it needs and calls `make test`. In a clean clone of
-commit 80f6a7b beside the lock, with an empty HOME, it passed 12 of 12 steps in
-1,253 s.
+commit 48a2b5e beside the lock, with an empty HOME and no other run on the
+machine, it passed 12 of 12 steps in 926 s.
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files.
