@@ -39,7 +39,9 @@ from 567b9a1 only in documents. The run took 2 h 52 min and ended with
   test-a1-eco-cells, gds-xor (metal and via layers only, both outlines) and its
   bad cases, power-breakdown at both grades and its bad cases, and
   test-a1-map-nets. The shared checks passed: test-a1-bench, both proofs,
-  pin-order-check and its bad cases.
+  pin-order-check and its bad cases. The outline checks that were not run on
+  compact-06 (runs/ring-01-setup.rst, section 6) ran here on the compact
+  outline, whose final DEFs equal compact-06's and a1-c-03's, and passed.
 
 Since commit ce991e6 the outlines take turns for their sign-off runs, so that no
 more than two run at once. ``make signoff`` has not run whole with that change.
